@@ -1,0 +1,197 @@
+Sancerre-FXE interface specification
+====================================
+
+The block ``fxe`` takes motion and depth samples on the tile stream from the
+frame-buffer reader and gives source coordinates on the result stream to the
+color warp unit. A configuration ring on its own clock sets the phase,
+threshold, frame size and window base. The arithmetic behind each result is
+given in the Sancerre-FXE specification, section Search arithmetic.
+
+Ports
+-----
+
+=================== === ====== ========= ==========================================
+port                dir width  clock     use
+=================== === ====== ========= ==========================================
+clk_core            in  1                core clock, 1.0 GHz (10 ns in shift)
+clk_ring            in  1                ring clock, 50 MHz
+rst_core_n          in  1      async     core reset, active low
+rst_ring_n          in  1      async     ring reset, active low
+tile_tvalid         in  1      clk_core  tile stream valid
+tile_tready         out 1      clk_core  tile stream ready (registered)
+tile_tdata          in  128    clk_core  four samples
+tile_tlast          in  1      clk_core  last beat of a tile's refill
+tile_tuser          in  2      clk_core  bit 0 start of frame, bit 1 eye
+result_tvalid       out 1      clk_core  result stream valid
+result_tready       in  1      clk_core  result stream ready
+result_tdata        out 128    clk_core  four results
+result_tlast        out 1      clk_core  last beat of a tile
+result_tuser        out 2      clk_core  bit 0 start of frame, bit 1 eye
+ring_in_data        in  1      clk_ring  ring data from the previous node
+ring_in_shift       in  1      clk_ring  shift qualifier
+ring_in_update      in  1      clk_ring  update pulse
+ring_out_data       out 1      clk_ring  ring data to the next node
+ring_out_shift      out 1      clk_ring  shift qualifier, passed on
+ring_out_update     out 1      clk_ring  update pulse, passed on
+scan_en             in  1                scan shift enable (0 in functional use)
+scan_in             in  9                chains 0 to 7 on clk_core, chain 8 on clk_ring
+scan_out            out 9                chain outputs
+=================== === ====== ========= ==========================================
+
+Every output is driven by a register, and every input is registered before
+it reaches logic, except the clocks, the resets (which pass synchronizers)
+and the scan inputs.
+
+Tile stream
+-----------
+
+The tile stream is AXI4-Stream without ``tkeep`` or ``tstrb``. A beat carries
+four samples: sample ``m`` (0 to 3) in bits ``32m+31 : 32m``, and within a
+sample motion x in bits 10:0, motion y in bits 21:11 and depth in bits 31:22.
+Sample ``m`` is window column ``c0 + m`` of one window row.
+
+Tiles come in raster order, and each tile's data is one refill.
+
+* The first tile of each tile row (``tx = 0``) is a full reload of 128 beats.
+  Beat ``n`` carries row ``r = 2 (n >> 4) + (n & 1)`` and columns
+  ``c0 = 4 ((n >> 1) & 7)`` to ``c0 + 3``. Rows are sent in pairs, with the
+  beats of the even and the odd row alternating, so the two SRAM banks are
+  written in parallel.
+* Every later tile is a step refill of 16 beats. Beat ``n`` carries row
+  ``r = n`` and the four new columns, 28 to 31 of the new window.
+* ``tile_tlast`` is set on the last beat of each tile (beat 127 or 15). The
+  loader ends a refill at the beat that carries ``tile_tlast``. A reader that
+  sends another count gets an undefined window but never a hang.
+* ``tile_tuser[0]`` (start of frame) is set on the first beat of a frame and
+  on no other beat. ``tile_tuser[1]`` (eye) is taken from the start-of-frame
+  beat and repeated on the result stream for the whole frame.
+* Window samples that lie outside the frame are edge copies, which the reader
+  supplies.
+
+The loader takes at most one beat every two cycles during a refill, and
+``tile_tready`` is low between refills while the lanes search.
+
+Result stream
+-------------
+
+Beat ``q`` (0 to 63) of a tile carries pixels ``4q`` to ``4q + 3`` of the
+tile in raster order (pixel ``n`` is column ``n & 15``, row ``n >> 4``).
+Result ``m`` is in bits ``32m+31 : 32m``: source x in bits 14:0, source y in
+bits 30:16 (both unsigned 12.3 pixels), and the disocclusion flag in bit 31.
+Bit 15 is zero.
+
+* ``result_tlast`` is set on beat 63 of every tile.
+* ``result_tuser[0]`` is set on the first beat of a frame.
+* ``result_tuser[1]`` is the frame's eye on every beat.
+* A beat that is offered is held unchanged until it is accepted.
+
+Results come in tile order, and within a tile in pixel order.
+
+Configuration ring
+------------------
+
+The ring node holds a 47-bit segment, a copy of it in shadow registers, and
+passes the ring on. The inputs are registered on every ``clk_ring`` edge.
+
+* On an edge where the registered ``ring_in_shift`` is high, the registered
+  ``ring_in_data`` enters at segment bit 46, every bit moves down by one, and
+  segment bit 0 goes to ``ring_out_data``.
+* On an edge where the registered ``ring_in_update`` is high, the segment is
+  copied into the shadow registers. If shift is high on the same edge, the
+  shadow registers get the segment as it was before the shift.
+* ``ring_out_shift`` and ``ring_out_update`` repeat the registered inputs, so
+  all three outputs lag the inputs by two ring cycles, and the next node sees
+  the data with its qualifier.
+
+To program the node alone, the host shifts 47 bits, field bit 0 first, and
+then pulses ``ring_in_update`` for one ring cycle with ``ring_in_shift``
+low. The bits shifted out meanwhile are the previous segment, bit 0 first.
+
+Fields
+~~~~~~
+
+========= ======================================== ======= ==============
+bits      field                                    reset   meaning
+========= ======================================== ======= ==============
+7:0       phase, unsigned 0.8                      128     0.5
+19:8      residual threshold, steps (1/8 pixel)    16      2 pixels
+27:20     frame width in tiles, minus one          134     135 tiles
+35:28     frame height in tiles, minus one         134     135 tiles
+41:36     window base x, signed samples            -14     saturated to -27 .. 0
+46:42     window base y, signed samples            -6      saturated to -11 .. 0
+========= ======================================== ======= ==============
+
+The segment and the shadow registers reset to these values on a ring reset.
+The core copies the shadow registers into a pending set a few core cycles
+after each update. The pending set becomes the active set when a frame
+starts, so a frame always runs with one configuration.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone (``rst_core_n``):
+
+* ``tile_tready`` and ``result_tvalid`` fall within two core cycles of the
+  reset at the pin, and stay low for the reset and its 128-cycle stretch.
+* The frame in progress is abandoned. No result of it appears afterwards,
+  even a beat that was offered and not yet accepted.
+* After the stretch the core requests the configuration from the ring node
+  and keeps ``tile_tready`` low until the answer has been copied. This takes
+  about 210 core cycles from the release at the pin. The first frame after
+  the reset therefore runs with the programmed values, not the defaults.
+* The loader then accepts and drops beats until one carries start of frame.
+* The ring node and its outputs are not affected.
+
+Ring reset alone (``rst_ring_n``):
+
+* ``ring_out_data``, ``ring_out_shift`` and ``ring_out_update`` are low
+  during the reset, and the ring inputs are ignored.
+* The segment and the shadow registers return to their reset values, and
+  the core copies them into the pending set. The frame in progress keeps its
+  active configuration, and the defaults take effect at the next frame start.
+* The tile and result streams are not affected.
+
+When both resets are asserted together, the core waits after its stretch
+until the ring node is out of reset and has answered.
+
+Where requests meet
+-------------------
+
+============================================ ===================================================================
+case                                         outcome
+============================================ ===================================================================
+refill against in-flight SRAM reads          The refill starts after the last read of the tile. The SRAM pins
+                                             belong to the lanes or to the loader, never to both.
+configuration update during a frame          The pending set changes, the active set does not. The update
+                                             takes effect at the next frame start.
+update in the same cycle as a frame start    The frame takes the pending set as it was before the copy. The
+                                             update takes effect at the frame after.
+result_tready low at lane exit               Room was reserved at insertion, so every result in flight has a
+                                             buffer entry. Insertion stops when the credits run out.
+start of frame in mid-frame                  The old frame is abandoned. A result beat already offered stays
+                                             until it is accepted, the results behind it are dropped, and all
+                                             credits are free again once it has gone. The new frame starts
+                                             with the start-of-frame beat. At most one beat of the old frame
+                                             precedes the new frame's first beat.
+beat without start of frame between frames   Accepted and dropped.
+ring update and shift on the same edge       The shadow registers get the segment before the shift.
+core reset and ring answer in flight         The core reset is stretched, so the ring sees the request fall
+                                             and rise and answers again.
+============================================ ===================================================================
+
+Timing at the ports
+-------------------
+
+================ ======================== ===============================
+interface        outside the block        reference
+================ ======================== ===============================
+tile stream      400 ps in and out        clk_core mean register arrival
+result stream    450 ps in and out        clk_core mean register arrival
+ring             50% of the ring period   clk_ring mean register arrival
+scan             50% of the shift period  its chain's clock
+================ ======================== ===============================
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L``. Output loads are 4 fF on the
+tile stream, the ring and scan, and 10 fF on the result stream.

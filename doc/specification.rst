@@ -1,0 +1,380 @@
+Sancerre-FXE specification
+==========================
+
+Sancerre-FXE extrapolates a display frame from a quarter-resolution motion
+field. For every output pixel it searches backwards for the source pixel
+whose scaled motion vector lands on it, and it streams the source
+coordinates to the color warp unit. The block is hardened as one flat ASAP7
+level, ``fxe``, clocked at 1.0 GHz, with four search lanes and eight
+``fakeram_256x64`` SRAMs. Ports, stream formats, the configuration ring and
+the outcome of colliding requests are given in the Sancerre-FXE interface
+specification. This document fixes the arithmetic, the memory layout, the
+micro-architecture, the clocking and the floorplan.
+
+Coordinates and formats
+-----------------------
+
+All positions are fixed point with 3 fraction bits of a pixel. We call this
+unit a *step* (1/8 pixel). Because a sample covers 4 x 4 pixels, one step is
+also 1/32 of a sample, so the same integer reads as pixel 12.3 or as sample
+10.5. Sample ``k`` lies at pixel ``4k``, which is step ``32k``.
+
+============== ======================================================= =====
+quantity       format                                                  bits
+============== ======================================================= =====
+motion x, y    signed, steps                                           11
+depth          unsigned, larger is farther                             10
+phase          unsigned 0.8                                            8
+weight         5 fraction bits of a sample coordinate                  5
+result x, y    unsigned 12.3 pixels (steps)                            15
+threshold      unsigned, steps                                         12
+============== ======================================================= =====
+
+A sample is one 32-bit word: motion x in bits 10:0, motion y in bits 21:11
+and depth in bits 31:22.
+
+Frame, tiles and window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is ``H`` rows of ``W`` tiles, taken in raster order. A tile is 16 x 16
+pixels, which is 4 x 4 samples. The configuration holds ``W - 1`` and
+``H - 1`` (8 bits each), so a frame has 1 to 256 tiles a side. The frame
+spans ``FW = 128 W`` steps in x and ``FH = 128 H`` steps in y.
+
+Each tile ``(tx, ty)`` is searched inside a window of 32 x 16 samples whose
+origin, in samples, is ``(4 tx + bx, 4 ty + by)``. The window base
+``(bx, by)`` is programmed as signed 6-bit and 5-bit fields and saturated to
+``-27 <= bx <= 0`` and ``-11 <= by <= 0`` when it is taken into the active
+set, so that the tile itself always lies inside the window. The window
+origin in steps is ``OX = 32 (4 tx + bx)`` and ``OY = 32 (4 ty + by)``, and
+may be negative.
+
+Inside the lanes every position is held in window steps, ``w = s - O``.
+A whole bilinear footprint must fit in the window, so a position is legal
+when ``0 <= wx <= 991`` and ``0 <= wy <= 479`` (integer sample at most 30 in x
+and 14 in y). Window samples that lie outside the frame are edge copies,
+which the frame-buffer reader supplies.
+
+The clamp range of a tile is the intersection of the window and the frame,
+in window steps::
+
+    LX = max(0, -OX)        HX = min(991, FW - 1 - OX)
+    LY = max(0, -OY)        HY = min(479, FH - 1 - OY)
+
+Search arithmetic
+-----------------
+
+Output pixel ``(i, j)`` of the tile (``i, j`` from 0 to 15) has the target
+``t = (8 i - 32 bx, 8 j - 32 by)`` in window steps. It does not depend on the
+tile position, and it always lies inside the window and the frame.
+
+The pixel makes three trips. Trip ``k`` (1, 2, 3) samples the field at
+``w(k-1)`` and computes ``w(k)``, with ``w(0) = t``. Trips 1 and 2 are the
+search steps and trip 3 is the refinement.
+
+Sampling at ``w = (wx, wy)``:
+
+* ``xi = wx >> 5`` and ``yi = wy >> 5`` are the integer sample, and
+  ``fx = wx & 31`` and ``fy = wy & 31`` are the weights.
+* The footprint is ``a = S(xi, yi)``, ``b = S(xi+1, yi)``,
+  ``c = S(xi, yi+1)`` and ``d = S(xi+1, yi+1)``, where ``S(col, row)`` is the
+  window sample.
+
+Interpolation, for each motion component separately (all integer, exact
+until the one rounding)::
+
+    top    = 32 a + fx (b - a)                 17 bits signed
+    bottom = 32 c + fx (d - c)
+    sum    = 32 top + fy (bottom - top)        22 bits signed, 1/1024 step
+    v      = (sum + 512) >> 10                 11 bits signed, steps
+
+``>>`` is an arithmetic shift, so the rounding is half up (towards plus
+infinity). ``v`` always lies between -1024 and 1023.
+
+Phase scaling and the new position::
+
+    m  = v * phase                             19 bits signed
+    dv = (m + 128) >> 8                        -1020 to 1019 steps
+    n  = t - dv                                12 bits signed
+    w(k) = min(max(n, L), H)                   per axis, with the tile's clamp range
+
+The maximum is taken before the minimum, so an empty range (which a legal
+configuration never gives) yields ``H``.
+
+Disocclusion and fill
+~~~~~~~~~~~~~~~~~~~~~
+
+After trip 3 the residual is ``r = max(|wx(3) - wx(2)|, |wy(3) - wy(2)|)``
+in steps. The pixel is disoccluded when ``r`` is greater than the programmed
+threshold.
+
+* Not disoccluded: the result is ``w(3) + O``, which always lies in the
+  frame.
+* Disoccluded: the result is the grid position of the farthest sample of the
+  trip-3 footprint (read at ``w(2)``). The depths of ``a``, ``b``, ``c`` and
+  ``d`` are compared in that order and a later sample wins only when its
+  depth is strictly greater, so ties go to the earlier one. With the winner
+  at footprint offset ``(ox, oy)`` (0 or 1 each), the result is
+  ``(32 (xi + ox) + OX, 32 (yi + oy) + OY)``, with ``xi, yi`` taken from
+  ``w(2)``, each axis clamped to ``0 .. FW - 1`` and ``0 .. FH - 1``.
+
+The result word holds x in bits 14:0, y in bits 30:16 and the disocclusion
+flag in bit 31. Bit 15 is zero.
+
+The reference model (``model/fxe_model.py``) implements exactly these steps
+and the RTL matches it bit for bit.
+
+Window memory
+-------------
+
+Each lane owns two ``fakeram_256x64`` banks. Bank 0 holds the even window rows
+and bank 1 the odd rows. A word holds sample ``c`` in bits 31:0 and sample
+``c + 1`` in bits 63:32. The word of window row ``r`` and column ``c`` lies in
+bank ``r & 1`` at address ``32 (r >> 1) + ((c + offset) & 31)``, where
+``offset`` is the column offset of the current tile. Columns 0 to 30 are
+stored. Column 31 is never read, because a footprint never starts beyond
+column 30.
+
+A footprint at ``(xi, yi)`` is one read in each bank at the same column::
+
+    bank 0 row address = (yi + 1) >> 1
+    bank 1 row address = yi >> 1
+
+When ``yi`` is even, bank 0 gives the top row and bank 1 the bottom row, and
+when it is odd the roles swap.
+
+Refills
+~~~~~~~
+
+Tiles come in raster order. The first tile of a tile row gets a *full
+reload*: 128 beats, 16 rows of 8 beats, with the column offset reset to 0.
+Every later tile moves the window right by 4 samples and gets a *step
+refill*: 16 beats, one per row, that carry the four new samples ``N0`` to
+``N3`` (new window columns 28 to 31). The beat order is fixed in the
+interface specification.
+
+The loader turns every beat into four words in the same way. It keeps a carry
+register per window row holding the last sample it received for that row,
+``C``. A beat with samples ``N0 .. N3`` whose first sample is window column
+``c0`` gives the words of columns ``c0 - 1`` to ``c0 + 2``:
+``(C, N0)``, ``(N0, N1)``, ``(N1, N2)`` and ``(N2, N3)``, after which the carry
+becomes ``N3``.
+
+* Full reload: beat ``k`` of a row has ``c0 = 4 k``. Its first word (column
+  -1) is not written for ``k = 0``, so a row gets 31 words.
+* Step refill: the offset first becomes ``offset + 4`` (mod 32), and
+  ``c0 = 28`` in the new window. The four words are columns 27 to 30, which
+  land on physical columns ``O + 31``, ``O``, ``O + 1`` and ``O + 2`` of the
+  old offset ``O``.
+
+Each bank takes one write per cycle. Consecutive beats alternate between the
+banks (the beat order is chosen so), and each bank writer needs four cycles a
+beat, so the loader takes a beat every two cycles. A step refill writes 32
+words a bank in about 34 cycles and a full reload 248 words a bank in about
+260 cycles.
+
+Micro-architecture
+------------------
+
+Search lane
+~~~~~~~~~~~
+
+A lane is a loop of eight stages, SRAM read included. Eight slots circulate,
+one in each stage, and never stall. Every cycle the slot in stage W either
+goes round again, leaves with a result, or takes a new pixel from the
+dispatcher.
+
+===== ============================================================ ==============================
+stage work                                                          registers at its start
+===== ============================================================ ==============================
+A     bank rows and physical column, refill mux, drives SRAM pins  ``a_*`` slot state
+R     SRAM access (218 ps typical)                                  ``r_*`` slot state
+I1    bank swap by ``yi`` parity, ``b - a`` and ``d - c``, times fx ``rd0_q``, ``rd1_q``, ``i1_*``
+I2    ``top``, ``bottom``, ``bottom - top``                         ``i2_*``
+I3    times fy, sum, round                                          ``i3_*``
+P1    times phase                                                   ``p1_*``
+P2    round, ``t - dv``, clamp                                      ``p2_*``
+W     slot update, trip count, result on trip 3                     ``w_*``
+===== ============================================================ ==============================
+
+The slot state that every stage carries is valid, trip (1 to 3), the target
+``t`` and the sampling position ``w``. On trip 3 stage I1 also picks the
+farthest sample of the footprint (2 bits), which travels on to W. At W a slot
+on trip 1 or 2 goes round with ``w(k)`` as its new position. A slot on trip
+3 leaves: ``w(3)``, its position ``w(2)`` and the farthest-sample index go to
+the fill selector, and the slot is free in the same cycle.
+
+All lanes run in lockstep with the same slot in the same stage. A pixel
+inserted at W in cycle ``T`` reads the SRAM in cycles ``T+1``, ``T+9`` and
+``T+17``, leaves at W in cycle ``T+24``, and its slot can take a new pixel in
+that same cycle. A lane therefore finishes a pixel every three cycles, and
+four lanes give a peak of 4/3 pixel per cycle.
+
+Data registers are gated by ``fxe_clock_gate`` with the valid bit of the
+slot that enters the stage as enable and ``scan_en`` as test enable. The
+valid and trip bits, the counters and every other control register are on the
+free-running clock and reset synchronously. Data registers qualified by a
+valid bit are not reset, because ASAP7 scan flops have no reset and a reset
+gate on every data bit costs area and time for no function.
+
+Fill selector
+~~~~~~~~~~~~~
+
+One per lane, at the lane exit. In one cycle it computes the residual, the
+disocclusion flag and the result word, which it registers. It therefore adds
+one cycle between the lane exit and the packer.
+
+Pixel dispatcher
+~~~~~~~~~~~~~~~~
+
+The dispatcher is the one control unit. It holds the active configuration,
+counts tiles and frames, tells the loader which refill to do, inserts pixels
+and keeps the output credits.
+
+* Pixels of a tile are numbered in raster order (pixel ``n`` is ``i = n & 15``,
+  ``j = n >> 4``). Group ``g`` is pixels ``L g`` to ``L g + L - 1`` of a lane
+  count ``L``, and lane ``l`` takes pixel ``L g + l``. With ``L`` = 3 or 5 the
+  last group of a tile holds one pixel only.
+* A group is inserted when the slot that reaches W next cycle is free in
+  every lane and enough credits are free. The dispatcher mirrors each slot's
+  trip count, so it knows this one cycle ahead and registers the insertion.
+* After the last group of a tile is inserted in cycle ``T``, its last SRAM
+  read is in cycle ``T+17``. From cycle ``T+18`` the SRAM pins belong to the
+  loader, which writes the next tile's refill. The next tile's first group is
+  inserted once the last word is written.
+* At the end of a frame the dispatcher also waits until every slot and fill
+  selector is empty, so that the next frame can take a new active
+  configuration.
+
+A tile of 256 pixels is inserted in 8 rounds of 8 groups, so the last group
+goes in 175 cycles after the first. With the 18-cycle read drain and a step
+refill of about 36 cycles, a tile takes about 230 cycles, which is 1.11
+pixel per cycle. The full reload of the first tile of a tile row adds about
+230 cycles once per 135 tiles at 2160 pixels, under 1%.
+
+Output credits
+~~~~~~~~~~~~~~
+
+Room in the packer is reserved when a group is inserted. The dispatcher holds
+credits counted in results. A group takes as many credits as it has pixels,
+and a credit of four returns for every beat that leaves on the result stream.
+The packer's buffer holds ``3 L`` beats, which is ``12 L`` results.
+
+For four lanes the loop is as follows. A group inserted in cycle ``T`` leaves
+the lane in ``T+24``, the fill selector registers it in ``T+25``, the packer
+puts it on the port in ``T+26``, and with ``result_tready`` high the beat
+leaves at the end of ``T+26``. The credit pulse is registered into ``T+27``,
+where the dispatcher adds it to the free count when it decides the insertion
+for ``T+28``. Between ``T`` and ``T+27`` at most 12 groups are inserted (8 in
+one round and 4 of the next), so 12 beats of credit never throttle the lanes
+while ``result_tready`` is high. When the warp unit stalls, insertion stops
+and every pixel in flight still has room.
+
+Output packer
+~~~~~~~~~~~~~
+
+The packer collects the results of a group in pixel order and writes them to
+the result stream, four results a beat. With four lanes a group is one beat.
+With three or five lanes a result buffer regroups them. The buffer is a FIFO
+whose head register drives the result ports. A beat that is offered
+(``result_tvalid`` high) stays unchanged until it is accepted. The dispatcher
+tags the groups with start of frame, end of tile and eye, and the packer
+places the tags on the beat that holds the group's first result (start of
+frame, eye) or last result (end of tile).
+
+Tile loader
+~~~~~~~~~~~
+
+The loader takes the tile stream through a one-beat staging register, so
+``tile_tready`` is registered. It holds a carry register per row and two
+bank writers, one per bank, each of which takes one staged beat and writes
+its four words in four cycles. Every lane's SRAMs get the same writes through
+per-lane broadcast registers beside the SRAM pins. The staging, writer and
+carry registers are clock gated.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+The ring node on ``clk_ring`` holds a 47-bit shift segment and the shadow
+registers (the fields are listed in the interface specification). The core
+domain copies the shadow registers into a pending set, which becomes the
+active set at the next frame start.
+
+* The ring node flips a configuration toggle whenever the shadow registers
+  are written, in its first cycle after a ring reset, and in answer to a core
+  request. The shadow registers change only in a cycle in which the toggle
+  flips, and stay stable for at least one ring period afterwards.
+* The toggle passes a two-flop synchronizer into ``clk_core``. A change of
+  the synchronized toggle copies the shadow registers into the pending set
+  (a qualified crossing). The copy is taken two core cycles after the toggle
+  changes, well inside the ring period.
+* After a core reset the core raises a request level, which passes a
+  two-flop synchronizer into ``clk_ring``. The ring node answers a rising
+  request with a toggle flip, so the core always gets the programmed values.
+
+Clocks, resets and modes
+------------------------
+
+========== ============================ ========================= ============================
+clock      functional period            shift period              domain
+========== ============================ ========================= ============================
+clk_core   1.0 ns                       10 ns                     everything but the ring node
+clk_ring   20 ns                        20 ns                     ring node and shadow registers
+========== ============================ ========================= ============================
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps on
+``clk_core`` and 0.4 ns on ``clk_ring``, and hold uncertainty is 10 ps on
+both.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ring_n`` are active low and may be asserted and
+released at any time. Each passes a two-flop synchronizer in its own domain,
+and every control register resets synchronously.
+
+* The core reset is stretched inside the block to 128 core cycles after the
+  synchronized release. The request level to the ring is low during the
+  stretch, so the ring always sees it fall and rise again, however short the
+  reset at the pin was (six ring periods against the three that the
+  synchronizer and edge detector need).
+* After the stretch the core waits with ``tile_tready`` low until the ring's
+  answer has copied the shadow registers into the pending set. The first frame
+  after a core reset therefore always runs with the programmed
+  configuration. This takes about four ring periods.
+* A core reset abandons the frame in progress. The lanes, the packer buffer
+  and the credits are cleared, ``result_tvalid`` and ``tile_tready`` are low
+  during the reset, and after it the loader accepts and drops beats until one
+  carries start of frame.
+* A ring reset returns the shadow registers and the segment to their
+  defaults and holds ``ring_out_*`` low. In its first cycle after the reset
+  the ring node flips the toggle, so the core copies the defaults into the
+  pending set, and they become active at the next frame start. The frame in
+  progress keeps its active configuration.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` mode ``scan_en`` is 1 and
+both clocks run at their shift periods. The block has full mux scan with
+ASAP7 ``SDFH`` cells (QN only, so chains invert), inserted after the
+floorplan and stitched by location after the first global placement: eight
+chains on ``clk_core`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on
+``clk_ring`` (``scan_in[8]``, ``scan_out[8]``). No chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` as test enable.
+
+Sizes and margins
+-----------------
+
+* Throughput: peak ``L * 8 / 24`` pixels per cycle, 4/3 at four lanes, and
+  about 1.11 sustained (see the dispatcher). The need of two 2160 x 2160
+  panels at 90 Hz is 0.84 Gpixel/s, which is 0.84 pixel per cycle at 1 GHz.
+* Three lanes peak at exactly 1.0 and sustain about 0.85, so they cannot meet
+  the 1.33 target. The RTL accepts 3 to 5 lanes. The lane count is set from
+  the first synthesis (see the run records).
+* The read cycle carries the SRAM access of 218 ps, derated by 10% to 240 ps
+  because the SRAM has only a typical view, the wire to the read register and
+  its setup.
+* Port budgets: the tile stream has 400 ps outside the block and 600 ps
+  inside, the result stream 450 ps outside and 550 ps inside, less 30 ps of
+  uncertainty and the derates.
