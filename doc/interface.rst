@@ -64,7 +64,8 @@ Tiles come in raster order, and each tile's data is one refill.
   sends another count gets an undefined window but never a hang.
 * ``tile_tuser[0]`` (start of frame) is set on the first beat of a frame and
   on no other beat. ``tile_tuser[1]`` (eye) is taken from the start-of-frame
-  beat and repeated on the result stream for the whole frame.
+  beat and repeated on the result stream for the whole frame. It is ignored
+  on every other beat.
 * Window samples that lie outside the frame are edge copies, which the reader
   supplies.
 

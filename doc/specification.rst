@@ -83,13 +83,14 @@ Sampling at ``w = (wx, wy)``:
 Interpolation, for each motion component separately (all integer, exact
 until the one rounding)::
 
-    top    = 32 a + fx (b - a)                 17 bits signed
+    top    = 32 a + fx (b - a)                 16 bits signed
     bottom = 32 c + fx (d - c)
-    sum    = 32 top + fy (bottom - top)        22 bits signed, 1/1024 step
+    sum    = 32 top + fy (bottom - top)        21 bits signed, 1/1024 step
     v      = (sum + 512) >> 10                 11 bits signed, steps
 
 ``>>`` is an arithmetic shift, so the rounding is half up (towards plus
-infinity). ``v`` always lies between -1024 and 1023.
+infinity). The widths are those of the results, and each product needs one
+bit more than its result. ``v`` always lies between -1024 and 1023.
 
 Phase scaling and the new position::
 
@@ -116,7 +117,14 @@ threshold.
   depth is strictly greater, so ties go to the earlier one. With the winner
   at footprint offset ``(ox, oy)`` (0 or 1 each), the result is
   ``(32 (xi + ox) + OX, 32 (yi + oy) + OY)``, with ``xi, yi`` taken from
-  ``w(2)``, each axis clamped to ``0 .. FW - 1`` and ``0 .. FH - 1``.
+  ``w(2)``, each axis limited to ``FW - 1`` and ``FH - 1``.
+
+The fill position is never below zero, because ``w(2)`` lies in the frame
+and ``OX`` and ``OY`` are multiples of 32, so only the upper limit is
+applied. With edge copies outside the frame the upper limit never acts
+either, since the edge sample and its copy have equal depths and the tie
+goes to the sample inside the frame. It acts only when the reader sends
+samples outside the frame that are not edge copies.
 
 The result word holds x in bits 14:0, y in bits 30:16 and the disocclusion
 flag in bit 31. Bit 15 is zero.

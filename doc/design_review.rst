@@ -1,0 +1,163 @@
+Sancerre-FXE design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it, and later against further cases that were found by reading the plan and
+the requirements. Each row gives the failing case, its severity, the fix that
+the specification now carries, and the test or run that shows it. Runs of the
+testbench are named by their ``+test`` plusarg (see the verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Credits taken at lane exit with a two-beat packer: eight groups finish
+       on eight consecutive cycles, a credit needs at least three cycles to
+       return, and the rate falls to 0.8 pixel per cycle. Checking room
+       without credits drops the beats in flight when ``result_tready``
+       falls.
+     - critical
+     - Room is reserved when a group is inserted. The buffer holds every
+       group in flight plus the credit loop, 12 beats at four lanes
+       (specification, Output credits).
+     - ``workload`` prints peak and sustained throughput. ``stalls`` and
+       ``long_stalls`` check that no beat is lost or reordered.
+   * - R2
+     - A step refill that wrote the new words into the physical columns that
+       fall out (O to O+3) leaves new column 27 unwritten, so footprints at
+       columns 27 to 30 on every later tile of a row read wrong words.
+     - major
+     - New columns 27 to 30 go to physical O+31, O, O+1 and O+2, and the
+       offset then becomes O+4 (specification, Refills).
+     - ``window``: a field whose samples encode their own column and row,
+       with footprints at window columns 27 to 30 on later tiles, checked
+       bit for bit against the model.
+   * - R3
+     - Choosing the lane count by the cell count nearest 50,000 can choose
+       three lanes, which miss both throughput targets, or five, which the
+       four-corner floorplan cannot hold.
+     - major
+     - Four or five lanes, whichever is nearer 50,000 placed cells. Three
+       stay legal in the RTL only. A five-lane choice redraws the floorplan
+       first. The refill starts after the last read of a tile.
+     - First synthesis records both counts in the run records. The
+       floorplan check compares the macro count with the pair sites.
+   * - R4
+     - A clamp to the window alone lets a pixel at the frame's first tile
+       with outward motion land at a negative position, which wraps in
+       unsigned 12.3.
+     - major
+     - The clamp range is the intersection of the window and the frame
+       (specification, Frame, tiles and window).
+     - ``edges``: frames of 1 x 1, 2 x 2 and 256 x 1 tiles with outward
+       motion at every edge, and a testbench assertion that every result
+       lies inside the frame.
+   * - R5
+     - A core reset during a full reload, with the reader holding a beat
+       valid, misframes every later tile.
+     - major
+     - After a core reset the loader drops beats until a start of frame. A
+       start of frame in mid-frame abandons the old frame.
+     - ``reset_core``: core reset during a full reload and during a step
+       refill with the reader holding valid, and a start of frame offered in
+       the first cycle after the reset.
+   * - R6
+     - Clock gates enabled by a stage's own valid bit held that valid bit
+       through a reset, so a ghost slot circulated forever.
+     - major
+     - Valid, trip and every control register are on the free-running clock.
+       Only data registers are gated, by the valid bit entering the stage.
+     - The four-state check (no control output unknown after reset) and
+       ``reset_core`` with slots in mixed states.
+   * - R7
+     - All lane pipeline registers in the 20 um channel would fill it to 58%
+       before any logic, and about 970 nets would cross each channel mouth.
+     - major
+     - Only the pin-facing registers stand in the channel. The later stages
+       get an open region in front of the channel mouth, kept free of other
+       units.
+     - First placed netlist: each lane's cell area in its channel and region
+       and the congestion at the four channel mouths, in the run records.
+   * - R8
+     - An SRAM fed along 42 um of M5 alone drops about 47 mV, 6.7% against
+       the 2% limit.
+     - major
+     - Every SRAM gets a macro grid of M5 and M6 straps at the core pitch.
+     - Grid-only IR estimate on the floorplan with 3 mW per SRAM, then the
+       sign-off IR check.
+   * - R9
+     - The search indices allowed two readings, so a model and the RTL could
+       fill from different footprints.
+     - minor
+     - Trip k samples w(k-1) and computes w(k). The fill uses the footprint
+       read at w(2) (specification, Search arithmetic).
+     - ``fill`` and the model's own tests: a non-uniform field with w(1)
+       different from w(2) and the residual above the threshold.
+   * - R10
+     - A ring reset after an even number of updates left the toggle at its
+       reset value, so the core never saw the defaults. A one-cycle core
+       request can be missed by the ring clock.
+     - minor
+     - The ring node flips the toggle in its first cycle after a ring reset.
+       The core's request is a level held until the ring answers.
+     - ``reset_ring`` after two updates, and ``reset_core`` with the
+       programmed values checked afterwards.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - A start of frame in mid-frame abandons groups that hold credits, and
+       credits returned only by departing beats are lost. After a few
+       restarts the dispatcher can never insert again.
+     - major
+     - After an abandon every credit is free again, once the packer has
+       emptied (interface specification, Where requests meet).
+     - ``restart``: several restarts in a row, one of them with
+       ``result_tready`` low.
+   * - S2
+     - A frame that starts in the first cycle after a core reset ran with
+       the default configuration, because the ring's answer arrives about
+       50 core cycles later.
+     - major
+     - ``tile_tready`` stays low after a core reset until the ring's answer
+       has been copied into the pending set (interface specification,
+       Resets).
+     - ``reset_core``: a start of frame offered in the first cycle after the
+       reset, and that frame checked with the programmed configuration.
+   * - S3
+     - A core reset shorter than a ring period leaves the request toggle
+       where it was, so the ring never answers and the core keeps its
+       defaults.
+     - major
+     - The core reset is stretched to 128 core cycles, and the request is a
+       level that is low during the stretch (specification, Resets).
+     - ``reset_core``: short core resets after one and after two ring
+       updates.
+   * - S4
+     - Abandoning a frame while a result beat is offered and stalled would
+       withdraw or change that beat, which AXI4-Stream forbids.
+     - major
+     - The offered beat is held until accepted, and only the results behind
+       it are dropped. At most one beat of the old frame precedes the new
+       start of frame.
+     - ``restart`` with ``result_tready`` held low during a restart, and the
+       stability assertion on every offered beat.
