@@ -210,7 +210,12 @@ The slot state that every stage carries is valid, trip (1 to 3), the target
 farthest sample of the footprint (2 bits), which travels on to W. At W a slot
 on trip 1 or 2 goes round with ``w(k)`` as its new position. A slot on trip
 3 leaves: ``w(3)``, its position ``w(2)`` and the farthest-sample index go to
-the fill selector, and the slot is free in the same cycle.
+the fill selector, and the slot is free in the same cycle. A flush clears
+every slot, including a pixel inserted in the same cycle. Each lane registers
+the phase once ahead of its P1 multiplier.
+
+A read and a write never meet on a bank, so the word that an SRAM returns
+during a write is never used.
 
 All lanes run in lockstep with the same slot in the same stage. A pixel
 inserted at W in cycle ``T`` reads the SRAM in cycles ``T+1``, ``T+9`` and
