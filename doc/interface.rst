@@ -124,8 +124,13 @@ bits      field                                    reset   meaning
 
 The segment and the shadow registers reset to these values on a ring reset.
 The core copies the shadow registers into a pending set a few core cycles
-after each update. The pending set becomes the active set when a frame
-starts, so a frame always runs with one configuration.
+after each update. The pending set becomes the active set when the
+dispatcher starts a frame, so a frame always runs with one configuration.
+The dispatcher starts a frame after the start-of-frame beat has been
+accepted and the previous frame has left the lanes. An update whose copy
+completes before the start-of-frame beat is accepted therefore always applies
+to that frame, and one whose copy completes after the frame's first result
+beat never does.
 
 Resets
 ------
@@ -134,8 +139,9 @@ No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone (``rst_core_n``):
 
-* ``tile_tready`` and ``result_tvalid`` fall within two core cycles of the
-  reset at the pin, and stay low for the reset and its 128-cycle stretch.
+* ``tile_tready`` and ``result_tvalid`` are low from the third rising edge
+  of ``clk_core`` after ``rst_core_n`` falls (two synchronizer stages and the
+  synchronous reset), and stay low for the reset and its 128-cycle stretch.
 * The frame in progress is abandoned. No result of it appears afterwards,
   even a beat that was offered and not yet accepted.
 * After the stretch the core requests the configuration from the ring node
@@ -147,8 +153,11 @@ Core reset alone (``rst_core_n``):
 
 Ring reset alone (``rst_ring_n``):
 
-* ``ring_out_data``, ``ring_out_shift`` and ``ring_out_update`` are low
-  during the reset, and the ring inputs are ignored.
+* ``ring_out_data``, ``ring_out_shift`` and ``ring_out_update`` are low from
+  the third rising edge of ``clk_ring`` after ``rst_ring_n`` falls. The ring
+  inputs are ignored until the reset has passed the synchronizer: the node
+  acts on inputs sampled from the third ``clk_ring`` edge after
+  ``rst_ring_n`` rises.
 * The segment and the shadow registers return to their reset values, and
   the core copies them into the pending set. The frame in progress keeps its
   active configuration, and the defaults take effect at the next frame start.
@@ -175,7 +184,8 @@ start of frame in mid-frame                  The old frame is abandoned. A resul
                                              until it is accepted, the results behind it are dropped, and all
                                              credits are free again once it has gone. The new frame starts
                                              with the start-of-frame beat. At most one beat of the old frame
-                                             precedes the new frame's first beat.
+                                             appears on the result stream after the start-of-frame beat has
+                                             been accepted on the tile stream.
 beat without start of frame between frames   Accepted and dropped.
 ring update and shift on the same edge       The shadow registers get the segment before the shift.
 core reset and ring answer in flight         The core reset is stretched, so the ring sees the request fall

@@ -577,8 +577,10 @@ module fxe_search_lane (
   end
 
   // DISPATCHER CONTRACT
-  insert_into_free_slot : assert property (@(posedge clk) disable iff (rst) !(ins_valid & continuing & !flush));
-  no_read_during_write0 : assert property (@(posedge clk) disable iff (rst) !(a_valid_q & wr0_en_q));
-  no_read_during_write1 : assert property (@(posedge clk) disable iff (rst) !(a_valid_q & wr1_en_q));
+  // Checked only once a known reset has been applied, because the state is
+  // arbitrary before it.
+  insert_into_free_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ins_valid & continuing & !flush));
+  no_read_during_write0 : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_valid_q & wr0_en_q));
+  no_read_during_write1 : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_valid_q & wr1_en_q));
 
 endmodule
