@@ -1,0 +1,203 @@
+Sancerre-FXE verification
+=========================
+
+The testbench ``fxe_tb`` (``tb/fxe_tb.sv``) drives one instance of ``fxe``
+with its default lane count through its ports only, as the frame-buffer reader,
+the color warp unit and the configuration host would. It was written from the
+Sancerre-FXE specification and the Sancerre-FXE interface specification, and it
+takes every expected result from the test cases in ``tests/cases/``, which the
+reference model writes. The SRAMs are simulated with ``tb/fakeram_256x64.v``.
+
+Testbench
+---------
+
+Each run reads one case: ``frames.hex`` (the 47-bit configuration segment of
+each frame and the number of tile-stream beats sent for it), ``stim.hex``
+(every tile beat) and ``expect.hex`` (all ``W * H * 64`` result beats of every
+frame). A frame that is sent with fewer beats than a full frame is cut off by
+the next start of frame, and only a prefix of its results may appear.
+
+* ``clk_core`` runs at ``+period_ns`` (1.0 ns by default). ``clk_ring`` runs
+  at 20.04 ns from an offset of 3.14 ns, so its edges walk across the core
+  cycle instead of keeping one phase.
+* Both resets are asserted together at power-on, and the core is released
+  300 ns before the ring, so the core must wait for the ring node.
+* The reader offers the case's beats in order. The warp-unit side drives
+  ``result_tready``. Both change a fifth of a core period after the rising
+  edge, and every handshake is sampled at the edge.
+* The host programs a frame's segment before its start of frame: 47 shift
+  cycles, bit 0 first, and a one-cycle update pulse. Inputs change 1 ns after
+  the falling ring edge. When the next frame needs another segment, its bits
+  are shifted in at once and the update is held back until the running frame
+  has given its first result beat, so the update lands in the middle of it.
+* A small model of the search arithmetic computes tile (0, 0) of a frame from
+  its full reload. It checks itself against the case's first tile before it is
+  used, and gives the expectation of the default-configuration frame in the
+  ring reset run, which no case holds.
+
+Every run ends with ``BENCH PASS`` or with ``ERROR`` and ``BENCH FAIL`` at the
+first fault found, and prints ``FIGURE cycles``. A watchdog fails the run after
+6,000 core cycles without a transfer on either stream (waits for the ring or a
+reset excepted) or after 4 ms of simulated time.
+
+Checks on every run
+-------------------
+
+=============================================== ====================================================================
+check                                           rule
+=============================================== ====================================================================
+result beats                                    All 131 bits of every accepted beat equal the expected beat. An
+                                                unexpected, missing, reordered or extra beat fails. A start of
+                                                frame may skip only frames that were cut off or reset.
+position inside the frame                       Every result has ``x <= FW - 1`` and ``y <= FH - 1`` for the
+                                                frame's own configuration.
+offered beat held                               While ``result_tvalid`` is high and ``result_tready`` low, the
+                                                beat stays unchanged and valid until it is accepted (not across a
+                                                core reset).
+restart                                         After a start of frame is accepted in the middle of a cut-off
+                                                frame, at most one further beat of that frame is accepted.
+core reset                                      ``tile_tready`` and ``result_tvalid`` are low from the second
+                                                core edge after the assertion until 128 core cycles after the
+                                                release. Beats accepted in those two edges are still checked.
+                                                Afterwards the first beat must carry start of frame.
+both resets together                            ``tile_tready`` stays low while the ring node is in reset.
+unknown control outputs                         After reset has acted, ``tile_tready``, ``result_tvalid``,
+                                                ``result_tlast`` and ``ring_out_*`` are never X or Z, and an
+                                                offered beat has no unknown bit.
+ring outputs                                    ``ring_out_shift`` and ``ring_out_update`` equal the inputs two
+                                                ring cycles earlier, and are low for inputs taken while
+                                                ``rst_ring_n`` was asserted. All three outputs are low from the
+                                                second ring edge of a ring reset on.
+ring data                                       The bits on ``ring_out_data`` while ``ring_out_shift`` is high
+                                                are exactly the previous segment, bit 0 first, 47 of them, with
+                                                one ``ring_out_update`` pulse per update.
+=============================================== ====================================================================
+
+Runs
+----
+
+These are the plusargs of the bench in ``design.json``. Each takes under
+2 seconds in Verilator, about 5 seconds for all of them.
+
+== ====================================== ============================================ ================================ ==================
+#  plusargs                               drives                                       checks beyond the common ones    covers
+== ====================================== ============================================ ================================ ==================
+1  ``+test=workload +case=workload``      both eyes of the 2160 x 32 pixel strip,      ``FIGURE                         R1, R3
+                                          reader always valid, ``result_tready``       sustained_pixels_per_cycle``
+                                          high                                         (all pixels over the cycles
+                                                                                       from the first tile beat to
+                                                                                       the last result beat) and
+                                                                                       ``FIGURE
+                                                                                       peak_pixels_per_cycle`` (best
+                                                                                       96-cycle window)
+2  ``+test=stalls +case=random            ``result_tready`` high 65% of cycles at                                       R1, R9
+   +seed=1``                              random, reader gaps of 1 to 4 cycles
+                                          before a quarter of the beats
+3  ``+test=long_stalls +case=random       ``result_tready`` low for 200 to 800         at least one long stall and one  R1
+   +seed=2``                              cycles at random, reader gaps of 200 to      long gap happened
+                                          600 cycles, with the short gaps of run 2
+4  ``+test=core_reset +case=reset         short core resets (3.3 ns, between two       every frame after a reset is     R5, R6, R10
+   +seed=3``                              ring edges) after one and after two ring     bit-exact with the programmed
+                                          updates, then 40-cycle resets while the      segment, which differs from the
+                                          reader holds beat 40 of the second row's     defaults
+                                          full reload, after the first beat of a
+                                          step refill (slots still in flight), and
+                                          in the middle of the second tile. The
+                                          reader holds a beat valid through each
+                                          reset and offers the frame's start again
+                                          in the first cycle after it (after a
+                                          short reset, six beats of the old frame
+                                          first, which must be dropped).
+5  ``+test=ring_reset +case=reset         the ring programmed twice, a ring reset in   frame 0 unaffected, the next     R10
+   +seed=4``                              the middle of frame 0, an update pulse in    frame (tile (0, 0) only) equal
+                                          the first ring cycle after the release,      to the bench model with the
+                                          then a frame with the defaults, then the     defaults
+                                          rest of the case reprogrammed
+6  ``+test=config +case=config``          a different segment for each frame, each     at least one update landed       interface, where
+                                          update landing in the middle of the frame    while a frame was on the         requests meet
+                                          before                                       result stream
+7  ``+test=restart +case=restart          starts of frame in the middle of frames,     one restart accepted with a      interface, where
+   +seed=5``                              several in a row. The first restart that     result beat held, and the last   requests meet
+                                          can take one is made with                    frame complete
+                                          ``result_tready`` low from the start of
+                                          the cut-off frame's last refill until 100
+                                          cycles after the new start of frame. Three
+                                          beats without start of frame are sent
+                                          after a complete frame.
+8  ``+test=edges +case=edges``            first and last tile columns and rows,                                         R4
+                                          motion pointing out of the frame, frames
+                                          of 256 x 1 and 1 x 256 tiles
+9  ``+test=fill +case=fill``              fields that drive the residual above the                                      R9
+                                          threshold, depth ties
+10 ``+test=window +case=window``          footprints at window columns 27 to 30 on                                      R2
+                                          later tiles, window bases at both limits
+11 ``+test=stalls +case=window            back-pressure and reader gaps of run 2 on                                     R1, R2
+   +seed=6``                              rows of eight tiles
+== ====================================== ============================================ ================================ ==================
+
+Findings R7 and R8 of the design review concern placement and the power grid
+and are not covered by the testbench.
+
+Four-state check and other lane counts
+--------------------------------------
+
+The same bench runs in the four-state simulator, where registers start
+unknown. The short four-state check is run 9 limited to one frame, with
+``+xcheck`` added, which also requires ``result_tuser`` to be known after
+reset. It was seen to fail on a copy of the RTL, made under ``build/`` only,
+whose output packer no longer resets its head valid register: ``result_tvalid
+x`` at 3.5 ns. That trial allowed the outputs three core edges to fall,
+because the RTL as it stands needs them (see below).
+
+Runs 10 and 11 also run at three and five lanes. The simulator sets ``LANES``
+on a second top, ``tb/fxe_tb_lanes.sv``, whose defparam carries it into the
+bench's instance. These runs are outside sign-off, because the sign-off bench
+never overrides a parameter.
+
+Running
+-------
+
+``bench/bench.mk`` builds and runs everything, on cores 0 and 1 by default
+(``BENCH_CORES``). Output stays in ``build/bench/``.
+
+==================== ============================================================
+target               runs
+==================== ============================================================
+``bench``            every run of ``design.json`` in Verilator, with the time of
+                     each
+``bench-four-state`` every run of ``design.json`` in the four-state simulator
+``bench-xcheck``     the four-state check
+``bench-lanes``      runs 10 and 11 at three and five lanes
+==================== ============================================================
+
+The kit ships the clock gate's Verilog only in the RVT flavor. The build copies
+it under the LVT names that the RTL instantiates.
+
+Readings of the specification
+-----------------------------
+
+The bench holds the RTL to these readings, which the specification leaves
+open. Each makes a run fail on the RTL as it stands.
+
+* "Within two core cycles of the reset at the pin" is counted in time from
+  the assertion, so the outputs must be low after the second rising edge.
+  The RTL lowers ``result_tvalid`` after the third (run 4), and its outputs are
+  unknown until then in the four-state simulator.
+* "At most one beat of the old frame precedes the new frame's first beat" is
+  counted from the handshake of the new start of frame on the tile stream.
+  The RTL gives two beats when ``result_tready`` is high (run 7).
+* The first ring cycle after a ring reset is the first rising edge after
+  ``rst_ring_n`` rises, and an update in it must act. The RTL ignores the ring
+  inputs for two ring cycles after the release (run 5).
+
+Not covered
+-----------
+
+* An update in the same core cycle as a frame start, and an update and a shift
+  on the same ring edge. The bench keeps them apart, and the first cannot be
+  aimed from the ports.
+* A core reset while the ring's answer to an earlier core reset is in flight
+  is reached only by chance in run 4.
+* Scan shift (``scan_en`` stays 0). The scan chains have their own simulation.
+* Throughput at three and five lanes is printed but not held to a goal.
+* Gate-level runs are left to sign-off.
