@@ -1,0 +1,76 @@
+lassign $argv job_dir netlist stages libraries
+set removed_ports [lrange $argv 4 end]
+
+# eqcheck refuses inputs in its working folder and paths through links, so the job is
+# written to the real folder and its inputs one folder below.
+set job_dir [file normalize $job_dir]
+file mkdir $job_dir/in
+
+# NETLIST
+# Outputs that layout rewires (scan_out once the chains are stitched) are taken off the
+# copy, as --remove-port takes them off the reference.
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+foreach port $removed_ports {
+    regexp -indices {module\s+\S+\s*\([^;]*\);} $text header
+    set head [string range $text 0 [lindex $header 1]]
+    regsub "\[,\\s\]+\\m$port\\M" $head "" head
+    set text "$head[string range $text [expr {[lindex $header 1] + 1}] end]"
+    set output "\\moutput(\\s+\\\[\[^\]\]*\\\])?\\s+$port\\s*;"
+    if {[regexp "\\mwire(\\s+\\\[\[^\]\]*\\\])?\\s+$port\\s*;" $text]} {
+        regsub $output $text "" text
+    } else {
+        regsub $output $text "wire\\1 $port;" text
+    }
+}
+set channel [open $job_dir/in/net.v w]
+puts -nonewline $channel $text
+close $channel
+
+file delete -force $job_dir/in/stages
+if {$stages ne "" && [file isdirectory $stages]} {
+    file copy $stages $job_dir/in/stages
+}
+
+# JOB
+set channel [open $libraries]
+set liberty [lmap path [split [string trim [read $channel]] "\n"] { string cat ' [file normalize $path] ' }]
+close $channel
+
+set job [open $job_dir/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'fxe'"
+puts $job "verilog_design2_top: 'fxe'"
+puts $job "liberty_files: \[[join $liberty {, }]\]"
+puts $job "mode: replace"
+
+# An x that the reference keeps (a read past the end of an array, say) takes any value in the
+# netlist, so such findings need dont_care.
+set golden_x free
+if {[file exists $job_dir/in/ref.findings]} {
+    set channel [open $job_dir/in/ref.findings]
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex [split $line " "] 0] in {x undriven full_case parallel_case}} {
+            set golden_x dont_care
+        }
+    }
+    close $channel
+}
+puts $job "golden_x: $golden_x"
+puts $job "coarse_cells: true"
+puts $job "clock: \['clk_core', 'clk_ring'\]"
+# The glitch rule is off because of the second clock, so glitches and crossings are left to
+# the crossing check of sign-off.
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+if {[file isdirectory $job_dir/in/stages]} {
+    puts $job "hints: \['in/stages'\]"
+}
+puts $job "threads: [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]"
+puts $job "budget_wall_s: 3600"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
