@@ -1,0 +1,98 @@
+# CLOCKS
+set core_period 10000
+set ring_period 20000
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 400 [get_clocks clk_ring]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_ring}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its access time carries 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# MODE
+# Shift mode holds the scan muxes on the chains and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [get_ports tile_tready]
+set_load 10 [get_ports {result_tvalid result_tdata[*] result_tlast result_tuser[*]}]
+set_load 4 [get_ports {ring_out_data ring_out_shift ring_out_update}]
+set_load 4 [get_ports {scan_out[*]}]
+
+# CORE CLOCK PORTS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+# Tile stream, west edge
+set tile_inputs [get_ports {tile_tvalid tile_tdata[*] tile_tlast tile_tuser[*]}]
+set_input_delay {*}$core_clock -max [expr {0.40 * $core_period}] $tile_inputs
+set_input_delay {*}$core_clock -min 0 $tile_inputs
+set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] [get_ports tile_tready]
+set_output_delay {*}$core_clock -min 0 [get_ports tile_tready]
+
+# Result stream, east edge
+set result_outputs [get_ports {result_tvalid result_tdata[*] result_tlast result_tuser[*]}]
+set_input_delay {*}$core_clock -max [expr {0.45 * $core_period}] [get_ports result_tready]
+set_input_delay {*}$core_clock -min 0 [get_ports result_tready]
+set_output_delay {*}$core_clock -max [expr {0.45 * $core_period}] $result_outputs
+set_output_delay {*}$core_clock -min 0 $result_outputs
+
+# Core scan chains, south edge
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_clock -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+
+# RING CLOCK PORTS
+set ring_clock [at_mean_arrival clk_ring]
+
+# Configuration ring, north edge
+set ring_inputs [get_ports {ring_in_data ring_in_shift ring_in_update}]
+set ring_outputs [get_ports {ring_out_data ring_out_shift ring_out_update}]
+set_input_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Ring scan chain, south edge
+set_input_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_clock -max [expr {0.5 * $ring_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+
+# RESETS
+# Each reset is asserted asynchronously and enters only its own two-flop synchronizer.
+# The raw wire is bounded to 1000 ps, one functional core period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# Hold has no meaning for an asynchronous assertion.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# CLOCK CROSSINGS
+# The configuration toggle enters a core synchronizer, and the shadow registers that it
+# qualifies are copied two core cycles after the toggle is first sampled. Bounding both to
+# 1000 ps keeps the copy coherent.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# The clocks are asynchronous, so hold between them is not checked.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# The core request level enters a ring synchronizer and is held until the ring answers.
+# It is bounded to 1000 ps like the other direction.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The clocks are asynchronous, so hold between them is not checked.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,0 +1,88 @@
+{
+  "top": "fxe",
+  "files": [
+    "rtl/fxe_pkg.sv",
+    "rtl/fxe_synchronizer.sv",
+    "rtl/fxe_reset_synchronizer.sv",
+    "rtl/fxe_clock_gate.sv",
+    "rtl/fxe_sram.sv",
+    "rtl/fxe_config_ring.sv",
+    "rtl/fxe_tile_loader.sv",
+    "rtl/fxe_pixel_dispatcher.sv",
+    "rtl/fxe_search_lane.sv",
+    "rtl/fxe_fill_selector.sv",
+    "rtl/fxe_output_packer.sv",
+    "rtl/fxe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "fxe_tb",
+    "files": [
+      "tb/fakeram_256x64.v",
+      "tb/fxe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stalls +case=random +seed=1",
+      "+test=long_stalls +case=random +seed=2",
+      "+test=core_reset +case=reset +seed=3",
+      "+test=ring_reset +case=reset +seed=4",
+      "+test=config +case=config",
+      "+test=restart +case=restart +seed=5",
+      "+test=edges +case=edges",
+      "+test=fill +case=fill",
+      "+test=window +case=window",
+      "+test=stalls +case=window +seed=6"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fxe_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fxe/setup.tcl",
+    "sdc": [
+      "constraints/fxe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,55 @@
+include = "signoff/fxe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/fxe.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxe_shift.sdc"]
+
+# SRAM
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.toggle_q", "u_ring.request_core_q"]
+reason = "the configuration toggle enters the core and the core request level enters the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow_q"]
+reason = "the shadow registers are held while the synchronized configuration toggle enables their copy into the pending set"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and enters only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift the scan mux in front of each first synchronizer stage selects the chain, so the raw reset is not in use there and the scan shift simulation covers the path"
+
+# POWER
+[power]
+workload = "test=workload"
