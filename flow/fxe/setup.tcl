@@ -1,0 +1,167 @@
+# PATHS
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set flow_dir [file normalize [file dirname [info script]]/..]
+set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/fxe.v"}]
+set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/fxe_func.sdc"}]
+set top_module fxe
+
+# LIBRARIES
+# Every flavor is read, because synthesis mixes them.
+set vt_flavors {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_master fakeram_256x64
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+
+set corner SS
+set liberty_files {}
+foreach vt $vt_flavors {
+  set vt_name [dict get $vt_names $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_*.lib.gz]
+  }
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
+}
+lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}   ;# scan and gate cells go in by script
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# FLOORPLAN
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set core_space 2.16                             ;# 8 rows, 40 sites, 45 M4 tracks
+set core_width_target 170.0                     ;# provisional until RTL freeze
+set core_height_target 126.0
+set core_sites [expr {int(round($core_width_target / $site_width))}]
+set core_rows [expr {int(ceil($core_height_target / $row_height))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization_target 56.0
+set utilization_margin 1.0
+set outline_frozen 0
+
+set macro_halo 2.0
+set channel_width 20.0
+set min_row_width 14.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Pairs in lane order: lane, core edge (north or south), core edge (west or east).
+set pair_sites {
+  {0 north west}
+  {1 north east}
+  {2 south west}
+  {3 south east}
+}
+set bank_sides {u_bank0 west u_bank1 east}
+
+# Lane regions sit in front of the channel mouths, a half band high.
+set region_area 1300.0
+set loader_strip 8.0
+set packer_strip 8.0
+
+# PINS
+set pin_edges {
+  tile_*   left
+  result_* right
+  ring_*   top
+  clk_*    bottom
+  rst_*    bottom
+  scan_*   bottom
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set layer_adjustment 0.25
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.30
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.0
+set mesh_width 1.6
+set mesh_pitch 21.6
+set mesh_offset 4.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set sram_m5_offset 2.8                           ;# centres three strap pairs on a bank
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_voltage 0.70
+set macro_power 0.003                           ;# watts per SRAM at full load
+
+# SCAN
+set plain_flop_pattern {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$}
+set scan_flop_format {SDFHx%s_%s}
+set scan_enable_port scan_en
+set core_chains 8
+set scan_chain_clocks {clk_core 8 clk_ring 1}
+set scan_ports {clk_core {0 7} clk_ring {8 8}}
+set synchronizer_patterns {
+  {u_core_reset[./]}
+  {u_ring_reset[./]}
+  {_sync[./]}
+}
+set scan_enable_cluster 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set buffer_pattern {^(BUFx|HB)}
+
+# SLICE PLACEMENT
+# One row a group, matched by a regular expression after the lane prefix, in
+# which LANE stands for the lane number. A channel group stands in the west,
+# centre or east column of its lane's channel, with bit i on the row of pin i
+# of a bank bus (at) or stacked inward from the last pin of that bus (after).
+# Region groups take columns in front of the channel mouth in table order.
+# Instance names may carry the escapes of the netlist (g_lane\[0\]).
+set lane_prefix {g_lane\\?[\[_]LANE\\?[\]_]*[./]u_lane[./]}
+set slice_groups {
+  rd0      {rd0_q}               channel {west   at    u_bank0 rd_out}
+  rd1      {rd1_q}               channel {east   at    u_bank1 rd_out}
+  wr0_data {wr0_data_q}          channel {west   at    u_bank0 wd_in}
+  wr1_data {wr1_data_q}          channel {east   at    u_bank1 wd_in}
+  wr0_addr {wr0_addr_q}          channel {west   at    u_bank0 addr_in}
+  wr1_addr {wr1_addr_q}          channel {east   at    u_bank1 addr_in}
+  wr0_en   {wr0_en_q}            channel {west   at    u_bank0 we_in}
+  wr1_en   {wr1_en_q}            channel {east   at    u_bank1 we_in}
+  a_pos_x  {a_pos_x_q}           channel {centre at    u_bank0 addr_in}
+  a_pos_y  {a_pos_y_q}           channel {centre after u_bank0 wd_in}
+  a_ctrl   {a_(valid|trip)_q}    channel {centre after u_bank0 rd_out}
+  a_target {a_target_[xy]_q}     region  {}
+  r        {r_[a-z0-9_]+_q}      region  {}
+  i1       {i1_[a-z0-9_]+_q}     region  {}
+  i2       {i2_[a-z0-9_]+_q}     region  {}
+  i3       {i3_[a-z0-9_]+_q}     region  {}
+  p1       {(p1_[a-z0-9_]+|phase)_q} region {}
+  p2       {p2_[a-z0-9_]+_q}     region  {}
+  w        {w_[a-z0-9_]+_q}      region  {}
+}
+set channel_column_margin 0.4                   ;# from the halo edge, microns
+set region_column_pitch 2.7
+set slice_tolerance_rows 2
+
+# PLACEMENT
+set place_density 0.68
+set congestion_mouth_depth 10.0

@@ -1,0 +1,168 @@
+# Endpoints that only a set_max_delay from an asynchronous input reaches (the
+# reset synchronizers' first stages) are listed by check_setup although the
+# bound times them, so they count as constrained when a path-delay path ends there.
+proc count_unconstrained {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {[string trim $text] eq ""} {
+    return 0
+  }
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $text -> count]} {
+    error "$report: no count of unconstrained endpoints"
+  }
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {![string match "  *" $line] || [string match */SI $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set paths [find_timing_paths -to $pins -path_delay max]
+    foreach path $paths {
+      if {[$path is_path_delay]} {
+        incr count -1
+        break
+      }
+    }
+  }
+  return $count
+}
+
+proc value_or {values keys default} {
+  if {[dict exists $values {*}$keys]} {
+    return [dict get $values {*}$keys]
+  }
+  return $default
+}
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+
+proc area_um2 {value} {
+  return [expr {[microns [microns $value]]}]
+}
+
+# Guide boxes on vertical layers that cross the line y between x0 and x1.
+proc mouth_crossings {guide_file lanes} {
+  set vertical {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL"} {
+      dict set vertical [$layer getName] [$layer getPitch]
+    }
+  }
+  set crossings {}
+  set stream [open $guide_file]
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] != 5} {
+      continue
+    }
+    lassign $line x0 y0 x1 y1 layer
+    if {![dict exists $vertical $layer]} {
+      continue
+    }
+    dict for {lane geometry} $lanes {
+      lassign [dict get $geometry channel] cx0 - cx1 -
+      set mouth_y [lindex [dict get $geometry mouth] 1]
+      if {$y0 < $mouth_y && $y1 > $mouth_y && $x0 < $cx1 && $x1 > $cx0} {
+        dict incr crossings "$lane $layer"
+      }
+    }
+  }
+  close $stream
+  return [list $vertical $crossings]
+}
+
+proc report_placement {file guide_file} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set lanes [lane_geometry]
+  set out [open $file w]
+
+  # UTILIZATION
+  set areas {cells 0 taps 0 macros 0}
+  set lane_area {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+      dict set areas taps [expr {[dict get $areas taps] + $area}]
+      continue
+    }
+    dict set areas cells [expr {[dict get $areas cells] + $area}]
+    lassign [inst_centre $inst] x y
+    set group [$inst getGroup]
+    set member [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict for {lane geometry} $lanes {
+      set own [expr {$member eq "lane_$lane" ? "lane" : "other"}]
+      foreach part {channel region} {
+        if {[inside $x $y [dict get $geometry $part]]} {
+          dict set lane_area $lane $part $own [expr {[value_or $lane_area [list $lane $part $own] 0.0] + $area}]
+        }
+      }
+      if {$own eq "lane" && ![inside $x $y [dict get $geometry channel]] && ![inside $x $y [dict get $geometry region]]} {
+        dict set lane_area $lane outside [expr {[value_or $lane_area [list $lane outside] 0.0] + $area}]
+      }
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $areas]]
+  puts $out "UTILIZATION"
+  puts $out [format "core_area_um2 %.1f" [area_um2 $core_area]]
+  dict for {kind area} $areas {
+    puts $out [format "%s_area_um2 %.1f" $kind [area_um2 $area]]
+  }
+  puts $out [format "utilization_pct %.2f" [expr {100.0 * $total / $core_area}]]
+  puts $out ""
+
+  # LANE AREA
+  puts $out "LANE AREA (um2 of cell area by cell centre)"
+  puts $out [format "%-5s %10s %10s %10s %10s %10s %10s %10s" lane channel ch_lane ch_other region rg_lane rg_other outside]
+  dict for {lane geometry} $lanes {
+    set row [list $lane]
+    foreach part {channel region} {
+      set box [dict get $geometry $part]
+      lassign $box x0 y0 x1 y1
+      lappend row [area_um2 [expr {double($x1 - $x0) * ($y1 - $y0)}]]
+      foreach own {lane other} {
+        lappend row [area_um2 [value_or $lane_area [list $lane $part $own] 0.0]]
+      }
+    }
+    lappend row [area_um2 [value_or $lane_area [list $lane outside] 0.0]]
+    puts $out [format "%-5s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" {*}$row]
+  }
+  puts $out ""
+
+  # CHANNEL MOUTHS
+  lassign [mouth_crossings $guide_file $lanes] vertical crossings
+  puts $out "CHANNEL MOUTHS (global route guides crossing each mouth, against tracks)"
+  puts $out [format "%-5s %-6s %8s %8s %8s" lane layer nets tracks usage_pct]
+  dict for {lane geometry} $lanes {
+    lassign [dict get $geometry channel] x0 - x1 -
+    set all_nets 0
+    set all_tracks 0
+    dict for {layer pitch} $vertical {
+      if {$layer in {M1 M9}} {
+        continue
+      }
+      set nets [value_or $crossings [list "$lane $layer"] 0]
+      set tracks [expr {($x1 - $x0) / $pitch}]
+      incr all_nets $nets
+      incr all_tracks $tracks
+      puts $out [format "%-5s %-6s %8d %8d %8.1f" $lane $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    }
+    puts $out [format "%-5s %-6s %8d %8d %8.1f" $lane all $all_nets $all_tracks [expr {100.0 * $all_nets / $all_tracks}]]
+  }
+  close $out
+  set stream [open $file]
+  puts [read $stream]
+  close $stream
+}
