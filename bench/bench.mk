@@ -70,7 +70,7 @@ bench-xcheck: bench-sim4-tool $(BENCH_BUILD)/bench.f $(BENCH_BUILD)/xcheck.txt
 		taskset -c $(BENCH_CORES) $(call sim4,$(BENCH_BUILD)/bench.f,$(BENCH_TOP),$(BENCH_SEED),,)
 
 bench-lanes: bench-sim4-tool $(BENCH_BUILD)/lanes.f $(BENCH_BUILD)/lanes.txt
-	for lanes in 3 5; do \
+	for lanes in 3 4; do \
 		scripts/run_bench.sh $(BENCH_BUILD)/lanes_$$lanes $(BENCH_BUILD)/lanes.txt $(BENCH_PERIOD) \
 			taskset -c $(BENCH_CORES) \
 			$(call sim4,$(BENCH_BUILD)/lanes.f,$(BENCH_TOP) fxe_tb_lanes,$(BENCH_SEED),LANES=$$lanes,) \

@@ -2,7 +2,7 @@
 module fxe
   import fxe_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LANES ?= 5
+THREADS ?= 4
+JOBS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include bench/bench.mk
+
+SIGNOFF_CONFIG := signoff/fxe.toml
+PLACED_DEF := $(PNR_BUILD)/5_place.def
+PLACED_NETLIST := $(PNR_BUILD)/5_place.v
+
+.PHONY: help model cases-check lock function place early floorplan-check placed-equiv ci
+
+help:
+	@echo "make ci          the checks that run on every landing (README, Checks)"
+	@echo "make model       reference model tests and the case files against their generator"
+	@echo "make bench       every testbench run in the two-state simulator"
+	@echo "make synth       synthesis of the RTL (LANES=$(LANES))"
+	@echo "make place       layout through detailed placement"
+	@echo "make early       early sign-off on the placed design"
+
+# REFERENCE MODEL
+model:
+	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
+
+# SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+
+# LAYOUT THROUGH PLACEMENT
+place: $(PNR_BUILD)/5_place.odb
+
+$(PLACED_DEF): $(PNR_BUILD)/5_place.odb
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early
+
+floorplan-check: pnr-check pnr-slice-report
+
+placed-equiv: $(PNR_BUILD)/5_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PNR_BUILD)/equiv EQUIV_REMOVED_PORTS=scan_out
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the last line counts the steps that passed and failed.
+CI_STEPS := model function synth place placed-equiv early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
