@@ -2,7 +2,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
-LANES ?= 4
+LANES ?= 5
 THREADS ?= 4
 SEED ?= 1
 TEST ?= workload
