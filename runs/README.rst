@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is at the SS
+corner in the functional mode, in ps. Placement figures are taken with ideal
+clocks and estimated parasitics, so they say nothing of hold. Areas are the
+standard-cell area without taps, fill and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area um2
+     - record
+   * - r01
+     - 395244a
+     - 4
+     - synthesis
+     - -70
+     - -2,806
+     - not timed
+     - n/a
+     - n/a
+     - 25,381
+     - 3,827
+     - `r01_lane_count`_
+   * - r01
+     - 395244a
+     - 5
+     - synthesis
+     - -99
+     - -4,829
+     - not timed
+     - n/a
+     - n/a
+     - 32,071
+     - 4,858
+     - `r01_lane_count`_
+   * - r02
+     - 3a97025
+     - 4
+     - detailed placement
+     - -20
+     - -208
+     - not timed
+     - not run
+     - not run
+     - 27,754
+     - 4,649
+     - `r01_lane_count`_
+
+.. _r01_lane_count: r01_lane_count.rst
