@@ -2,7 +2,7 @@ Floorplan
 =========
 
 The block is one flat ASAP7 level, ``fxe``. Its layout follows the data flow of
-the search lanes: each lane's SRAM pair sits in a corner of the core, the lane's
+the search lanes: each lane's SRAM pair sits on the north or south core edge, the lane's
 pipeline registers stand in the channel between the two banks and in a fenced
 region in front of the channel mouth, and the shared units fill the middle band.
 The flow scripts find every object by query and take every size from one
@@ -12,8 +12,10 @@ area without editing the stages.
 Outline
 -------
 
-The core is provisional until RTL freeze. It is then fixed so that standard
-cells, taps and macros fill 56% of it, and it never grows after that.
+The outline is provisional until RTL freeze. It is then fixed so that standard
+cells, taps and macros fill 56% of the core, and it never grows after that. The
+settings compute it in one place from the figures below, so freezing it means
+replacing the cell area estimate with the measured one.
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +26,39 @@ cells, taps and macros fill 56% of it, and it never grows after that.
    * - Site
      - 0.054 x 0.270 um
      - ASAP7 7.5-track site
-   * - Core
-     - 169.992 x 126.090 um
-     - 3148 sites by 467 rows, from the 170 x 126 um target
+   * - Standard cells
+     - 5,902 um2
+     - 11,880.2 um2 synthesized at five lanes, less 10 x 702.24 um2 of SRAM, times 1.215
+   * - Taps
+     - 87 um2
+     - measured on the first five-lane floorplan
+   * - Macros
+     - 7,022.4 um2
+     - ten banks of 16.72 x 42.0 um
+   * - Core area
+     - 23,235 um2
+     - the sum of the three over 0.56
+   * - Core width
+     - 180.36 um (3340 sites)
+     - three pairs of 53.44 um and two ring gaps of 10 um
+   * - Core height
+     - 129.06 um (478 rows)
+     - core area over width, rounded up to whole rows
    * - Aspect ratio
-     - 1.35
+     - 1.40
      - within the allowed 1 to 1.5
    * - Core to die margin
      - 2.16 um
      - 8 rows, 40 sites and 45 M4 tracks, so the core origin is on every grid
    * - Die
-     - 174.312 x 130.410 um
+     - 184.68 x 133.38 um
      -
 
-At freeze the row and site counts follow from the placed cell area ``A`` (cells
-and taps) and the macro area of 5,618 um2: the core area is
-``(A + 5618) / 0.56`` at an aspect ratio of 1.35, rounded up to whole rows and
-sites.
+The factor of 1.215 is the ratio of placed to synthesized cell area at four
+lanes (4,648 against 3,827 um2). It covers the scan flops, the ``scan_en`` tree
+and the repair buffers. The width is set by the north edge, which must hold
+three pairs, and the height then follows from the area. A square core is not
+possible, because three pairs alone take 160.3 um.
 
 SRAM pairs
 ----------
@@ -51,42 +69,56 @@ lie on the left edge of the LEF on M4. The read data pins take the bottom
 top 4 um. The banks of a pair face each other across a 20 um channel, so a pair
 is 53.44 um wide. Bank 0 is the west bank of every pair.
 
+The floorplan stage reads the lane count from the netlist. It groups the
+``fakeram_256x64`` instances by the lane number in their names and takes the
+pair sites listed for that count in the settings. A count without an entry, or a
+bank count other than two for each site, stops the stage. Five lanes give this
+arrangement:
+
 .. list-table::
    :header-rows: 1
 
    * - Lane
-     - Corner
+     - Site
      - Bank 0
      - Bank 1
    * - 0
-     - north-west
+     - north edge, west corner
      - MY
      - R0
    * - 1
-     - north-east
+     - north edge, centre
      - MY
      - R0
    * - 2
-     - south-west
-     - R180
-     - MX
+     - north edge, east corner
+     - MY
+     - R0
    * - 3
-     - south-east
+     - south edge, west corner
      - R180
      - MX
+   * - 4
+     - south edge, east corner
+     - R180
+     - MX
+
+Four lanes take the four corners in the order north-west, north-east,
+south-west, south-east, as in the plan.
 
 The orientations put the pin edges toward the channel, the read pins toward the
 die centre and the address and clock pins at the outer end. North and south
-banks therefore differ by a flip in y. Each pair is flush with its west or east
-core edge. In y each bank stands as close to its north or south core edge as
-the M4 track grid allows with its pins on tracks (0.042 um from the north edge,
-0.024 um from the south). Its x origin is on the site grid. A fifth lane adds a
-pair site to the list in the settings (a centre site is understood).
+banks therefore differ by a flip in y. Corner pairs are flush with their west or
+east core edge, and the centre pair is centred on the core. In y each bank
+stands as close to its north or south core edge as the M4 track grid allows
+with its pins on tracks (0.042 um from the north edge, 0.024 um from the south).
+Its x origin is on the site grid.
 
 A halo of 2 um around every bank stays free of rows. The channel therefore has
 rows 16 um wide, which is above the 14 um below which a row gets no tap, and
-672 um2 of placement area. Rows narrower than 14 um are removed by the tap
-step.
+671 um2 of row area. The 10 um gaps between the north pairs keep only 6 um
+between halos, so their rows are removed by the tap step and the gaps carry
+wires only.
 
 Lane regions
 ------------
@@ -100,41 +132,53 @@ in that lane. The assignment is repeated after every step that adds buffers,
 because new buffers belong to no group and the legalizer would push them out of
 the fence.
 
-The middle band between the north and south pairs is 42.02 um high. North lanes
-take its upper half and south lanes its lower half, 21 um each. A region of
-1,300 um2 is then 61.5 um wide, centred on the mouth but kept clear of an 8 um
-strip on the west edge for the tile loader and one on the east edge for the
-output packer. The dispatcher has the 31 um between the west and east regions
-and the space between the pairs at the north and south edges.
+The regions are sized from the lane's measured cell area. At four lanes each
+lane placed about 160 um2 in its channel and 400 um2 in its region, in regions of
+1,295 um2, so the regions stood two thirds empty and pushed the shared units
+into a crowded centre. A region now holds the lane's 390 um2 at about 65% of its
+row area.
+
+- The middle band between the north and south pairs is 45.0 um high. North
+  lanes take its upper half and south lanes its lower half, 22.68 um and
+  22.14 um after rounding to rows.
+- A region box of 630 um2 is 27.68 um wide. It loses about 25 um2 to the bank
+  halos, which leaves about 600 um2 of rows.
+- The box is centred on the mouth, but kept clear of an 8 um strip on the west
+  edge and one on the east edge. At this width the strips are not reached.
 
 .. list-table::
    :header-rows: 1
 
    * - Lane
-     - Channel (um)
+     - Channel x (um)
      - Region (um)
-     - Region area
+     - Region rows
    * - 0
-     - x 18.88 to 38.88
-     - x 10.15 to 71.65, y 65.07 to 86.13
-     - 1,295 um2
+     - 16.72 to 36.72
+     - x 12.85 to 40.53, y 64.26 to 86.94
+     - 602 um2
    * - 1
-     - x 135.41 to 155.41
-     - x 102.60 to 164.10, y 65.07 to 86.13
-     - 1,295 um2
+     - 80.17 to 100.17
+     - x 76.30 to 103.98, y 64.26 to 86.94
+     - 602 um2
    * - 2
-     - x 18.88 to 38.88
-     - x 10.15 to 71.65, y 44.28 to 65.07
-     - 1,279 um2
+     - 143.62 to 163.62
+     - x 139.75 to 167.43, y 64.26 to 86.94
+     - 602 um2
    * - 3
-     - x 135.41 to 155.41
-     - x 102.60 to 164.10, y 44.28 to 65.07
-     - 1,279 um2
+     - 16.72 to 36.72
+     - x 12.85 to 40.53, y 42.12 to 64.26
+     - 587 um2
+   * - 4
+     - 143.62 to 163.62
+     - x 139.75 to 167.43, y 42.12 to 64.26
+     - 587 um2
 
-Box edges lie on row boundaries, so a row that a bank edge cuts is wholly inside
-the fence. Note that at the provisional outline the four regions take 5,150 um2
-of the band's 7,140 um2. The band must be sized at freeze from the measured lane
-area, or the loader has only its strip.
+Coordinates are from the core origin. Box edges lie on row boundaries, so a row
+that a bank edge cuts is wholly inside the fence. The shared units have the rest
+of the band and the south gap between lanes 3 and 4 (about 70 x 42 um). The
+tile loader takes the west edge of the band, the output packer the east edge and
+the dispatcher the middle, below lane 1.
 
 Pins
 ----
@@ -144,23 +188,49 @@ Pins
 
    * - Ports
      - Edge
-     - Stretch
+     - Stretch (from the die origin)
    * - ``tile_*``
      - west
-     - the band between the pairs, y 46.18 to 84.21 um
+     - the band between the pairs, y 46.18 to 87.18 um
    * - ``result_*``
      - east
      - the same band
    * - ``ring_*``
      - north
-     - between the north pairs, x 57.60 to 116.69 um
+     - the gap between the north pairs nearest the middle of the edge, x 121.05 to 127.06 um
    * - ``clk_*``, ``rst_*``, ``scan_*``
      - south
-     - between the south pairs, x 57.60 to 116.69 um
+     - between the south pairs, x 57.60 to 127.06 um
 
-Horizontal pins are on M4 and vertical pins on M5. The west and east stretches
-hold 133 pins each in 38 um, about 0.29 um a pin against the M4 pitch of
-0.048 um.
+Horizontal pins are on M4 and vertical pins on M5. The two north gaps lie at
+the same distance from the middle, within a site, and the script takes the
+nearer one, which is the east gap. The six ring pins need about 0.3 um of it.
+At four lanes the north pins take the single gap between the two north pairs.
+
+Channel mouths
+--------------
+
+Every net between the channel registers and the lane region crosses the mouth:
+read data (128 bits), the write broadcast from the loader (146 bits), the
+search address and control, the gated clocks, ``scan_en`` and the scan chain.
+That is about 300 nets, and the lane logic that the placer puts into the
+channel adds about 100 more. At four lanes the report counted the route guide
+boxes that cross the mouth, not the nets. The router gives a net several boxes
+on M3 where it reaches pins, so 476 boxes at lane 0 were 225 nets. The real
+use at that mouth was 225 of 555 M3 tracks (41%), 144 of 416 on M5 and 86 of 312
+on M7. The report now counts each net once on each layer.
+
+The router still takes M3 first, because it is the lowest vertical signal layer,
+and M3 also carries the connections of the cells in the channel rows. The
+global route therefore takes half of the M3 capacity away over each channel and
+10 um in front of its mouth, so that the long runs from the bank pins to the
+region move to M5 and M7 and M3 keeps room for the hold buffers at the bank
+inputs. On one five-lane placement, lane 0 crossed on 225, 127 and 68 nets
+(M3, M5, M7) without the cut, 205, 134 and 81 with half of M3 taken, and 173,
+170 and 95 with 70% taken. The router left 17, 20 and 29 gcell edges over their
+reduced capacity (all with free tracks), most of the extra ones at the mouths,
+so we keep the cut at half. The channel stays 20 um wide, because a wider
+channel would widen the core by three times as much.
 
 Routing layers
 --------------
@@ -225,8 +295,8 @@ because the SRAM current is an abstract figure.
      - Worst drop
      - Share of supply
    * - VDD
-     - 7.5 mV
-     - 1.06%
+     - 10.9 mV
+     - 1.56%
    * - VSS
      - 10.8 mV
      - 1.54%
@@ -263,7 +333,7 @@ slice report compares any later database with them.
      - channel columns, stacked inward from the last address or write data pin
    * - i1, i2, i3, p1, p2, w
      - every ``<stage>_<field>_q``, valid and trip included
-     - region columns at a 2.7 um pitch, centred on the mouth, from the mouth outward in stage order
+     - region columns at a 2.7 um pitch, centred on the mouth, from the mouth outward in stage order, each group going on where the last one ended
 
 Channel columns stand 0.4 um inside the halo edges and in the middle, which
 leaves about 11 um of each channel row for logic and the hold buffers at the
@@ -299,9 +369,9 @@ Placement
 Global placement is timing driven at a target density of 0.68. Design repair
 and detailed placement follow. The stage fails on an illegal placement, an
 unconnected supply pin or an unconstrained endpoint. It then reports
-utilization, each lane's cell area in its channel and region, and the global
-route demand at the four channel mouths, counted as route guides on M3, M5 and
-M7 that cross the mouth line between the banks.
+utilization, each lane's cell area and row area in its channel and region, and
+the global route demand at each channel mouth, counted as the nets whose route
+guides on M3, M5 and M7 cross the mouth line between the banks.
 
 Checks
 ------
@@ -312,8 +382,8 @@ these:
 - a core size other than the settings' or an aspect ratio outside 1 to 1.5
 - utilization off 56% by more than 1 point once the outline is frozen (before
   that, above the placement density)
-- a bank count other than two for each pair site, or a bank off its site,
-  orientation or site grid
+- a lane count without pair sites, a bank count other than two for each pair
+  site, or a bank off its site, orientation or site grid
 - a cell within the halo of a bank, on the wrong side of a lane fence, or a
   row narrower than 14 um
 - a port off its edge or stretch
@@ -325,31 +395,48 @@ these:
 Results
 -------
 
-These figures come from a placeholder netlist with the real ports, hierarchy
-names, banks and 3,746 registers, made only to develop the scripts. Its cell
-area is about a third of the design's, so the utilization and mouth demand
-below are far under what the real netlist will give.
+These figures come from the five-lane netlist of the first synthesis, through
+detailed placement. The IR figures are estimates, because they rest on the
+abstract SRAM current.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Placeholder netlist
+     - Five lanes
+   * - Core
+     - 180.36 x 129.06 um, aspect ratio 1.40
    * - Utilization (cells, taps, macros)
-     - 37.2%
-   * - Lane cell area in channel / region
-     - 112 to 119 / 280 to 287 um2
+     - 55.7% (5,854 + 87 + 7,022 um2)
+   * - Placed cells, taps and macros aside
+     - 34,805
+   * - Lane cell area in channel
+     - 173 to 184 um2 of 671 um2 of rows (26 to 27%)
+   * - Lane cell area in region
+     - 386 to 392 um2 of 587 to 602 um2 of rows (65 to 67%)
    * - Other units' cells in a lane fence
      - 0
-   * - Mouth demand (M3, M5, M7)
-     - 299 to 367 of 1,283 tracks (23 to 29%)
+   * - Mouth nets on M3, M5, M7
+     - 205 to 230, 137 to 156, 77 to 94 (37 to 41%, 33 to 38%, 25 to 30% of tracks)
+   * - Gcell edges over their reduced capacity
+     - 2, both with free tracks
+   * - Worst and total negative slack after placement
+     - -10.4 ps, -33.1 ps
+   * - Worst IR drop, grid only (estimate)
+     - 1.56% on VDD, 1.54% on VSS
    * - Scan chains
-     - 8 x 459 or 460 on ``clk_core``, 71 on ``clk_ring``
+     - 8 x 1,090 or 1,091 on ``clk_core``, 107 on ``clk_ring``
    * - ``scan_en`` tree
-     - 272 buffers, largest fanout 16
+     - 546 buffers, largest fanout 18
    * - Slice registers beyond two rows
      - 0
 
-Global routing wrote no congestion report, and no overflow was printed, for the
-placeholder. Neither the real netlist nor the real constraints have been through
-these stages yet.
+The floorplan check and the slice report pass on this placement. The same
+scripts on the four-lane netlist choose the four corner sites and place it in
+the same outline at 44.5%, where the floorplan check also passes. The check
+fails, as it should, on a copy of the placed DEF with the lane 4 bank 1 removed
+(``macro_count`` and ``macro_site``).
+
+The legalizer moves some cell by as much as 114 um, which has not been traced.
+Timing, slew and capacitance at the sign-off corners, the clock tree and routing
+have not been run on this floorplan.

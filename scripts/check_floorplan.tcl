@@ -54,10 +54,19 @@ if {$outline_frozen} {
 }
 
 # MACROS
-set lanes [lane_geometry]
+# The pair sites follow the lanes that the banks' names give, so each of those
+# lanes must hold exactly its two banks.
 set macros [lane_macros]
-result macro_count [expr {[llength $macros] == 2 * [llength $pair_sites]}] \
-  "[llength $macros] $macro_master for [llength $pair_sites] pair sites"
+if {[catch {pair_sites} sites]} {
+  result macro_count 0 $sites
+  error "floorplan check fails: [join $failures {, }]"
+}
+set banks_ok [expr {[llength $macros] == 2 * [llength $sites]}]
+dict for {lane insts} [netlist_lanes] {
+  set banks_ok [expr {$banks_ok && [llength $insts] == 2}]
+}
+result macro_count $banks_ok "[llength $macros] $macro_master for [llength $sites] pair sites"
+set lanes [lane_geometry]
 set site_step [dbu $site_width]
 dict for {lane geometry} $lanes {
   dict for {bank site} [dict get $geometry banks] {
@@ -111,12 +120,12 @@ foreach row [$block getRows] {
 }
 result row_width [expr {$narrow == 0}] "$narrow rows narrower than $min_row_width um"
 set groups 0
-foreach entry $pair_sites {
+foreach entry $sites {
   if {[$block findGroup lane_[lindex $entry 0]] ne "NULL"} {
     incr groups
   }
 }
-result lane_groups [expr {$groups == [llength $pair_sites]}] "$groups lane fences for [llength $pair_sites] lanes"
+result lane_groups [expr {$groups == [llength $sites]}] "$groups lane fences for [llength $sites] lanes"
 
 # PIN SIDES
 set die [$block getDieArea]

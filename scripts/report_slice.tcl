@@ -33,7 +33,7 @@ close $stream
 set failures 0
 set out [open $report_file w]
 puts $out [format "%-4s %-8s %6s %6s %9s %8s %9s  %s" lane group sites found max_rows beyond reversed result]
-foreach entry $pair_sites {
+foreach entry [pair_sites] {
   set lane [lindex $entry 0]
   foreach {group field place spec} $slice_groups {
     set matched [llength [slice_group_registers $lane $field]]

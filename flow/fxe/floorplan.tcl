@@ -18,11 +18,13 @@ set_layer_values
 set block [ord::get_db_block]
 
 # MACROS
-# Every pair site takes two banks, so a lane count that the sites do not match stops here.
+# Every pair site takes two banks, so a bank count that the sites do not match stops here.
 set macros [lane_macros]
-if {[llength $macros] != 2 * [llength $pair_sites]} {
-  error "[llength $macros] $macro_master instances for [llength $pair_sites] pair sites"
+set sites [pair_sites]
+if {[llength $macros] != 2 * [llength $sites]} {
+  error "[llength $macros] $macro_master instances for [llength $sites] pair sites"
 }
+puts "pair sites: $sites"
 set lanes [lane_geometry]
 dict for {lane geometry} $lanes {
   dict for {bank site} [dict get $geometry banks] {

@@ -62,6 +62,7 @@ report_checks -path_delay max -group_path_count 5 > $build_dir/reports/5_place_t
 report_wns > $build_dir/reports/5_place_wns.rpt
 report_tns >> $build_dir/reports/5_place_wns.rpt
 report_design_area
+adjust_channel_layers [lane_geometry]
 global_route -guide_file $build_dir/5_place.guide -allow_congestion \
   -congestion_report_file $build_dir/reports/5_congestion.rpt
 report_placement $build_dir/reports/5_place.rpt $build_dir/5_place.guide

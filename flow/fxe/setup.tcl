@@ -41,12 +41,6 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set core_space 2.16                             ;# 8 rows, 40 sites, 45 M4 tracks
-set core_width_target 170.0                     ;# provisional until RTL freeze
-set core_height_target 126.0
-set core_sites [expr {int(round($core_width_target / $site_width))}]
-set core_rows [expr {int(ceil($core_height_target / $row_height))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
 set utilization_target 56.0
 set utilization_margin 1.0
 set outline_frozen 0
@@ -57,17 +51,34 @@ set min_row_width 14.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25.0
 
-# Pairs in lane order: lane, core edge (north or south), core edge (west or east).
-set pair_sites {
-  {0 north west}
-  {1 north east}
-  {2 south west}
-  {3 south east}
+# OUTLINE
+# Three pairs and two ring gaps set the width, and the height gives 56% for the
+# estimated placed area. The estimate is replaced by the measured area at RTL freeze.
+set bank_width 16.72
+set bank_height 42.0
+set bank_count 10
+set north_pairs 3
+set ring_gap 10.0                               ;# pair to pair, both halos included
+set cell_area_estimate 5902.0                   ;# 4,857.8 um2 synthesized x 1.215
+set tap_area_estimate 87.0
+set used_area [expr {$cell_area_estimate + $tap_area_estimate + $bank_count * $bank_width * $bank_height}]
+set core_width_target [expr {$north_pairs * (2 * $bank_width + $channel_width) + ($north_pairs - 1) * $ring_gap}]
+set core_height_target [expr {$used_area / ($utilization_target / 100.0) / $core_width_target}]
+set core_sites [expr {int(ceil($core_width_target / $site_width))}]
+set core_rows [expr {int(ceil($core_height_target / $row_height))}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+# Pair sites by lane count, each in lane order: lane, core edge (north or south),
+# and place along it (west, centre or east). The netlist's banks choose the entry.
+set pair_layouts {
+  4 {{0 north west} {1 north east} {2 south west} {3 south east}}
+  5 {{0 north west} {1 north centre} {2 north east} {3 south west} {4 south east}}
 }
 set bank_sides {u_bank0 west u_bank1 east}
 
 # Lane regions sit in front of the channel mouths, a half band high.
-set region_area 1300.0
+set region_area 630.0                             ;# 390 um2 of lane cells at 65% of the rows, halos added
 set loader_strip 8.0
 set packer_strip 8.0
 
@@ -88,6 +99,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 set layer_adjustment 0.25
+set congestion_mouth_depth 10.0
+set channel_layer_adjustment {M3 0.5}
 
 # POWER GRID
 set rail_width 0.018
@@ -164,4 +177,3 @@ set slice_tolerance_rows 2
 
 # PLACEMENT
 set place_density 0.68
-set congestion_mouth_depth 10.0

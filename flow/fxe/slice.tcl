@@ -143,17 +143,20 @@ dict for {lane geometry} $lanes {
     set first_y [row_y [expr {$mouth_y + $halo + $row_step - 1}]]
     set column_rows [expr {($region_y1 - $first_y) / $row_step}]
   }
-  set columns 0
+  # A group goes on where the last one ended, so no column is left part empty.
+  set count 0
   foreach {group registers} $region_registers {
-    incr columns [expr {([llength $registers] + $column_rows - 1) / $column_rows}]
+    incr count [llength $registers]
   }
+  set columns [expr {($count + $column_rows - 1) / $column_rows}]
   set pitch [dbu $region_column_pitch]
   set column 0
+  set slot 0
   foreach {group registers} $region_registers {
     set index 0
     foreach inst $registers {
-      set slot [expr {$index % $column_rows}]
-      if {$index > 0 && $slot == 0} {
+      if {$slot == $column_rows} {
+        set slot 0
         incr column
       }
       set x [expr {$mouth_x + int(($column - ($columns - 1) / 2.0) * $pitch)}]
@@ -161,8 +164,8 @@ dict for {lane geometry} $lanes {
       lassign [place_register $inst $x $y] site_x site_y
       puts $sites "$lane\t$group\t$group.$column\t$index\t[$inst getName]\t$site_x\t$site_y"
       incr index
+      incr slot
     }
-    incr column
   }
 }
 close $sites

@@ -59,9 +59,9 @@ proc on_track_y {master y flipped direction} {
   return [expr {$centre - $offset}]
 }
 
-# Macro sites, channel and region of every lane in pair_sites.
+# Macro sites, channel and region of every lane of the netlist.
 proc lane_geometry {} {
-  global pair_sites bank_sides macro_master macro_halo channel_width
+  global bank_sides macro_master macro_halo channel_width
   global region_area loader_strip packer_strip site_width row_height
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_master]
@@ -87,7 +87,7 @@ proc lane_geometry {} {
   set region_width [dbu [expr {$region_area / [microns $region_height]}]]
 
   set lanes {}
-  foreach entry $pair_sites {
+  foreach entry [pair_sites] {
     lassign $entry lane edge side
 
     # PAIR
@@ -140,28 +140,71 @@ proc lane_geometry {} {
   return $lanes
 }
 
-# Stretches of each die edge that the pins of that edge may use.
+# Stretches of each die edge that the pins of that edge may use. West and east
+# pins take the band between the pairs. North and south pins take the gap
+# between pairs that lies nearest the middle of the edge.
 proc pin_ranges {lanes} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set halo [dbu $::macro_halo]
   set band_y0 [$die yMin]
   set band_y1 [$die yMax]
-  set gap_x0 [$die xMin]
-  set gap_x1 [$die xMax]
+  set taken {north {} south {}}
   dict for {lane geometry} $lanes {
     lassign [dict get $geometry pair] pair_x0 pair_y0 pair_x1 pair_y1
-    if {[dict get $geometry edge] eq "north"} {
+    set edge [dict get $geometry edge]
+    if {$edge eq "north"} {
       set band_y1 [expr {min($band_y1, $pair_y0 - $halo)}]
     } else {
       set band_y0 [expr {max($band_y0, $pair_y1 + $halo)}]
     }
-    if {[dict get $geometry side] eq "west"} {
-      set gap_x0 [expr {max($gap_x0, $pair_x1 + $halo)}]
-    } elseif {[dict get $geometry side] eq "east"} {
-      set gap_x1 [expr {min($gap_x1, $pair_x0 - $halo)}]
+    dict lappend taken $edge [list [expr {$pair_x0 - $halo}] [expr {$pair_x1 + $halo}]]
+  }
+
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set ranges [dict create left [list $band_y0 $band_y1] right [list $band_y0 $band_y1]]
+  foreach {edge side} {north top south bottom} {
+    set gaps {}
+    set x [$die xMin]
+    foreach span [lsort -integer -index 0 [dict get $taken $edge]] {
+      lappend gaps [list $x [lindex $span 0]]
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+    lappend gaps [list $x [$die xMax]]
+    set best {}
+    foreach gap $gaps {
+      lassign $gap x0 x1
+      if {$x1 - $x0 < $halo} {
+        continue
+      }
+      set distance [expr {abs(($x0 + $x1) / 2 - $middle)}]
+      if {[llength $best] == 0 || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 $x1]
+      }
+    }
+    if {[llength $best] == 0} {
+      error "no gap for pins between the $edge pairs"
+    }
+    dict set ranges $side [lrange $best 1 2]
+  }
+  return $ranges
+}
+
+# Cuts the capacity of the lower vertical layers over each channel and the
+# stretch in front of its mouth, so that the long runs between the bank pins and
+# the lane region are routed on M5 and M7 and M3 stays free for the cells there.
+proc adjust_channel_layers {lanes} {
+  set depth [dbu $::congestion_mouth_depth]
+  dict for {lane geometry} $lanes {
+    lassign [dict get $geometry channel] x0 y0 x1 y1
+    if {[dict get $geometry inward] < 0} {
+      set y0 [expr {$y0 - $depth}]
+    } else {
+      set y1 [expr {$y1 + $depth}]
+    }
+    set box [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+    foreach {layer adjustment} $::channel_layer_adjustment {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
     }
   }
-  return [dict create left [list $band_y0 $band_y1] right [list $band_y0 $band_y1] \
-    top [list $gap_x0 $gap_x1] bottom [list $gap_x0 $gap_x1]]
 }

@@ -12,6 +12,28 @@ proc lane_macros {} {
   return $found
 }
 
+# Banks of the netlist by lane number, read from their instance names.
+proc netlist_lanes {} {
+  set pattern "^[string map {LANE (\\d+)} $::lane_prefix]"
+  set lanes {}
+  foreach inst [lane_macros] {
+    if {![regexp $pattern [$inst getName] -> lane]} {
+      error "[$inst getName] belongs to no lane"
+    }
+    dict lappend lanes $lane $inst
+  }
+  return $lanes
+}
+
+# Pair sites for the number of lanes whose banks the netlist holds.
+proc pair_sites {} {
+  set count [dict size [netlist_lanes]]
+  if {![dict exists $::pair_layouts $count]} {
+    error "no pair layout for $count lanes ([llength [lane_macros]] $::macro_master instances)"
+  }
+  return [dict get $::pair_layouts $count]
+}
+
 proc lane_macro {lane bank} {
   set pattern "^[lane_pattern $lane]$bank\[./\]"
   set found {}
@@ -114,7 +136,7 @@ proc assign_lane_groups {} {
   array unset fanout_lane_memo
   set block [ord::get_db_block]
   set lane_of_name {}
-  foreach entry $::pair_sites {
+  foreach entry [pair_sites] {
     set lane [lindex $entry 0]
     set pattern "^[lane_pattern $lane]"
     foreach inst [$block getInsts] {

@@ -47,7 +47,8 @@ proc area_um2 {value} {
   return [expr {[microns [microns $value]]}]
 }
 
-# Guide boxes on vertical layers that cross the line y between x0 and x1.
+# Nets whose guides on a vertical layer cross a channel mouth, by lane and
+# layer. A net counts once on each layer however many of its boxes cross.
 proc mouth_crossings {guide_file lanes} {
   set vertical {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -55,9 +56,14 @@ proc mouth_crossings {guide_file lanes} {
       dict set vertical [$layer getName] [$layer getPitch]
     }
   }
-  set crossings {}
+  set seen {}
+  set net ""
   set stream [open $guide_file]
   while {[gets $stream line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+      set net $line
+      continue
+    }
     if {[llength $line] != 5} {
       continue
     }
@@ -69,11 +75,15 @@ proc mouth_crossings {guide_file lanes} {
       lassign [dict get $geometry channel] cx0 - cx1 -
       set mouth_y [lindex [dict get $geometry mouth] 1]
       if {$y0 < $mouth_y && $y1 > $mouth_y && $x0 < $cx1 && $x1 > $cx0} {
-        dict incr crossings "$lane $layer"
+        dict set seen "$lane $layer" $net 1
       }
     }
   }
   close $stream
+  set crossings {}
+  dict for {key nets} $seen {
+    dict set crossings $key [dict size $nets]
+  }
   return [list $vertical $crossings]
 }
 
@@ -124,26 +134,37 @@ proc report_placement {file guide_file} {
   puts $out ""
 
   # LANE AREA
-  puts $out "LANE AREA (um2 of cell area by cell centre)"
-  puts $out [format "%-5s %10s %10s %10s %10s %10s %10s %10s" lane channel ch_lane ch_other region rg_lane rg_other outside]
+  # Free area is the row area inside a box, so halos and cut rows do not count.
+  puts $out "LANE AREA (um2 of cell area by cell centre, free area in rows)"
+  puts $out [format "%-5s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s" lane channel ch_free \
+    ch_lane ch_other ch_pct region rg_free rg_lane rg_other rg_pct outside]
   dict for {lane geometry} $lanes {
     set row [list $lane]
     foreach part {channel region} {
       set box [dict get $geometry $part]
       lassign $box x0 y0 x1 y1
-      lappend row [area_um2 [expr {double($x1 - $x0) * ($y1 - $y0)}]]
-      foreach own {lane other} {
-        lappend row [area_um2 [value_or $lane_area [list $lane $part $own] 0.0]]
+      set free 0.0
+      foreach core_row [$block getRows] {
+        set row_box [$core_row getBBox]
+        set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+          set free [expr {$free + double($dx) * $dy}]
+        }
       }
+      set own_area [value_or $lane_area [list $lane $part lane] 0.0]
+      lappend row [area_um2 [expr {double($x1 - $x0) * ($y1 - $y0)}]] [area_um2 $free] [area_um2 $own_area] \
+        [area_um2 [value_or $lane_area [list $lane $part other] 0.0]] \
+        [expr {$free > 0 ? 100.0 * $own_area / $free : 0.0}]
     }
     lappend row [area_um2 [value_or $lane_area [list $lane outside] 0.0]]
-    puts $out [format "%-5s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" {*}$row]
+    puts $out [format "%-5s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" {*}$row]
   }
   puts $out ""
 
   # CHANNEL MOUTHS
   lassign [mouth_crossings $guide_file $lanes] vertical crossings
-  puts $out "CHANNEL MOUTHS (global route guides crossing each mouth, against tracks)"
+  puts $out "CHANNEL MOUTHS (nets whose global route guides cross each mouth, against tracks)"
   puts $out [format "%-5s %-6s %8s %8s %8s" lane layer nets tracks usage_pct]
   dict for {lane geometry} $lanes {
     lassign [dict get $geometry channel] x0 - x1 -
