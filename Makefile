@@ -30,7 +30,7 @@ model:
 
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 # LAYOUT THROUGH PLACEMENT
 place: $(PNR_BUILD)/5_place.odb

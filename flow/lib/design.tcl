@@ -29,6 +29,7 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
+  write_verilog $build_dir/$stage.v
 }
 
 proc connect_supplies {} {
