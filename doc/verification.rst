@@ -56,9 +56,9 @@ offered beat held                               While ``result_tvalid`` is high 
                                                 core reset).
 restart                                         After a start of frame is accepted in the middle of a cut-off
                                                 frame, at most one further beat of that frame is accepted.
-core reset                                      ``tile_tready`` and ``result_tvalid`` are low from the second
+core reset                                      ``tile_tready`` and ``result_tvalid`` are low from the third
                                                 core edge after the assertion until 128 core cycles after the
-                                                release. Beats accepted in those two edges are still checked.
+                                                release. Beats accepted before that are still checked.
                                                 Afterwards the first beat must carry start of frame.
 both resets together                            ``tile_tready`` stays low while the ring node is in reset.
 unknown control outputs                         After reset has acted, ``tile_tready``, ``result_tvalid``,
@@ -66,8 +66,9 @@ unknown control outputs                         After reset has acted, ``tile_tr
                                                 offered beat has no unknown bit.
 ring outputs                                    ``ring_out_shift`` and ``ring_out_update`` equal the inputs two
                                                 ring cycles earlier, and are low for inputs taken while
-                                                ``rst_ring_n`` was asserted. All three outputs are low from the
-                                                second ring edge of a ring reset on.
+                                                ``rst_ring_n`` was asserted or in the first two ring cycles
+                                                after its release. All three outputs are low from the third
+                                                ring edge of a ring reset on.
 ring data                                       The bits on ``ring_out_data`` while ``ring_out_shift`` is high
                                                 are exactly the previous segment, bit 0 first, 47 of them, with
                                                 one ``ring_out_update`` pulse per update.
@@ -77,7 +78,7 @@ Runs
 ----
 
 These are the plusargs of the bench in ``design.json``. Each takes under
-2 seconds in Verilator, about 5 seconds for all of them.
+2 seconds in Verilator, about 5 seconds for all twelve.
 
 == ====================================== ============================================ ================================ ==================
 #  plusargs                               drives                                       checks beyond the common ones    covers
@@ -96,6 +97,10 @@ These are the plusargs of the bench in ``design.json``. Each takes under
 3  ``+test=long_stalls +case=random       ``result_tready`` low for 200 to 800         at least one long stall and one  R1
    +seed=2``                              cycles at random, reader gaps of 200 to      long gap happened
                                           600 cycles, with the short gaps of run 2
+3a ``+test=slow_reader +case=random    ``result_tready`` high 25% of cycles at                                       R1, S1
+   +seed=7``                              random, slower than the lanes, so the
+                                          credits run out and return one beat at a
+                                          time
 4  ``+test=core_reset +case=reset         short core resets (3.3 ns, between two       every frame after a reset is     R5, R6, R10
    +seed=3``                              ring edges) after one and after two ring     bit-exact with the programmed
                                           updates, then 40-cycle resets while the      segment, which differs from the
@@ -147,9 +152,9 @@ unknown. The short four-state check is run 9 limited to one frame, with
 reset. It was seen to fail on a copy of the RTL, made under ``build/`` only,
 whose output packer no longer resets its head valid register: ``result_tvalid
 x`` at 3.5 ns. That trial allowed the outputs three core edges to fall,
-because the RTL as it stands needs them (see below).
+as the interface specification now states.
 
-Runs 10 and 11 also run at three and five lanes. The simulator sets ``LANES``
+Runs 10 and 11 also run at three and four lanes. The simulator sets ``LANES``
 on a second top, ``tb/fxe_tb_lanes.sv``, whose defparam carries it into the
 bench's instance. These runs are outside sign-off, because the sign-off bench
 never overrides a parameter.
@@ -167,7 +172,7 @@ target               runs
                      each
 ``bench-four-state`` every run of ``design.json`` in the four-state simulator
 ``bench-xcheck``     the four-state check
-``bench-lanes``      runs 10 and 11 at three and five lanes
+``bench-lanes``      runs 10 and 11 at three and four lanes
 ==================== ============================================================
 
 The kit ships the clock gate's Verilog only in the RVT flavor. The build copies
@@ -176,19 +181,37 @@ it under the LVT names that the RTL instantiates.
 Readings of the specification
 -----------------------------
 
-The bench holds the RTL to these readings, which the specification leaves
-open. Each makes a run fail on the RTL as it stands.
+Four points were open when the bench was written, and the interface
+specification now settles them. The bench follows it.
 
-* "Within two core cycles of the reset at the pin" is counted in time from
-  the assertion, so the outputs must be low after the second rising edge.
-  The RTL lowers ``result_tvalid`` after the third (run 4), and its outputs are
-  unknown until then in the four-state simulator.
-* "At most one beat of the old frame precedes the new frame's first beat" is
-  counted from the handshake of the new start of frame on the tile stream.
-  The RTL gives two beats when ``result_tready`` is high (run 7).
-* The first ring cycle after a ring reset is the first rising edge after
-  ``rst_ring_n`` rises, and an update in it must act. The RTL ignores the ring
-  inputs for two ring cycles after the release (run 5).
+* The ports are quiet from the third rising edge of a clock after its reset
+  falls (two synchronizer stages and the synchronous reset), and the ring node
+  acts on inputs from the third ring edge after ``rst_ring_n`` rises.
+* At most one beat of an abandoned frame is accepted after the new start of
+  frame has been accepted on the tile stream.
+* A frame takes the pending configuration when the dispatcher starts it. The
+  bench holds every update until the running frame has given its first
+  result beat, so it never depends on the exact cycle.
+
+Mutants
+-------
+
+The sign-off mutant draw over the RTL (50 mutants) left five survivors, and
+the bars were met. Each survivor was answered as follows.
+
+* Two credit mutants in the dispatcher (the room test after an insertion
+  with a credit returning) let one group in without room. They show only when
+  the credits are exhausted and come back one beat at a time, so run 3a was
+  added. Both mutations, applied by hand to a copy of the RTL, fail it.
+* The right clamp limit of the last tile columns with one bit stuck high
+  shows only where the frame's right edge lies at window step 959. The edges
+  case gained a frame with window base x of -26, and the mutation applied by
+  hand fails run 8.
+* The fill selector's result register loading on every cycle and the eye tag
+  loading on cycles without an insertion change no output under any legal
+  input: the packer takes the result only with its valid bit, and the eye
+  changes only at a frame start, hundreds of cycles before the next
+  insertion. No test can catch them, and they stay listed as survivors.
 
 Not covered
 -----------
@@ -199,5 +222,5 @@ Not covered
 * A core reset while the ring's answer to an earlier core reset is in flight
   is reached only by chance in run 4.
 * Scan shift (``scan_en`` stays 0). The scan chains have their own simulation.
-* Throughput at three and five lanes is printed but not held to a goal.
+* Throughput at three and four lanes is printed but not held to a goal.
 * Gate-level runs are left to sign-off.

@@ -194,6 +194,8 @@ def case_edges(rng):
         (Config(24, 16, 1, 1, 0, 0), False),
         (Config(40, 8, 2, 2, -27, -11), True),
         (Config(200, 30, 2, 2, -3, -2), False),
+        (Config(255, 16, 1, 1, -14, -6), False),
+        (Config(255, 16, 2, 2, -26, -6), False),
     ]
     frames = [Frame(config, edge_field(4 * config.width, 4 * config.height, outward), n & 1)
               for n, (config, outward) in enumerate(small)]
