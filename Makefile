@@ -58,3 +58,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# README PICTURE
+# The committed picture is generated here from the placed database.
+doc/images/fxe_placed.png: $(PNR_BUILD)/5_place.odb flow/fxe/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PNR_BUILD)/reports/readme.png \
+	  $(OPENROAD) flow/fxe/picture.tcl > $(PNR_BUILD)/logs/readme_picture.log 2>&1
+	convert $(PNR_BUILD)/reports/readme.png -resize 720x -colors 64 $@
+
+picture: doc/images/fxe_placed.png
+.PHONY: picture

@@ -58,4 +58,18 @@ standard-cell area without taps, fill and macros.
      - 4,649
      - `r01_lane_count`_
 
+   * - r03
+     - aec5e7e+
+     - 5
+     - detailed placement
+     - -6
+     - -6
+     - not timed
+     - not run
+     - not run
+     - 34,401
+     - 5,816
+     - `r03_five_lane_placement`_
+
 .. _r01_lane_count: r01_lane_count.rst
+.. _r03_five_lane_placement: r03_five_lane_placement.rst

@@ -12,4 +12,5 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE_FILE)

@@ -32,7 +32,7 @@ foreach vt $vt_flavors {
   lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
 }
 lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}   ;# scan and gate cells go in by script
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}   ;# scan and gate cells go in by script, RVT only for taps and fill
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
@@ -49,6 +49,7 @@ set macro_halo 2.0
 set channel_width 20.0
 set min_row_width 14.0
 set tap_master TAPCELL_ASAP7_75t_R
+set physical_cells [list $tap_master]
 set tap_distance 25.0
 
 # OUTLINE
@@ -139,7 +140,7 @@ set synchronizer_patterns {
   {_sync[./]}
 }
 set scan_enable_cluster 24
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_L
 set buffer_pattern {^(BUFx|HB)}
 
 # SLICE PLACEMENT

@@ -29,7 +29,8 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
-  write_verilog $build_dir/$stage.v
+  # Physical cells (taps, fill) have no function and stay out of the netlist.
+  write_verilog -remove_cells $::physical_cells $build_dir/$stage.v
 }
 
 proc connect_supplies {} {
