@@ -5,7 +5,7 @@ Sancerre-FXE extrapolates a display frame from a quarter-resolution motion
 field. For every output pixel it searches backwards for the source pixel
 whose scaled motion vector lands on it, and it streams the source
 coordinates to the color warp unit. The block is hardened as one flat ASAP7
-level, ``fxe``, clocked at 1.0 GHz, with four search lanes and eight
+level, ``fxe``, clocked at 1.0 GHz, with five search lanes and ten
 ``fakeram_256x64`` SRAMs. Ports, stream formats, the configuration ring and
 the outcome of colliding requests are given in the Sancerre-FXE interface
 specification. This document fixes the arithmetic, the memory layout, the
@@ -221,7 +221,7 @@ All lanes run in lockstep with the same slot in the same stage. A pixel
 inserted at W in cycle ``T`` reads the SRAM in cycles ``T+1``, ``T+9`` and
 ``T+17``, leaves at W in cycle ``T+24``, and its slot can take a new pixel in
 that same cycle. A lane therefore finishes a pixel every three cycles, and
-four lanes give a peak of 4/3 pixel per cycle.
+``L`` lanes give a peak of ``L / 3`` pixels per cycle, 5/3 at five lanes.
 
 Data registers are gated by ``fxe_clock_gate`` with the valid bit of the
 slot that enters the stage as enable and ``scan_en`` as test enable. The
@@ -259,11 +259,13 @@ and keeps the output credits.
   selector is empty, so that the next frame can take a new active
   configuration.
 
-A tile of 256 pixels is inserted in 8 rounds of 8 groups, so the last group
-goes in 175 cycles after the first. With the 18-cycle read drain and a step
-refill of about 36 cycles, a tile takes about 230 cycles, which is 1.11
-pixel per cycle. The full reload of the first tile of a tile row adds about
-230 cycles once per 135 tiles at 2160 pixels, under 1%.
+At four lanes a tile of 256 pixels is inserted in 8 rounds of 8 groups, so
+the last group goes in 175 cycles after the first. With the 18-cycle read
+drain and a step refill of about 36 cycles, a tile takes about 230 cycles,
+which is 1.11 pixels per cycle. At five lanes a tile is 52 groups (the last
+holds one pixel) in 7 rounds, and takes about 202 cycles, 1.27 pixels per
+cycle. The full reload of the first tile of a tile row adds about 230 cycles
+once per 135 tiles at 2160 pixels, under 1%.
 
 Output credits
 ~~~~~~~~~~~~~~
@@ -273,14 +275,16 @@ credits counted in results. A group takes as many credits as it has pixels,
 and a credit of four returns for every beat that leaves on the result stream.
 The packer's buffer holds ``3 L`` beats, which is ``12 L`` results.
 
-For four lanes the loop is as follows. A group inserted in cycle ``T`` leaves
+The loop is as follows. A group inserted in cycle ``T`` leaves
 the lane in ``T+24``, the fill selector registers it in ``T+25``, the packer
 puts it on the port in ``T+26``, and with ``result_tready`` high the beat
 leaves at the end of ``T+26``. The credit pulse is registered into ``T+27``,
 where the dispatcher adds it to the free count when it decides the insertion
 for ``T+28``. Between ``T`` and ``T+27`` at most 12 groups are inserted (8 in
-one round and 4 of the next), so 12 beats of credit never throttle the lanes
-while ``result_tready`` is high. When the warp unit stalls, insertion stops
+one round and 4 of the next), which is ``12 L`` results, so the credits never
+throttle the lanes while ``result_tready`` is high. At five lanes a round of 8
+groups is 40 results, 10 beats, which leave in 10 cycles of the 24 that a
+round takes. When the warp unit stalls, insertion stops
 and every pixel in flight still has room.
 
 Output packer
@@ -379,12 +383,14 @@ synchronizer's first stage. Clock gates take ``scan_en`` as test enable.
 Sizes and margins
 -----------------
 
-* Throughput: peak ``L * 8 / 24`` pixels per cycle, 4/3 at four lanes, and
-  about 1.11 sustained (see the dispatcher). The need of two 2160 x 2160
+* Throughput: peak ``L * 8 / 24`` pixels per cycle, 5/3 at five lanes, and
+  about 1.27 sustained (see the dispatcher). The need of two 2160 x 2160
   panels at 90 Hz is 0.84 Gpixel/s, which is 0.84 pixel per cycle at 1 GHz.
 * Three lanes peak at exactly 1.0 and sustain about 0.85, so they cannot meet
-  the 1.33 target. The RTL accepts 3 to 5 lanes. The lane count is set from
-  the first synthesis (see the run records).
+  the 1.33 target. The RTL accepts 3 to 5 lanes. The lane count was set to
+  five from the first synthesis, which counted 25,381 cells at four lanes and
+  32,071 at five (about 27,800 and 35,100 placed), because five are nearer the
+  estimate of 50,000 placed cells.
 * The read cycle carries the SRAM access of 218 ps, derated by 10% to 240 ps
   because the SRAM has only a typical view, the wire to the read register and
   its setup.
