@@ -8,12 +8,13 @@ JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include bench/bench.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/fxe.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
-.PHONY: help model cases-check lock function place early floorplan-check placed-equiv ci
+.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"

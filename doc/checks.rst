@@ -1,0 +1,168 @@
+Project checks
+==============
+
+The sign-off command judges function, timing, layout and the decks, but it
+does not shift the scan chains, measure the floorplan targets or look for
+unknown control outputs. We cover these with three short checks of our own.
+Each reads a build result, changes nothing in it and writes only under
+``build/checks/``. They run on two cores (``CHECKS_CORES`` and
+``BENCH_CORES``, 0 and 1 by default), and ``make checks`` runs all three.
+
+========================== ============================================== ====================== =======
+check                      holds                                          make target            time
+========================== ============================================== ====================== =======
+scan shift                 every chain of a layout netlist shifts a       ``checks-scan``        3 s
+                           pattern without a wrong or unknown bit
+layout targets             utilization, aspect ratio, Vt mix, routing     ``checks-targets``     2 s
+                           layers, slice placement and SRAM count
+four-state check           no control output unknown after reset          ``bench-xcheck``       1 s
+========================== ============================================== ====================== =======
+
+The times are for the five-lane placed design, with the cell models already
+built.
+
+Scan shift
+----------
+
+The check first traces the chains in the netlist, so that nothing about them
+is written into the testbench. From each ``scan_in[k]`` it follows the shift
+path through ``SI`` pins, buffers and inverters to ``scan_out[k]``. It fails
+on any of these:
+
+- a shift path that forks, stops at another cell or ends on another port
+- a chain with registers of more than one clock, or of a clock other than
+  the chain's (``clk_core`` for chains 0 to 7, ``clk_ring`` for chain 8)
+- a register that is reached twice, or a scan register in no chain
+- a clock gate whose test enable is not driven from ``scan_en`` through
+  buffers
+
+Every ``SDFH`` stage gives ``QN``, so it inverts. The trace writes each
+chain's clock, length and inversion parity into a package for the testbench
+(``checks/scan_shift_tb.sv``).
+
+The testbench drives ``scan_en`` at 1 and both resets released, with
+``clk_core`` at 10 ns and ``clk_ring`` at 20 ns, and shifts all nine chains at
+once from an unknown start. Each chain gets a pseudo-random pattern (a 31-bit
+LFSR) of twice its length. At every falling edge of its clock the output is
+compared with the bit sent one chain length earlier, complemented if the
+parity is odd. An unknown bit counts as a mismatch. A chain passes when all of
+its pattern has come out and no bit differed.
+
+The netlist runs with the kit's cell models and ``tb/fakeram_256x64.v``. The
+kit has Verilog for the RVT cells only, so a run-time copy under
+``build/checks/cells/`` renames it for LVT and SLVT.
+
+::
+
+    make checks-scan                            # build/pnr/5_place.v
+    make checks-scan NETLIST=build/pnr/final.v
+
+It was seen to fail on two copies of the placed netlist:
+
+- The input of one ``scan_en`` tree buffer (``scan_en_tree_0_37``, 18 loads)
+  tied to 0, so that those registers capture instead of shifting:
+  ``chain 1 ... 2180 bits checked 1078 mismatches`` and ``SCAN FAIL: 1 of 9
+  chains``.
+- The test enable of the clock gate ``g_lane[0].u_lane.u_gate_i2.u_icg`` tied
+  to 0. The trace stops with ``clock gate ... test enable comes from '', not
+  scan_en``. The simulation alone, on the chains of the good netlist, gives
+  ``scan_out`` unknown on chain 0 and 2182 mismatches.
+
+Layout targets
+--------------
+
+The check reads a DEF (or a database of the place and route tool) with the
+kit's LEF. It prints one line for each target and fails if any line fails.
+
+==================== ===================================================================
+target               rule
+==================== ===================================================================
+``utilization``      cells, taps and macros over the core area, 56% within 1 point
+``aspect_ratio``     the longer core side over the shorter, 1.0 to 1.5
+``slvt_share``       SLVT cells at most 35% of the cells, taps and fill aside
+``rvt_cells``        no RVT cell besides taps and fill
+``routing_layers``   no signal wire, via or pin above M7
+``sram_count``       exactly ``2 x LANES`` ``fakeram_256x64`` and no other macro
+``slice_placement``  the slice report passes for every lane and group
+==================== ===================================================================
+
+The outline is derived once from 56% and then frozen, so later utilization
+moves only with the cells that the clock tree, timing repair and hold repair
+add. We allow 1 point, the margin of the floorplan settings. A point is
+233 um2, about 4% of the placed cell area. The rounding of the core to whole
+rows accounts for at most 0.2 point. Above 57% the design has outgrown an
+outline that must not grow, and below 55% the die is larger than the cost
+allows.
+
+A placed layout has no signal wires. The routing line then checks only the
+pins and says that the wires were not checked. For a routed layout set
+``LAYOUT_ROUTED=1``, and a layout without wires then fails. The slice report
+compares the layout with the sites that the slice stage wrote
+(``CHECKS_SLICE_SITES``, by default ``build/pnr/slice_sites.tsv``), within two
+rows and in bit order as the floorplan notes state.
+
+::
+
+    make checks-targets                          # build/pnr/5_place.def
+    make checks-targets LAYOUT=build/pnr/final.def LAYOUT_ROUTED=1
+
+It was seen to fail on a copy of the placed DEF with the top 100 rows, the
+lane 4 bank 1 SRAM and its connections removed, 12,000 LVT cells made SLVT,
+one inverter made RVT, one ``a_pos_x_q`` register moved 37 rows, and an M8
+segment added to one net:
+
+::
+
+    FAIL utilization      66.39% (cells 5815, taps 86, macros 6320 um2 over a core of 18408 um2), target 56.0% within 1.0 point
+    FAIL aspect_ratio     1.767 (core 180.36 x 102.06 um), allowed 1.0 to 1.5
+    FAIL slvt_share       46.2% (15921 of 34463 cells, taps and fill aside), at most 35%
+    FAIL rvt_cells        1 RVT cells besides taps and fill INVx1_ASAP7_75t_R
+    FAIL routing_layers   1 routed signal nets, 1 wire and via shapes and 0 pin shapes above M7
+    FAIL sram_count       9 fakeram_256x64 for 5 lanes, 0 other macros
+    FAIL slice_placement  1 slice groups fail, see build/checks/bad/run3/targets/slice.rpt
+
+The unchanged placed DEF with ``LAYOUT_ROUTED=1`` fails ``routing_layers``.
+
+Four-state check
+----------------
+
+``bench-xcheck`` in ``bench/bench.mk`` runs the testbench's fill run for one
+frame in the four-state simulator, from unknown registers, with the rule
+given in the Sancerre-FXE verification notes (section Four-state check and
+other lane counts). It builds a run-time copy of the clock-gate model.
+
+::
+
+    make bench-xcheck BENCH_BUILD=build/checks/xcheck
+
+It was seen to fail on a copy of the RTL under ``build/checks/`` in which the
+tile loader's ``staged_valid_q`` has no reset:
+``ERROR at 459.500 ns, core cycle 460: unknown control output: tile_tready x``.
+A copy in which the ring node's ``ready_q`` (``config_ready``) has no reset
+still passes, because the core leaves ``tile_tready`` low until the ring has
+answered, and the answer sets ``ready_q``. The check sees only the ports.
+
+Results
+-------
+
+On the five-lane placed design (``build/pnr/5_place.v`` and ``.def``):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 8 chains of 1,090 and 1,091 registers on ``clk_core``
+                     and 107 on ``clk_ring``, chain 1 non-inverting, 77 clock gates
+                     on ``scan_en``, 17,668 bits checked
+utilization          pass, 55.52% (5,815 + 86 + 7,022 um2 over 23,277 um2)
+aspect ratio         pass, 1.397 (180.36 x 129.06 um)
+SLVT share           pass, 11.4% (3,921 of 34,463 cells)
+RVT cells            pass, none
+routing layers       pass for pins only, the layout is not routed
+SRAM count           pass, 10 for five lanes
+slice placement      pass, 95 groups
+four-state check     pass
+==================== ==============================================================
+
+Not covered here: scan capture and test coverage (there is no pattern
+generation), timing in shift mode, which sign-off times, and the routed
+layout, which does not exist yet.
