@@ -59,6 +59,8 @@ $(SYNTH_DIR)/cell_models.v: $(SYNTH_NETLIST)
 # PLACE AND ROUTE
 # Each stage script of flow/ runs as the last argument of this command.
 PNR ?= laypnr -threads $(THREADS) -exit
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # FOUR-STATE SIMULATION
 # $(call sim4,FILE_LIST,TOPS,SEED,PARAMETERS,PLUSARGS)

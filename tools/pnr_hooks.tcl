@@ -1,0 +1,5 @@
+# The tree builder spends skew on timing unless a limit bounds it, which
+# moves the port registers away from the mean clock arrival.
+proc hook_clock_tree_options {} {
+  return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+}
