@@ -22,6 +22,8 @@ help:
 	@echo "make bench       every testbench run in the two-state simulator"
 	@echo "make synth       synthesis of the RTL (LANES=$(LANES))"
 	@echo "make place       layout through detailed placement"
+	@echo "make route       clock tree, routing, fill and final checks"
+	@echo "make gds         GDS and a picture of the routed layout"
 	@echo "make early       early sign-off on the placed design"
 
 # REFERENCE MODEL
@@ -35,6 +37,11 @@ function:
 
 # LAYOUT THROUGH PLACEMENT
 place: $(PNR_BUILD)/5_place.odb
+
+# ROUTED LAYOUT AND GDS
+route: $(PNR_BUILD)/final.odb
+
+gds: $(PNR_BUILD)/final.gds $(PNR_BUILD)/reports/final.png
 
 $(PLACED_DEF): $(PNR_BUILD)/5_place.odb
 

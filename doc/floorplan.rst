@@ -438,5 +438,5 @@ fails, as it should, on a copy of the placed DEF with the lane 4 bank 1 removed
 (``macro_count`` and ``macro_site``).
 
 The legalizer moves some cell by as much as 114 um, which has not been traced.
-Timing, slew and capacitance at the sign-off corners, the clock tree and routing
-have not been run on this floorplan.
+The clock tree, routing and the sign-off timing of this floorplan are covered
+in the clocking notes.

@@ -2,13 +2,15 @@
 PNR_BUILD   ?= build/pnr
 PNR_NETLIST ?= build/synth/fxe.v
 PNR_SDC     ?= constraints/fxe_func.sdc
-export PNR_BUILD PNR_NETLIST PNR_SDC
+PNR_SHIFT_SDC ?= constraints/fxe_shift.sdc
+export PNR_BUILD PNR_NETLIST PNR_SDC PNR_SHIFT_SDC
 
 OPENROAD ?= openroad -no_init -threads 4 -exit
 pnr_command = $(or $(PNR),$(error PNR, the place and route command, is not set))
 pnr_common := flow/fxe/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: pnr-floorplan pnr-power pnr-scan pnr-slice pnr-place pnr-picture pnr-check pnr-slice-report pnr-ci FORCE
+.PHONY: pnr-floorplan pnr-power pnr-scan pnr-slice pnr-place pnr-clock pnr-route pnr-finish pnr-gds pnr-picture \
+	pnr-final-picture pnr-check pnr-slice-report pnr-ci FORCE
 FORCE:
 
 # A stage runs again only when the content of an input changes. Its digest is
@@ -55,17 +57,57 @@ $(PNR_BUILD)/5_place.digest: flow/fxe/place.tcl $(pnr_common) $(PNR_SDC) $(PNR_B
 $(PNR_BUILD)/5_place.odb: $(PNR_BUILD)/5_place.digest
 	$(call pnr_run,flow/fxe/place.tcl,5_place)
 
+# CLOCK TREE
+$(PNR_BUILD)/6_clock.digest: flow/fxe/clock.tcl $(pnr_common) $(PNR_HOOKS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_BUILD)/5_place.odb FORCE
+	$(pnr_digest)
+$(PNR_BUILD)/6_clock.odb: $(PNR_BUILD)/6_clock.digest
+	$(call pnr_run,flow/fxe/clock.tcl,6_clock)
+
+# GLOBAL AND DETAILED ROUTE
+$(PNR_BUILD)/7_route.digest: flow/fxe/route.tcl $(pnr_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_BUILD)/6_clock.odb FORCE
+	$(pnr_digest)
+$(PNR_BUILD)/7_route.odb: $(PNR_BUILD)/7_route.digest
+	$(call pnr_run,flow/fxe/route.tcl,7_route)
+
+# FILL AND FINAL CHECKS
+$(PNR_BUILD)/final.digest: flow/fxe/finish.tcl $(pnr_common) $(PNR_SDC) $(PNR_BUILD)/7_route.odb FORCE
+	$(pnr_digest)
+$(PNR_BUILD)/final.odb: $(PNR_BUILD)/final.digest
+	$(call pnr_run,flow/fxe/finish.tcl,8_finish)
+$(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb
+
+# GDS
+# The platform ships no layout of the SRAM, which stays an empty cell.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.def flow/fxe/gds.py
+	GDS_DEF=$(PNR_BUILD)/final.def GDS_FILE=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	  GDS_ALLOW_EMPTY=fakeram_ klayout -zz -r flow/fxe/gds.py > $(PNR_BUILD)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(PNR_BUILD)/logs/final_gds.log; exit 1; }
+
 # PICTURE AND CHECKS
 $(PNR_BUILD)/reports/5_place.png: $(PNR_BUILD)/5_place.odb flow/fxe/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_BUILD)/5_place.def PICTURE_FILE=$@ \
 	  $(OPENROAD) flow/fxe/picture.tcl > $(PNR_BUILD)/logs/5_picture.log 2>&1
+
+$(PNR_BUILD)/reports/final.png: $(PNR_BUILD)/final.odb flow/fxe/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_BUILD)/final.def PICTURE_FILE=$@ \
+	  $(OPENROAD) flow/fxe/picture.tcl > $(PNR_BUILD)/logs/final_picture.log 2>&1
 
 pnr-floorplan: $(PNR_BUILD)/1_floorplan.odb
 pnr-power: $(PNR_BUILD)/2_power.odb
 pnr-scan: $(PNR_BUILD)/3_scan.odb
 pnr-slice: $(PNR_BUILD)/4_slice.odb
 pnr-place: $(PNR_BUILD)/5_place.odb
+pnr-clock: $(PNR_BUILD)/6_clock.odb
+pnr-route: $(PNR_BUILD)/7_route.odb
+pnr-finish: $(PNR_BUILD)/final.odb
+pnr-gds: $(PNR_BUILD)/final.gds
 pnr-picture: $(PNR_BUILD)/reports/5_place.png
+pnr-final-picture: $(PNR_BUILD)/reports/final.png
 
 pnr-check: $(PNR_BUILD)/5_place.odb
 	FLOORPLAN_DEF=$(PNR_BUILD)/5_place.def $(OPENROAD) scripts/check_floorplan.tcl

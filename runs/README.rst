@@ -3,8 +3,10 @@ Runs
 
 One row per run of the flow that decided something. Slack is at the SS
 corner in the functional mode, in ps. Placement figures are taken with ideal
-clocks and estimated parasitics, so they say nothing of hold. Areas are the
-standard-cell area without taps, fill and macros.
+clocks and estimated parasitics, so they say nothing of hold. Clock tree
+figures are the flow's, on placement estimates. Routed figures are those of
+the sign-off timing run, with hold at FF. Areas are the standard-cell area
+without taps, fill and macros.
 
 .. list-table::
    :header-rows: 1
@@ -71,5 +73,45 @@ standard-cell area without taps, fill and macros.
      - 5,816
      - `r03_five_lane_placement`_
 
+   * - r04
+     - 24178c4+
+     - 5
+     - clock tree
+     - 0
+     - 0
+     - 0 (estimate)
+     - not run
+     - not run
+     - 40,490
+     - 6,389
+     - `r04_clock_tree`_
+   * - r05
+     - 24178c4+
+     - 5
+     - routed, sign-off timing
+     - -294
+     - -47,560
+     - -7
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - `r05_first_routed_signoff`_
+   * - r06
+     - 24178c4+
+     - 5
+     - routed, sign-off timing
+     - +45
+     - 0
+     - +2
+     - 0
+     - 0
+     - 44,804
+     - 6,732
+     - `r06_port_buffers_and_routed_hold`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
+.. _r04_clock_tree: r04_clock_tree.rst
+.. _r05_first_routed_signoff: r05_first_routed_signoff.rst
+.. _r06_port_buffers_and_routed_hold: r06_port_buffers_and_routed_hold.rst

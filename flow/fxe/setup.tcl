@@ -22,17 +22,25 @@ foreach vt $vt_flavors {
 set macro_master fakeram_256x64
 set macro_lefs [list $platform_dir/lef/$macro_master.lef]
 
+# Placement times SS alone. From the clock tree on, setup is repaired at SS and
+# hold at FF in one session. The SRAM has only its typical view, read at both.
 set corner SS
-set liberty_files {}
-foreach vt $vt_flavors {
-  set vt_name [dict get $vt_names $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${corner}_nldm_*.lib.gz]
+set timing_corners {SS FF}
+set corner_liberty {}
+foreach corner_name $timing_corners {
+  set files {}
+  foreach vt $vt_flavors {
+    set vt_name [dict get $vt_names $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt_name}_${corner_name}_nldm_*.lib.gz]] 0]
+    }
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_${corner_name}_nldm_220123.lib
   }
-  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
+  lappend files $platform_dir/lib/NLDM/$macro_master.lib
+  dict set corner_liberty $corner_name $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}   ;# scan and gate cells go in by script, RVT only for taps and fill
+set liberty_files [dict get $corner_liberty $corner]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}   ;# scan and gate cells go in by script, RVT only for taps
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
@@ -49,7 +57,12 @@ set macro_halo 2.0
 set channel_width 20.0
 set min_row_width 14.0
 set tap_master TAPCELL_ASAP7_75t_R
-set physical_cells [list $tap_master]
+# Fill must match the threshold implant of its neighbours, so every flavor is listed.
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat [list $tap_master] $fill_cells]
 set tap_distance 25.0
 
 # OUTLINE
@@ -178,3 +191,32 @@ set slice_tolerance_rows 2
 
 # PLACEMENT
 set place_density 0.68
+
+# CLOCK TREE
+# Clock wires are estimated as M5, where the tree is routed, because the
+# platform's single clock value is about 2.7 times the resistance of M5.
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20.0                         ;# ps, the tree and its routing reserve, by hook
+set clock_max_slew 50.0                         ;# ps at SS, for 60 ps at TT, by hook
+set clock_cluster_size 24
+set clock_cluster_diameter 30.0
+set gate_balance_threshold 20.0                 ;# ps early at SS
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_L
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set shift_sdc_file [expr {[info exists ::env(PNR_SHIFT_SDC)] ? $::env(PNR_SHIFT_SDC) : "constraints/fxe_shift.sdc"}]
+set slvt_limit 35.0                             ;# percent of standard cells
+set setup_margin 10.0                           ;# ps kept for extraction
+set hold_margin 5.0
+set slew_margin 15                              ;# percent, for the slews that extraction adds
+
+# GLOBAL AND DETAILED ROUTE
+# On the long nets behind the port buffers the flow's extraction reads about
+# 10 ps more hold slack than sign-off does, so the last hold round keeps 15 ps.
+set route_setup_margin 5.0
+set route_hold_margin 8.0
+set routed_hold_margin 15.0
+set rc_rules_file $platform_dir/rcx_patterns.rules

@@ -187,3 +187,36 @@ proc report_placement {file guide_file} {
   puts [read $stream]
   close $stream
 }
+
+# Markers that the router's report lists, one a violation.
+proc count_route_markers {report} {
+  if {![file exists $report]} {
+    error "$report: the router wrote no report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Standard cells by threshold flavor, taps and fill left out.
+proc report_vt_mix {file} {
+  set counts {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor
+    dict incr counts $flavor
+    incr total
+  }
+  set out [open $file w]
+  dict for {flavor count} $counts {
+    puts $out [format "%-3s %6d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
+  }
+  puts $out [format "all %6d" $total]
+  close $out
+  return [expr {100.0 * [value_or $counts SL 0] / $total}]
+}

@@ -1,0 +1,174 @@
+Clocking
+========
+
+The block has two clocks, ``clk_core`` at 1.0 GHz and ``clk_ring`` at
+50 MHz, each with its own tree. Both trees start at their pins on the south
+edge, between the two south SRAM pairs, and are built by the clock tree
+stage of the layout after detailed placement.
+
+Trees
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+     - Clock gates
+     - Buffers
+     - Levels
+   * - ``clk_core``
+     - ``clk_core`` pin, south edge
+     - 8,727 registers, 10 SRAM clock buffers
+     - 77
+     - 665
+     - 5 to 8
+   * - ``clk_ring``
+     - ``clk_ring`` pin, south edge
+     - 107 registers
+     - none
+     - 12
+     - 3
+
+The trees are built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f`` and
+``BUFx16f``), with ``BUFx16f`` at the root. A leaf drives at most 24 clock
+pins within 30 um, and the builder aims at 50 ps of slew at the register
+pins at SS, which leaves room under the 60 ps limit at TT. Skew is bounded
+to 20 ps. Without that bound the builder spends skew on timing, and the port
+registers would drift from the mean arrival.
+
+Clock wires are estimated on M5 during the stage (``set_wire_rc -clock
+-layer M5``). The platform's single clock value is about 2.7 times the
+resistance of M5, and it makes the builder insert more levels than the
+routed tree needs. Clock nets route on M4 to M7.
+
+SRAM clock pins
+---------------
+
+Left on the clock net, the ten ``fakeram_256x64`` clock pins would be
+grouped by the builder into a macro tree of their own. That tree is clocked
+well ahead of the registers, so every bank input would need a long hold
+delay and the read path would lose the difference.
+
+Before the tree is built, each bank clock pin is moved to a ``BUFx12f`` of
+its own, placed in the channel 3 um from the pin and named after the bank
+(``g_lane[N].u_lane.u_bankB.u_ram_clock``), so it joins the lane's fence.
+The builder takes the buffer input as one more register sink and balances
+it with the registers around it. A bank is then clocked one buffer after a
+leaf net, about as late as the registers in its channel. The bank clock pin
+carries 25 fF, so it never shares a leaf with registers.
+
+We first hung each bank pin on the nearest free-running leaf after the tree
+was built. Both banks of a pair then shared a leaf, the slew at the bank pins
+rose to 200 ps, the registers on those leaves moved about 100 ps late, and
+hold repair stopped at its limit of 7,666 buffers. Feeding each bank from
+its own buffer on the net above the nearest leaf did no better, because the
+channel registers near the bank clock pins are all gated, and that net lay
+about 50 um away. The run records give the figures.
+
+Clock gates
+-----------
+
+The 77 ``ICGx1`` cells (``fxe_clock_gate``) gate the data registers of each
+lane stage and the loader's staging and carry registers. Each gate feeds a
+subtree of its own, which the builder balances against the free-running
+tree. A gate is reached about 170 ps before its last register, so the gate
+cells themselves are the earliest clock pins of ``clk_core``. Valid bits,
+trip counts and the other control registers stay on the free-running tree.
+
+The builder balances a gated subtree only coarsely. The write gates of the
+two south lanes (``wr0`` of lanes 3 and 4, ``wr1`` of lane 3) stand near the
+clock pins, and their registers arrived 30 to 37 ps ahead of the mean at SS.
+Their scan chain ends then sat 30 ps from the mean. After the tree, the stage
+measures the mean arrival of the registers behind each gate at SS, and a gate
+whose registers are more than 20 ps early gets one ``BUFx2`` in front of its
+clock pin. This brought the earliest register from 231 ps to 253 ps against
+a mean of 272 ps (placement estimates).
+
+The gates take ``scan_en`` as test enable. The functional SDC holds
+``scan_en`` at 0 and the shift SDC at 1, and with the test enable held at 1
+the timer passes no clock edge through a gate, which leaves the gated
+registers untimed in shift mode. From the tree on, the layout therefore
+reads the functional SDC with the case analysis on ``scan_en`` removed and a
+false path from the port, and the shift SDC as a second mode with scenes at
+SS and FF. The chain paths behind the gates are then timed in the
+functional mode, and hold is repaired on them at both corners. Both sign-off
+modes hold ``scan_en`` constant, so no path from the port is timed there.
+
+Port registers
+--------------
+
+Port budgets count from the mean clock arrival at the registers. After the
+tree the SDC is sourced again with ``::clock_tree_built`` set, and every
+port delay is given against a reference pin, the register clock pin that
+stays nearest the mean over the corners. Every signal port gets a ``BUFx4`` at its pin,
+marked dont_touch, so that later repair keeps it. A scan input reaches the
+first register of its chain through that buffer alone, and its hold is set
+by how far that register's clock arrival lies from the reference pin.
+
+Repair
+------
+
+Setup is repaired at SS and hold at FF in one session, with the LVT and
+SLVT libraries of each corner and the typical SRAM view at both. The SRAM
+view asks for 50 ps of hold at every input, which buffers at the bank pins
+provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup margin
+     - Hold margin
+   * - after the tree, on placement estimates
+     - 10 ps
+     - 5 ps
+   * - on global routes
+     - 5 ps
+     - 8 ps
+   * - on extracted detailed routes, hold only
+     -
+     - 15 ps
+
+The last round runs after detailed routing, on extracted wires, and the
+router then reroutes only the nets it touched. It keeps 15 ps because the
+flow's timing reads about 10 ps more hold slack than sign-off on the long
+nets behind the port buffers, where it loads a buffer with the whole wire.
+
+Results
+-------
+
+Figures are from the sign-off run on the routed block (``slack``,
+``clocks`` and ``electrical``), with extracted parasitics. Paths into and
+out of the SRAMs rest on its typical view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk_core`` arrival at the registers
+     - 257 ps
+     - 191 ps
+     - 154 ps
+   * - Mean ``clk_ring`` arrival at the registers
+     - 96 ps
+     - 71 ps
+     - 57 ps
+   * - Port register furthest from the mean (limit 50 ps)
+     - 17.5 ps
+     - 11.2 ps
+     - 8.9 ps
+   * - Largest clock pin slew (limit 60 ps at TT)
+     -
+     - 33.4 ps
+     -
+
+The skew between any two ``clk_core`` registers joined by a path is 37 ps
+by the sign-off figure, most of it between the gate cells and the registers
+behind them. The port register furthest from the mean at SS is the end of
+scan chain 6 in lane 4 (``wr1_addr_q[6]``). The ``clk_ring`` registers lie
+within 1.1 ps of their mean.
