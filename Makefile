@@ -25,6 +25,7 @@ help:
 	@echo "make route       clock tree, routing, fill and final checks"
 	@echo "make gds         GDS and a picture of the routed layout"
 	@echo "make early       early sign-off on the placed design"
+	@echo "make signoff     the routed design, the whole sign-off run and the project checks"
 
 # REFERENCE MODEL
 model:
@@ -43,7 +44,7 @@ route: $(PNR_BUILD)/final.odb
 
 gds: $(PNR_BUILD)/final.gds $(PNR_BUILD)/reports/final.png
 
-$(PLACED_DEF): $(PNR_BUILD)/5_place.odb
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_BUILD)/5_place.odb ;
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out build/signoff/early
@@ -67,13 +68,27 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# README PICTURE
-# The committed picture is generated here from the placed database.
-doc/images/fxe_placed.png: $(PNR_BUILD)/5_place.odb flow/fxe/picture.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$(PNR_BUILD)/reports/readme.png \
-	  $(OPENROAD) flow/fxe/picture.tcl > $(PNR_BUILD)/logs/readme_picture.log 2>&1
-	convert $(PNR_BUILD)/reports/readme.png -resize 720x -colors 64 $@
+# SIGN-OFF
+# Rebuilds every stage whose inputs changed up to the GDS, runs the whole
+# sign-off and then the project's own checks on the routed design. Every part
+# runs, and the target fails if any part failed.
+SIGNOFF_OUT := build/signoff/fxe
+FINAL_NETLIST := $(PNR_BUILD)/final.v
+FINAL_DEF := $(PNR_BUILD)/final.def
 
-picture: doc/images/fxe_placed.png
-.PHONY: picture
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	exit $$status
+
+# README PICTURE
+# The committed picture is generated here from the routed database.
+doc/images/fxe_routed.png: $(PNR_BUILD)/reports/final.png
+	mkdir -p $(@D)
+	convert $< -resize 720x -colors 64 $@
+
+picture: doc/images/fxe_routed.png
+.PHONY: picture signoff

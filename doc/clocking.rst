@@ -129,12 +129,15 @@ provide.
      - 8 ps
    * - on extracted detailed routes, hold only
      -
-     - 15 ps
+     - 5 ps
 
 The last round runs after detailed routing, on extracted wires, and the
-router then reroutes only the nets it touched. It keeps 15 ps because the
-flow's timing reads about 10 ps more hold slack than sign-off on the long
-nets behind the port buffers, where it loads a buffer with the whole wire.
+router then reroutes only the nets it touched. On the long nets behind the
+port buffers the flow's timing reads up to 14 ps more hold slack than
+sign-off, because it loads a buffer with the whole wire. For that round the
+registers that a data input port reaches get a hold uncertainty of 25 ps in
+place of the clock's 10 ps, so the port paths keep 15 ps more than the rest
+of the block.
 
 Results
 -------

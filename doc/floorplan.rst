@@ -12,10 +12,9 @@ area without editing the stages.
 Outline
 -------
 
-The outline is provisional until RTL freeze. It is then fixed so that standard
-cells, taps and macros fill 56% of the core, and it never grows after that. The
-settings compute it in one place from the figures below, so freezing it means
-replacing the cell area estimate with the measured one.
+The outline is frozen at RTL freeze so that standard cells, taps and macros
+fill 56% of the core on the routed design, and it never grows after that.
+The settings compute it in one place from the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -27,38 +26,37 @@ replacing the cell area estimate with the measured one.
      - 0.054 x 0.270 um
      - ASAP7 7.5-track site
    * - Standard cells
-     - 5,902 um2
-     - 11,880.2 um2 synthesized at five lanes, less 10 x 702.24 um2 of SRAM, times 1.215
+     - 6,436.7 um2
+     - measured on the routed design of run r07 (clock tree, hold and port buffers included)
    * - Taps
-     - 87 um2
-     - measured on the first five-lane floorplan
+     - 90 um2
+     - measured on the floorplan, rounded up
    * - Macros
      - 7,022.4 um2
      - ten banks of 16.72 x 42.0 um
    * - Core area
-     - 23,235 um2
-     - the sum of the three over 0.56
+     - 24,203 um2
+     - the sum of the three over 0.56, rounded up to whole rows
    * - Core width
      - 180.36 um (3340 sites)
      - three pairs of 53.44 um and two ring gaps of 10 um
    * - Core height
-     - 129.06 um (478 rows)
+     - 134.19 um (497 rows)
      - core area over width, rounded up to whole rows
    * - Aspect ratio
-     - 1.40
+     - 1.344
      - within the allowed 1 to 1.5
    * - Core to die margin
      - 2.16 um
      - 8 rows, 40 sites and 45 M4 tracks, so the core origin is on every grid
    * - Die
-     - 184.68 x 133.38 um
+     - 184.68 x 138.51 um
      -
 
-The factor of 1.215 is the ratio of placed to synthesized cell area at four
-lanes (4,648 against 3,827 um2). It covers the scan flops, the ``scan_en`` tree
-and the repair buffers. The width is set by the north edge, which must hold
-three pairs, and the height then follows from the area. A square core is not
-possible, because three pairs alone take 160.3 um.
+Before the freeze the outline was sized from the five-lane synthesis area
+times 1.215, the ratio of placed to synthesized cell area at four lanes, which
+gave 129.06 um of height. The clock tree, the port buffers and hold repair
+then added 10% to the placed area, so the frozen core is 5.1 um taller.
 
 SRAM pairs
 ----------
@@ -354,7 +352,11 @@ registers of each clock are split at the median of the wider side until there
 are as many parts as chains: eight on ``clk_core`` (``scan_in[7:0]`` to
 ``scan_out[7:0]``) and one on ``clk_ring`` (``scan_in[8]`` to
 ``scan_out[8]``). Each chain runs up the west half of its part and back down the
-east half. A chain never ends on a synchronizer stage: the last register that is
+east half, one clock branch at a time. The registers behind each clock gate,
+and the free-running ones, are taken together in that location order, so a
+link changes branch only where the chain moves on to the next gate. A link
+between two branches carries their skew as hold and needs hold buffers. A chain
+never ends on a synchronizer stage: the last register that is
 none is moved to the end. Chains connect QN to SI, so every stage inverts. The
 order is written to ``scan_chains.tsv`` in the build folder for the shift
 simulation.
@@ -380,8 +382,9 @@ The floorplan check holds the placed DEF to the settings. It fails on any of
 these:
 
 - a core size other than the settings' or an aspect ratio outside 1 to 1.5
-- utilization off 56% by more than 1 point once the outline is frozen (before
-  that, above the placement density)
+- a core other than the frozen outline, or placement utilization above 57%
+  (the 56% itself is held on the routed design by the target check of the
+  project's own checks)
 - a lane count without pair sites, a bank count other than two for each pair
   site, or a bank off its site, orientation or site grid
 - a cell within the halo of a bank, on the wrong side of a lane fence, or a

@@ -74,7 +74,7 @@ $(PNR_BUILD)/final.digest: flow/fxe/finish.tcl $(pnr_common) $(PNR_SDC) $(PNR_BU
 	$(pnr_digest)
 $(PNR_BUILD)/final.odb: $(PNR_BUILD)/final.digest
 	$(call pnr_run,flow/fxe/finish.tcl,8_finish)
-$(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb
+$(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb ;
 
 # GDS
 # The platform ships no layout of the SRAM, which stays an empty cell.
@@ -83,7 +83,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.def flow/fxe/gds.py
+$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.odb flow/fxe/gds.py
 	GDS_DEF=$(PNR_BUILD)/final.def GDS_FILE=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	  GDS_ALLOW_EMPTY=fakeram_ klayout -zz -r flow/fxe/gds.py > $(PNR_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(PNR_BUILD)/logs/final_gds.log; exit 1; }

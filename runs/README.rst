@@ -109,9 +109,22 @@ without taps, fill and macros.
      - 44,804
      - 6,732
      - `r06_port_buffers_and_routed_hold`_
+   * - r07
+     - 0943bca+
+     - 5
+     - routed, flow timing
+     - +31 (flow)
+     - 0
+     - +8 (flow)
+     - not read
+     - 0
+     - 40,733
+     - 6,437
+     - `r07_hold_buffers`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
 .. _r05_first_routed_signoff: r05_first_routed_signoff.rst
 .. _r06_port_buffers_and_routed_hold: r06_port_buffers_and_routed_hold.rst
+.. _r07_hold_buffers: r07_hold_buffers.rst

@@ -45,8 +45,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 if {$outline_frozen} {
-  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-    [format "%.2f%%, target %.1f%% within %.1f" $utilization $utilization_target $utilization_margin]
+  # The 56% holds for the routed design. Before the tree and repair the
+  # placement must only stay under it.
+  result utilization [expr {$utilization <= $utilization_target + $utilization_margin}] \
+    [format "%.2f%%, at most %.1f%% before routing, the frozen outline holds %.1f%% when routed" \
+      $utilization [expr {$utilization_target + $utilization_margin}] $utilization_target]
+  set frozen_size [expr {[$core dx] == [dbu $core_width] && [$core dy] == [dbu $core_height]}]
+  result outline $frozen_size [format "core %.3f x %.3f um, frozen %.3f x %.3f um" \
+    [microns [$core dx]] [microns [$core dy]] $core_width $core_height]
 } else {
   result utilization [expr {$utilization <= 100.0 * $place_density}] \
     [format "%.2f%% of a provisional outline, at most %.1f%% until the outline is frozen at %.1f%%" \

@@ -1,10 +1,14 @@
 include = "signoff/fxe.limits.toml"
 design = "design.json"
 
+# A trial layout in another build folder is judged with -D layout=build/FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/fxe.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
@@ -44,12 +48,6 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and enters only its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in shift the scan mux in front of each first synchronizer stage selects the chain, so the raw reset is not in use there and the scan shift simulation covers the path"
-
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,case=workload"

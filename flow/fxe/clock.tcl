@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   set clock_net [$pin getNet]
   lassign [$pin getAvgXY] found pin_x pin_y
   set name "[$inst getName]_clock"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $pin disconnect
   [$buffer findITerm A] connect $clock_net

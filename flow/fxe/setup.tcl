@@ -51,7 +51,7 @@ set row_height 0.270
 set core_space 2.16                             ;# 8 rows, 40 sites, 45 M4 tracks
 set utilization_target 56.0
 set utilization_margin 1.0
-set outline_frozen 0
+set outline_frozen 1
 
 set macro_halo 2.0
 set channel_width 20.0
@@ -67,14 +67,15 @@ set tap_distance 25.0
 
 # OUTLINE
 # Three pairs and two ring gaps set the width, and the height gives 56% for the
-# estimated placed area. The estimate is replaced by the measured area at RTL freeze.
+# routed cell area measured at RTL freeze (run r07). The outline is frozen from
+# here on and never grows.
 set bank_width 16.72
 set bank_height 42.0
 set bank_count 10
 set north_pairs 3
 set ring_gap 10.0                               ;# pair to pair, both halos included
-set cell_area_estimate 5902.0                   ;# 4,857.8 um2 synthesized x 1.215
-set tap_area_estimate 87.0
+set cell_area_estimate 6436.7                   ;# routed, run r07
+set tap_area_estimate 90.0
 set used_area [expr {$cell_area_estimate + $tap_area_estimate + $bank_count * $bank_width * $bank_height}]
 set core_width_target [expr {$north_pairs * (2 * $bank_width + $channel_width) + ($north_pairs - 1) * $ring_gap}]
 set core_height_target [expr {$used_area / ($utilization_target / 100.0) / $core_width_target}]
@@ -130,7 +131,7 @@ set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.0
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set mesh_offset 4.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -214,9 +215,12 @@ set hold_margin 5.0
 set slew_margin 15                              ;# percent, for the slews that extraction adds
 
 # GLOBAL AND DETAILED ROUTE
-# On the long nets behind the port buffers the flow's extraction reads about
-# 10 ps more hold slack than sign-off does, so the last hold round keeps 15 ps.
+# On the long nets behind the port buffers the flow's extraction reads up to
+# 14 ps more hold slack than sign-off does. The registers that the input ports
+# reach get a hold uncertainty of their own in the last round, so that the
+# margin of every other endpoint can stay small.
 set route_setup_margin 5.0
 set route_hold_margin 8.0
-set routed_hold_margin 15.0
+set routed_hold_margin 5.0
+set port_hold_uncertainty 25.0                  ;# ps, the clock's 10 ps and 15 ps for the port nets
 set rc_rules_file $platform_dir/rcx_patterns.rules

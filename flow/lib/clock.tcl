@@ -68,7 +68,7 @@ proc balance_clock_gates {clock scene threshold cell} {
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
     if {$offset < -$threshold} {
       insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
-        -buffer_name gate_delay -net_name gate_delay
+        -buffer_name gate_delay -net_name gate_delay_net
       lappend delayed [format "%s %.1f" [$gate getName] $offset]
     }
   }

@@ -142,6 +142,43 @@ proc unbuffered_ports {} {
   return $ports
 }
 
+# Clock pins of the registers that a data input port reaches through logic.
+# Clocks, resets and the scan enable are left out.
+proc port_register_clock_pins {} {
+  set pins {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set name [$port getName]
+    if {[$port getIoType] ne "INPUT" || [regexp {^(clk|rst)_} $name] || $name eq $::scan_enable_port} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [dict exists $seen $inst] || [[$inst getMaster] isBlock]} {
+            continue
+          }
+          dict set seen $inst 1
+          if {[[$inst getMaster] isSequential]} {
+            dict set pins [string map {\\ {}} [$inst getName]]/CLK 1
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $pins]
+}
+
 # Puts a buffer between every signal port and its net, at the pin, kept from
 # later repair by dont_touch. Buffers that placement repair put on a port net
 # stay behind the new one.
@@ -153,7 +190,9 @@ proc buffer_ports_at_pins {cell} {
   foreach port [signal_ports] {
     set net [$port getNet]
     set name "[string trimright [regsub -all {[][]+} [$port getName] _] _]_port"
-    set buffer [odb::dbInst_create $block $master $name]
+    # Instance and net names differ, or the parasitics of the net cannot be
+    # told from the pins of the cell.
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set inner [odb::dbNet_create $block $name]
     # The port keeps its net and name, and the cells behind it move to the new net.
     foreach iterm [$net getITerms] {

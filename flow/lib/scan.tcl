@@ -89,6 +89,55 @@ proc chain_order {items band} {
   return [lmap entry [concat $west $east] {lindex $entry 2}]
 }
 
+# Clock gate that feeds a register, or the clock port for a free-running one.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set gate [$driver getInst]
+    if {[$gate findITerm GCLK] ne "NULL"} {
+      return [$gate getName]
+    }
+    set net [[$gate findITerm A] getNet]
+  }
+  return ""
+}
+
+# A scan link between registers behind different clock gates, or between a
+# gate and the free-running tree, spans two branches of the tree and takes
+# their skew as hold. Each chain therefore runs through one clock branch at a
+# time. The branches follow each other in the order in which the location
+# order first meets them, and each keeps the location order inside it.
+proc chain_order_by_branch {items band} {
+  set branches {}
+  set first {}
+  set position 0
+  foreach inst [chain_order $items $band] {
+    set branch [clock_branch $inst]
+    dict lappend branches $branch $inst
+    if {![dict exists $first $branch]} {
+      dict set first $branch $position
+    }
+    incr position
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    lappend keyed [list [dict get $first $branch] $members]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend order {*}[lindex $entry 1]
+  }
+  return $order
+}
+
 # A chain must not end on a synchronizer's first stage: the last register
 # that is no synchronizer stage goes to the end.
 proc move_synchronizers_from_end {chain} {
@@ -184,7 +233,7 @@ proc stitch_scan_chains {report_file} {
     set parts [lsort -command compare_part_x $parts]
     set chain $first
     foreach part $parts {
-      set order [move_synchronizers_from_end [chain_order $part [dbu [expr {8 * $row_height}]]]]
+      set order [move_synchronizers_from_end [chain_order_by_branch $part [dbu [expr {8 * $row_height}]]]]
       set net [port_net "scan_in\[$chain\]"]
       set position 0
       foreach inst $order {
@@ -274,7 +323,7 @@ proc build_buffer_tree {net cell limit prefix} {
     }
     foreach part [split_by_location $loads $limit] {
       set name ${prefix}_${level}_$count
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
