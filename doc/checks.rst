@@ -166,3 +166,7 @@ four-state check     pass
 Not covered here: scan capture and test coverage (there is no pattern
 generation), timing in shift mode, which sign-off times, and the routed
 layout, which does not exist yet.
+
+Flat timing across a hierarchy is not one of these checks. The block is one
+flat level with no hardened partition inside it, so the sign-off run already
+times every path of it at every corner.

@@ -397,3 +397,21 @@ Sizes and margins
 * Port budgets: the tile stream has 400 ps outside the block and 600 ps
   inside, the result stream 450 ps outside and 550 ps inside, less 30 ps of
   uncertainty and the derates.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen as of commit ``24178c4``, after the first full pass from
+RTL to GDS and a whole sign-off run. That run called for no RTL change: setup
+and hold are met at every corner, the crossings, structure and equivalence
+checks pass, and the testbench covers more than 90% of the lines and branches.
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and it is recorded in the run records.
+
+The outline was fixed at the same point. Standard cells, taps and macros fill
+56% of the core on the routed design: 6,436.7 um2 of cells measured on that
+pass, 90 um2 of taps and 7,022.4 um2 of SRAM need 24,203 um2. With the width set
+by three SRAM pairs and two ring gaps (180.36 um), the core is 180.36 x
+134.19 um, an aspect ratio of 1.344, and the die is 184.68 x 138.51 um. The
+outline never grows. The derivation is in the floorplan notes, section
+Outline.

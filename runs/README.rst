@@ -121,6 +121,18 @@ without taps, fill and macros.
      - 40,733
      - 6,437
      - `r07_hold_buffers`_
+   * - r08
+     - ce40896
+     - 5
+     - routed, whole sign-off
+     - +42
+     - 0
+     - +6
+     - 0
+     - 0
+     - 41,590
+     - 6,481
+     - `r08_signoff`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -128,3 +140,4 @@ without taps, fill and macros.
 .. _r05_first_routed_signoff: r05_first_routed_signoff.rst
 .. _r06_port_buffers_and_routed_hold: r06_port_buffers_and_routed_hold.rst
 .. _r07_hold_buffers: r07_hold_buffers.rst
+.. _r08_signoff: r08_signoff.rst

@@ -8,65 +8,75 @@ streams source coordinates to the color warp unit. It is one flat ASAP7 block,
 `fxe`, clocked at 1.0 GHz, with five search lanes and ten `fakeram_256x64`
 SRAMs.
 
-![fxe after detailed placement](doc/images/fxe_placed.png)
+![fxe, routed](doc/images/fxe_routed.png)
 
-The block is placed on its designed floorplan: three lane SRAM pairs along the
-north edge and two along the south, each pair facing its slice channel, with
-the lanes' pipeline registers in bit-ordered columns and the loader,
-dispatcher and packer in the middle band. It is not yet routed and **not
-signed off**.
+Three lane SRAM pairs stand along the north edge and two along the south, each
+pair facing its slice channel, with the lanes' pipeline registers in
+bit-ordered columns and the loader, dispatcher and packer in the middle band.
+The routed block gives **SIGNOFF PASS** in a whole run of the `signoff`
+command (run r08), and the project's own checks pass on the same layout.
 
 ## Targets
 
-Figures come from commit `aec5e7e` plus the flow changes that follow it
-(RVT kept out of placement), in the runs named.
+Figures come from the whole sign-off run r08 on commit `ce40896` (recorded in
+`runs/signoff.csv`), the project's checks on that layout, and the testbench.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 ns, WNS >= 0 | WNS -6 ps, TNS -6 ps after placement (ideal clocks) | placement, `build/pnr/reports/5_place_wns.rpt` |
-| hold at FF | >= 0 | not timed yet | |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | bench `workload` |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | bench `workload` |
-| utilization | 56% | 55.5% (cells, taps, macros) | placement |
-| aspect ratio | 1 to 1.5 | 1.397 (180.36 x 129.06 um core) | floorplan |
-| SLVT share | <= 35% of cells | 11.4% placed, 4.6% synthesized | placement, synthesis |
-| static IR drop | <= 2% per rail | 1.56% VDD, 1.54% VSS (grid-only estimate, 3 mW per SRAM, abstract SRAM) | power grid stage |
-| signal routing | M1 to M7 | not routed yet | |
-| slice placement | every scripted flop within 2 rows, in bit order | held after placement | `make floorplan-check` |
-| cells | about 50,000 (estimate) | 34,401 placed at five lanes | see `runs/r01_lane_count.rst` |
-| sign-off | SIGNOFF PASS | not run whole; see `signoff/pending` | |
+| target | limit | measured |
+|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +42 ps worst slack, both modes |
+| hold at FF | >= 0 | +6 ps (SS +26 ps, TT +14 ps) |
+| port registers against the mean clock arrival | 50 ps | 23.8 ps |
+| clock slew at TT | 60 ps | 33 ps (skew 38 ps, latency 270 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 |
+| utilization of the frozen outline | 56% | 56.2% (routed) |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) |
+| SLVT share | <= 35% of cells | 7.8% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
+| mutants | 26 of 30, 14 of 20 control | 100%, 85% |
+| cells | about 50,000 (estimate) | 41,590 placed, 32,028 synthesized |
+| power at TT on the workload | | 74.8 mW (estimate, abstract SRAM) |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface specification and design review table (`doc/`).
-- Reference model with hand-worked tests, and the testbench's cases.
-- Full RTL at five lanes (legal at 3 to 5).
-- Self-checking testbench of twelve runs, which passes in sign-off with line and
-  branch coverage and the mutant bars.
-- Constraints for the `func` and `shift` modes, which pass the early sign-off
-  checks on the placed design.
-- Floorplan, power grid, scan insertion and stitching, slice placement and
-  placement. The placed netlist with its scan chains is proved equal to the RTL.
+- Specification, interface specification and design review table (`doc/`),
+  reference model with hand-worked tests, and the testbench's cases.
+- RTL at five lanes (legal at 3 to 5), **frozen as of commit `24178c4`**; from
+  then on an RTL change needs a reason from a report, a review or a failing
+  test.
+- Outline frozen at 56% of the routed design: core 180.36 x 134.19 um, die
+  184.68 x 138.51 um.
+- Self-checking testbench of twelve runs, with the throughput figures.
+- Constraints for the `func` and `shift` modes.
+- The layout from floorplan to GDS: power grid, scan insertion and stitching,
+  slice placement, placement, clock trees, routing, fill and the GDS merge.
+- A whole sign-off run with SIGNOFF PASS (r08), and the project's own checks:
+  scan shift through every chain, the layout targets and the four-state check.
 
 Open:
 
-- Clock tree, routing, GDS and the whole sign-off run. Every item that the
-  whole run cannot meet yet is listed in `signoff/pending`.
-- Setup after placement misses by 6 ps at SS with ideal clocks.
-- Hold, clock skew at the port registers, and the routed IR drop are not
-  measured yet.
-- Two mutants survive that change no output (see `doc/verification.rst`).
+- The hand-off views (LEF, Liberty at SS, TT and FF, SPEF and SDC for the SoC
+  top) are not built yet.
+- Two mutants survive that change no output (`doc/verification.rst`).
+- Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
+  timing view, so every figure that touches it is an estimate.
+- Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and checking
 
 The tools the project needs are the installed `signoff` command (the
-project's sign-off), an OpenROAD-compatible place and route tool, a synthesis
+project's sign-off), a synthesis tool, an OpenROAD-compatible place and route
 tool, a four-state simulator, an equivalence checker, Verilator, OpenROAD for
-pictures and timing reads, Python 3.11 with pytest, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. Which tool runs each step, with its
-version and command line, is in `tools/README.rst`.
+pictures, KLayout for the GDS merge, ImageMagick for the README picture,
+Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. Which tool runs each step, with its version and command line, is
+in `tools/README.rst`.
 
 The test command, which `.ci/run` calls, is:
 
@@ -77,12 +87,16 @@ It runs the model's tests, the sign-off groups that need only the sources
 through detailed placement (failing on an unconstrained endpoint, an
 unconnected supply or an illegal placement), the equivalence check of the
 placed netlist against the RTL, the early sign-off on the placed design (which
-fails on a constraint that matches nothing), and the floorplan and slice
-checks. It takes about eight minutes on eight cores.
+fails on a constraint that matches nothing) and the floorplan and slice
+checks. It takes about five minutes on eight cores.
 
+`make signoff` rebuilds every stage whose inputs changed, from synthesis to
+the GDS, runs the whole sign-off and then the project's own checks and the
+equivalence of the routed netlist (about 15 minutes from a clean checkout).
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
-`make early`, `make floorplan-check` and `make picture`. `build/` holds every
-result and can be a link to a cache folder.
+`make route`, `make gds`, `make early`, `make checks`, `make floorplan-check`
+and `make picture`. `build/` holds every result and can be a link to a cache
+folder.
 
 ## Layout of the repository
 
@@ -93,9 +107,10 @@ result and can be a link to a cache folder.
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice and placement scripts |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts |
+| `checks/` | the project's own sign-off checks |
 | `scripts/` | floorplan, slice and bench scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, floorplan, constraints, verification and review |
-| `runs/` | run table and records |
+| `doc/` | specification, interface, floorplan, clocking, constraints, checks, verification and review |
+| `runs/` | run table, records and the recorded sign-off figures |
