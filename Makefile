@@ -7,6 +7,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include bench/bench.mk
 include checks/checks.mk
 
@@ -26,6 +27,7 @@ help:
 	@echo "make gds         GDS and a picture of the routed layout"
 	@echo "make early       early sign-off on the placed design"
 	@echo "make signoff     the routed design, the whole sign-off run and the project checks"
+	@echo "make views       hand-off views for the SoC top: LEF, Liberty, netlist, SPEF, SDC, GDS"
 
 # REFERENCE MODEL
 model:

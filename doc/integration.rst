@@ -1,0 +1,191 @@
+Integration
+===========
+
+``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
+138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz. The
+views below are built from the routed database that passed sign-off (run
+r08), so every figure here belongs to that layout.
+
+Views
+-----
+
+``make views`` writes the views to ``build/views`` and reads each one back.
+It takes about 25 seconds on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``fxe.gds``
+     - layout
+     - copy of the GDS of the layout flow (SRAMs as empty cells)
+   * - ``fxe.lef``
+     - abstract, class BLOCK
+     - the router's abstract writer, with every used layer blocked over the die
+   * - ``fxe_SS.lib``, ``fxe_TT.lib``, ``fxe_FF.lib``
+     - timing models
+     - one session for each corner, with propagated clocks and the extracted wires
+   * - ``fxe.v``
+     - routed netlist
+     - taps and fill left out
+   * - ``fxe_SS.spef``, ``fxe_TT.spef``, ``fxe_FF.spef``
+     - parasitics
+     - extracted once with the platform's rules
+   * - ``fxe.sdc``
+     - functional constraints
+     - written after the tree, with the reference pins of the port budgets
+
+Notes on how they were made:
+
+* Each timing model is written in a session that loads the libraries of its
+  corner alone. With several corners loaded, the fast model would take the
+  slow corner's clock-to-output delays and hide hold misses at the top.
+* The models and ``fxe.sdc`` come from the functional SDC without its
+  ``set_driving_cell`` lines. A driver on the clock port would be counted into
+  every arc of the model (about 25 ps), and at the top the ports are driven by
+  real cells.
+* The models are for the functional mode, with ``scan_en`` held at 0. Shift
+  mode at the top must be timed flat, with ``fxe.v`` and the SPEF.
+* The ASAP7 platform has a single set of extraction rules, so the three SPEF
+  files are the same extraction under three names. Corner differences come
+  from the cell libraries alone.
+* The models carry the block's derates (5% on cells and wires, 10% on the
+  SRAM). A top that derates the ``fxe`` cell again counts them twice, which is
+  pessimistic.
+
+Pins
+----
+
+Every port is a pin on the die edge given by the floorplan. Each port other
+than the two clocks has a ``BUFx4`` next to its pin inside the block.
+
+======== ==================================================== ===== =====
+edge     ports                                                pins  layer
+======== ==================================================== ===== =====
+west     ``tile_*``                                           133   M4
+east     ``result_*``                                         133   M4
+north    ``ring_*``                                           6     M5
+south    ``clk_core``, ``clk_ring``, ``rst_*``, ``scan_*``    23    M5
+======== ==================================================== ===== =====
+
+The abstract blocks M1 to M8 over the whole die, M8 because it carries the
+block's own power mesh. M9 holds the supply pins, so no signal of the top can
+cross the block.
+
+Power pins
+----------
+
+``VDD`` (17 straps) and ``VSS`` (16 straps) are vertical M9 straps of 1.6 um
+at a pitch of 10.8 um for each net, and they are the block's only supply pins.
+The top must join every strap along its length from its own M9 grid. The
+block's IR figure below assumes each strap fed over its whole pin shape.
+
+The static drop inside the block at sign-off is 0.85% on ``VDD`` (5.9 mV)
+and 0.98% on ``VSS`` (6.9 mV), against the specification's limit of 2% on
+each rail. Drops of the levels add, so the top's grid must keep its own drop
+at the block's M9 pins to 1.15% on ``VDD`` and 1.02% on ``VSS``. The block
+draws 74.8 mW at TT on the workload (about 107 mA at 0.70 V).
+
+Clocks
+------
+
+Both clock pins are on the south edge and both are clock pins in the models.
+The clocks are asynchronous to each other, and every crossing inside the block
+passes a synchronizer, so the top needs no timing between them.
+
+The latencies are the mean clock arrival at the registers in the sign-off run.
+The models carry the spread from the earliest to the latest sink as their
+clock tree path (rising edge, no input slew). The earliest sinks of
+``clk_core`` are its clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean arrival SS / TT / FF
+     - Tree path in the models, SS
+     - Tree path in the models, FF
+   * - ``clk_core``
+     - 1000 ps
+     - 270 / 200 / 161 ps
+     - 211 to 265 ps
+     - 131 to 168 ps
+   * - ``clk_ring``
+     - 20000 ps
+     - 97 / 71 / 57 ps
+     - 73 to 79 ps
+     - 47 to 51 ps
+
+Port budgets count from the mean register arrival, so a top register that
+exchanges data with the block is best clocked about that much after the
+block's clock pin (270 ps at SS). The minimum period that the SS model gives
+for ``clk_core`` is 968 ps.
+
+Port budgets
+------------
+
+Each port budget counts from the mean clock arrival at the block's registers,
+as derived in Timing constraints, section Port budgets. The top owns the
+outside share of each functional period:
+
+=============== ================================== ========= ================ ===========
+interface       ports                              clock     outside budget   output load
+=============== ================================== ========= ================ ===========
+tile stream     ``tile_*``                         clk_core  400 ps           4 fF
+result stream   ``result_*``                       clk_core  450 ps           10 fF
+ring            ``ring_*``                         clk_ring  10000 ps         4 fF
+core scan       ``scan_en``, ``scan_*[7:0]``       clk_core  500 ps           4 fF
+ring scan       ``scan_in[8]``, ``scan_out[8]``    clk_ring  10000 ps         4 fF
+=============== ================================== ========= ================ ===========
+
+The resets are bounded to 1000 ps from the pin, and each enters its own
+synchronizer. The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving
+every input.
+
+Clock-to-output from the models, at the loads above and with propagated
+clocks (late and early):
+
+============================== ========== ========== ==========
+arc                            SS         TT         FF
+============================== ========== ========== ==========
+``clk_core`` to result_tvalid  538 / 508  388 / 367  302 / 287
+``clk_core`` to tile_tready    435 / 407  315 / 298  248 / 235
+``clk_ring`` to ring_out_data  308 / 290  219 / 208  168 / 162
+============================== ========== ========== ==========
+
+Figures are in ps from the edge at the clock pin, so they include the tree.
+
+Checks on the views
+-------------------
+
+``make views`` stops unless these hold:
+
+* The abstract, read with the technology LEF, has one pin for each of the 295
+  ports of ``fxe.v``, each on the edge of the table above, the supply pins on
+  M9 alone, blockages on M1 to M8 and none on M9.
+* Each model reads in OpenSTA as cell ``fxe`` with a pin for every port, and
+  ``clk_core`` and ``clk_ring`` as its clock pins.
+* At every one of the 145 outputs the FF model's late clock-to-output is
+  shorter than the SS model's.
+* Each SPEF reads against ``fxe.v`` with every loaded driver annotated. The
+  46 drivers that it leaves out are adder outputs that drive nothing.
+
+Not checked: the models against flat timing of ``fxe.v`` at the top, the
+abstract against the GDS, and the views in the shift mode.
+
+SRAM estimates
+--------------
+
+The ``fakeram_256x64`` banks are abstract. They have a typical timing view
+only, a LEF and no layout. This affects the views as follows:
+
+* The SRAM paths in every model rest on the typical view at all three
+  corners, with 10% derate each way. The read paths are internal, so this
+  touches the minimum period, not the port arcs.
+* The power figure and the IR drop assume 3 mW for each bank at full load,
+  so both are estimates.
+* The banks are empty cells in ``fxe.gds``. The top's DRC and LVS see their
+  pins and blockages only.

@@ -1,0 +1,53 @@
+# HAND-OFF VIEWS
+# Built from the routed database and its GDS. Only the timing models need a
+# session of their own for each corner.
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := SS TT FF
+STA ?= sta -no_init -exit
+export VIEWS_DIR
+
+views_work := $(VIEWS_DIR)/work
+views_physical := $(addprefix $(VIEWS_DIR)/,fxe.lef fxe.v fxe.sdc $(foreach corner,$(VIEW_CORNERS),fxe_$(corner).spef))
+views_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_$(corner).lib)
+views_all := $(views_physical) $(views_models) $(VIEWS_DIR)/fxe.gds
+
+.PHONY: views views-check
+
+views: $(views_all) $(views_work)/views_check.rpt
+	@ls -l $(views_all)
+
+views-check: $(views_work)/views_check.rpt
+
+# ABSTRACT, NETLIST, PARASITICS AND SDC
+# The views' SDC is the functional one without its driving cells.
+$(views_work)/fxe_views.sdc: $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(views_physical) &: $(PNR_BUILD)/final.odb $(views_work)/fxe_views.sdc flow/fxe/views.tcl $(pnr_common)
+	VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
+	  || { tail -30 $(views_work)/views.log; exit 1; }
+
+# TIMING MODELS
+
+$(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc flow/fxe/timing_model.tcl $(pnr_common) $(PNR_BUILD)/final.odb
+	VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/timing_model.tcl \
+	  > $(views_work)/timing_model_$*.log 2>&1 || { tail -30 $(views_work)/timing_model_$*.log; exit 1; }
+
+# GDS
+# A copy, so that the hand-off stays with the other views when the layout is rebuilt.
+$(VIEWS_DIR)/fxe.gds: $(PNR_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CHECKS
+# The abstract and the parasitics are read back by the place and route tool,
+# and the timing models by the open timer, which is what the top reads them with.
+$(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/models_check.tcl
+	$(pnr_command) flow/fxe/views_check.tcl > $(views_work)/views_check.log 2>&1 \
+	  || { tail -30 $(views_work)/views_check.log; exit 1; }
+	$(STA) flow/fxe/models_check.tcl > $(views_work)/models_check.log 2>&1 \
+	  || { tail -30 $(views_work)/models_check.log; exit 1; }
+	cat $(views_work)/views_check.txt $(views_work)/models_check.txt > $@
+	cat $@

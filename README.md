@@ -59,10 +59,14 @@ Closed:
 - A whole sign-off run with SIGNOFF PASS (r08), and the project's own checks:
   scan shift through every chain, the layout targets and the four-state check.
 
+- Hand-off views for the SoC top (`make views`): abstract LEF, Liberty at SS,
+  TT and FF (one session a corner), netlist, SPEF, SDC and GDS, each read
+  back; integration notes in `doc/integration.rst`.
+
 Open:
 
-- The hand-off views (LEF, Liberty at SS, TT and FF, SPEF and SDC for the SoC
-  top) are not built yet.
+- The timing views are not compared with flat timing of the netlist at a
+  top, and no view covers the shift mode.
 - Two mutants survive that change no output (`doc/verification.rst`).
 - Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
   timing view, so every figure that touches it is an estimate.
@@ -94,8 +98,8 @@ checks. It takes about five minutes on eight cores.
 the GDS, runs the whole sign-off and then the project's own checks and the
 equivalence of the routed netlist (about 15 minutes from a clean checkout).
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
-`make route`, `make gds`, `make early`, `make checks`, `make floorplan-check`
-and `make picture`. `build/` holds every result and can be a link to a cache
+`make route`, `make gds`, `make views`, `make early`, `make checks`,
+`make floorplan-check` and `make picture`. `build/` holds every result and can be a link to a cache
 folder.
 
 ## Layout of the repository
