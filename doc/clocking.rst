@@ -142,9 +142,9 @@ of the block.
 Results
 -------
 
-Figures are from the sign-off run on the routed block (``slack``,
-``clocks`` and ``electrical``), with extracted parasitics. Paths into and
-out of the SRAMs rest on its typical view and are estimates.
+Figures are from the whole sign-off run r08 on the frozen outline, with
+extracted parasitics. Paths into and out of the SRAMs rest on its typical
+view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -154,24 +154,24 @@ out of the SRAMs rest on its typical view and are estimates.
      - TT
      - FF
    * - Mean ``clk_core`` arrival at the registers
-     - 257 ps
-     - 191 ps
-     - 154 ps
+     - 270 ps
+     - 200 ps
+     - 161 ps
    * - Mean ``clk_ring`` arrival at the registers
-     - 96 ps
+     - 97 ps
      - 71 ps
      - 57 ps
    * - Port register furthest from the mean (limit 50 ps)
-     - 17.5 ps
-     - 11.2 ps
-     - 8.9 ps
+     - 23.8 ps
+     -
+     -
    * - Largest clock pin slew (limit 60 ps at TT)
      -
-     - 33.4 ps
+     - 32.9 ps
      -
 
-The skew between any two ``clk_core`` registers joined by a path is 37 ps
+The skew between any two ``clk_core`` registers joined by a path is 38 ps
 by the sign-off figure, most of it between the gate cells and the registers
-behind them. The port register furthest from the mean at SS is the end of
-scan chain 6 in lane 4 (``wr1_addr_q[6]``). The ``clk_ring`` registers lie
-within 1.1 ps of their mean.
+behind them. On the first routed layout (r06, before the outline was frozen)
+the same figures were 257, 191 and 154 ps of mean arrival and 17.5 ps of port
+skew.
