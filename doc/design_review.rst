@@ -67,7 +67,7 @@ First review
      - major
      - After a core reset the loader drops beats until a start of frame. A
        start of frame in mid-frame abandons the old frame.
-     - ``reset_core``: core reset during a full reload and during a step
+     - ``core_reset``: core reset during a full reload and during a step
        refill with the reader holding valid, and a start of frame offered in
        the first cycle after the reset.
    * - R6
@@ -77,7 +77,7 @@ First review
      - Valid, trip and every control register are on the free-running clock.
        Only data registers are gated, by the valid bit entering the stage.
      - The four-state check (no control output unknown after reset) and
-       ``reset_core`` with slots in mixed states.
+       ``core_reset`` with slots in mixed states.
    * - R7
      - All lane pipeline registers in the 20 um channel would fill it to 58%
        before any logic, and about 970 nets would cross each channel mouth.
@@ -109,7 +109,7 @@ First review
      - minor
      - The ring node flips the toggle in its first cycle after a ring reset.
        The core's request is a level held until the ring answers.
-     - ``reset_ring`` after two updates, and ``reset_core`` with the
+     - ``ring_reset`` after two updates, and ``core_reset`` with the
        programmed values checked afterwards.
 
 Second review
@@ -132,7 +132,8 @@ Second review
      - After an abandon every credit is free again, once the packer has
        emptied (interface specification, Where requests meet).
      - ``restart``: several restarts in a row, one of them with
-       ``result_tready`` low.
+       ``result_tready`` low. ``slow_reader`` runs the credits out and back
+       one beat at a time.
    * - S2
      - A frame that starts in the first cycle after a core reset ran with
        the default configuration, because the ring's answer arrives about
@@ -141,7 +142,7 @@ Second review
      - ``tile_tready`` stays low after a core reset until the ring's answer
        has been copied into the pending set (interface specification,
        Resets).
-     - ``reset_core``: a start of frame offered in the first cycle after the
+     - ``core_reset``: a start of frame offered in the first cycle after the
        reset, and that frame checked with the programmed configuration.
    * - S3
      - A core reset shorter than a ring period leaves the request toggle
@@ -150,7 +151,7 @@ Second review
      - major
      - The core reset is stretched to 128 core cycles, and the request is a
        level that is low during the stretch (specification, Resets).
-     - ``reset_core``: short core resets after one and after two ring
+     - ``core_reset``: short core resets after one and after two ring
        updates.
    * - S4
      - Abandoning a frame while a result beat is offered and stalled would
