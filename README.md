@@ -92,11 +92,12 @@ through detailed placement (failing on an unconstrained endpoint, an
 unconnected supply or an illegal placement), the equivalence check of the
 placed netlist against the RTL, the early sign-off on the placed design (which
 fails on a constraint that matches nothing) and the floorplan and slice
-checks. It takes about five minutes on eight cores.
+checks. It takes about four minutes on eight cores.
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS, runs the whole sign-off and then the project's own checks and the
-equivalence of the routed netlist (about 15 minutes from a clean checkout).
+equivalence of the routed netlist (about 11 minutes from a clean checkout on
+ten cores, with SIGNOFF PASS).
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make route`, `make gds`, `make views`, `make early`, `make checks`,
 `make floorplan-check` and `make picture`. `build/` holds every result and can be a link to a cache
