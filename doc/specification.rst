@@ -192,10 +192,10 @@ one in each stage, and never stall. Every cycle the slot in stage W either
 goes round again, leaves with a result, or takes a new pixel from the
 dispatcher.
 
-===== ============================================================ ==============================
+===== ============================================================= ==============================
 stage work                                                          registers at its start
-===== ============================================================ ==============================
-A     bank rows and physical column, refill mux, drives SRAM pins  ``a_*`` slot state
+===== ============================================================= ==============================
+A     bank rows and physical column, refill mux, drives SRAM pins   ``a_*`` slot state
 R     SRAM access (218 ps typical)                                  ``r_*`` slot state
 I1    bank swap by ``yi`` parity, ``b - a`` and ``d - c``, times fx ``rd0_q``, ``rd1_q``, ``i1_*``
 I2    ``top``, ``bottom``, ``bottom - top``                         ``i2_*``
@@ -203,7 +203,7 @@ I3    times fy, sum, round                                          ``i3_*``
 P1    times phase                                                   ``p1_*``
 P2    round, ``t - dv``, clamp                                      ``p2_*``
 W     slot update, trip count, result on trip 3                     ``w_*``
-===== ============================================================ ==============================
+===== ============================================================= ==============================
 
 The slot state that every stage carries is valid, trip (1 to 3), the target
 ``t`` and the sampling position ``w``. On trip 3 stage I1 also picks the

@@ -97,7 +97,7 @@ These are the plusargs of the bench in ``design.json``. Each takes under
 3  ``+test=long_stalls +case=random       ``result_tready`` low for 200 to 800         at least one long stall and one  R1
    +seed=2``                              cycles at random, reader gaps of 200 to      long gap happened
                                           600 cycles, with the short gaps of run 2
-3a ``+test=slow_reader +case=random    ``result_tready`` high 25% of cycles at                                       R1, S1
+3a ``+test=slow_reader +case=random       ``result_tready`` high 25% of cycles at                                        R1, S1
    +seed=7``                              random, slower than the lanes, so the
                                           credits run out and return one beat at a
                                           time
@@ -116,6 +116,7 @@ These are the plusargs of the bench in ``design.json``. Each takes under
 5  ``+test=ring_reset +case=reset         the ring programmed twice, a ring reset in   frame 0 unaffected, the next     R10
    +seed=4``                              the middle of frame 0, an update pulse in    frame (tile (0, 0) only) equal
                                           the first ring cycle after the release,      to the bench model with the
+                                          which the node must ignore,                  
                                           then a frame with the defaults, then the     defaults
                                           rest of the case reprogrammed
 6  ``+test=config +case=config``          a different segment for each frame, each     at least one update landed       interface, where

@@ -48,21 +48,21 @@ Third run, ``signoff run signoff/fxe.toml -j 10 --record``::
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS fxe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-================================ ============== ===============
-figure                           first run      third run
-================================ ============== ===============
-core                             180.36 x 129.06 180.36 x 134.19
-utilization                      59.5%          56.2%
-setup slack at SS                +45 ps         +42 ps
-hold slack at FF                 +2 ps          +6 ps
-port register skew               17.5 ps        23.8 ps
-clock skew, latency at SS        37, 257 ps    38, 270 ps
-clock slew at TT                 33 ps          33 ps
-static IR drop                   see note       0.98%
-power at TT (workload)           74.9 mW        74.8 mW
-placed cells                     44,804         41,590
-router and deck violations       0              0
-================================ ============== ===============
+========================== =============== ===============
+figure                     first run       third run
+========================== =============== ===============
+core                       180.36 x 129.06 180.36 x 134.19
+utilization                59.5%           56.2%
+setup slack at SS          +45 ps          +42 ps
+hold slack at FF           +2 ps           +6 ps
+port register skew         17.5 ps         23.8 ps
+clock skew, latency at SS  37, 257 ps    3 8, 270 ps
+clock slew at TT           33 ps           33 ps
+static IR drop             see note        0.98%
+power at TT (workload)     74.9 mW         74.8 mW
+placed cells               44,804          41,590
+router and deck violations 0               0
+========================== =============== ===============
 
 The first run stopped before power and IR drop. The second read 2.12% on
 VSS on the frozen outline with the 21.6 um mesh. Power and IR drop rest on the abstract SRAM (3 mW counted for each bank) and
