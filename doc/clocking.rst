@@ -131,8 +131,9 @@ provide.
      -
      - 5 ps
 
-The last round runs after detailed routing, on extracted wires, and the
-router then reroutes only the nets it touched. On the long nets behind the
+The last round is the first step of the ECO stage on the routed database
+(see the ECO notes), on extracted wires, and the router then reroutes only
+the nets it touched. On the long nets behind the
 port buffers the flow's timing reads up to 14 ps more hold slack than
 sign-off, because it loads a buffer with the whole wire. For that round the
 registers that a data input port reaches get a hold uncertainty of 25 ps in

@@ -9,7 +9,7 @@ OPENROAD ?= openroad -no_init -threads 4 -exit
 pnr_command = $(or $(PNR),$(error PNR, the place and route command, is not set))
 pnr_common := flow/fxe/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: pnr-floorplan pnr-power pnr-scan pnr-slice pnr-place pnr-clock pnr-route pnr-finish pnr-gds pnr-picture \
+.PHONY: pnr-floorplan pnr-power pnr-scan pnr-slice pnr-place pnr-clock pnr-route pnr-eco pnr-finish pnr-gds pnr-picture \
 	pnr-final-picture pnr-check pnr-slice-report pnr-ci FORCE
 FORCE:
 
@@ -69,11 +69,18 @@ $(PNR_BUILD)/7_route.digest: flow/fxe/route.tcl $(pnr_common) $(PNR_SDC) $(PNR_S
 $(PNR_BUILD)/7_route.odb: $(PNR_BUILD)/7_route.digest
 	$(call pnr_run,flow/fxe/route.tcl,7_route)
 
+# ECO ON THE ROUTED DATABASE
+$(PNR_BUILD)/8_eco.digest: flow/fxe/eco.tcl $(pnr_common) $(wildcard flow/fxe/eco/*.tcl) $(PNR_SDC) $(PNR_SHIFT_SDC) \
+	  $(PNR_BUILD)/7_route.odb FORCE
+	$(pnr_digest)
+$(PNR_BUILD)/8_eco.odb: $(PNR_BUILD)/8_eco.digest
+	$(call pnr_run,flow/fxe/eco.tcl,8_eco)
+
 # FILL AND FINAL CHECKS
-$(PNR_BUILD)/final.digest: flow/fxe/finish.tcl $(pnr_common) $(PNR_SDC) $(PNR_BUILD)/7_route.odb FORCE
+$(PNR_BUILD)/final.digest: flow/fxe/finish.tcl $(pnr_common) $(PNR_SDC) $(PNR_BUILD)/8_eco.odb FORCE
 	$(pnr_digest)
 $(PNR_BUILD)/final.odb: $(PNR_BUILD)/final.digest
-	$(call pnr_run,flow/fxe/finish.tcl,8_finish)
+	$(call pnr_run,flow/fxe/finish.tcl,9_finish)
 $(PNR_BUILD)/final.def $(PNR_BUILD)/final.v: $(PNR_BUILD)/final.odb ;
 
 # GDS
@@ -104,6 +111,7 @@ pnr-slice: $(PNR_BUILD)/4_slice.odb
 pnr-place: $(PNR_BUILD)/5_place.odb
 pnr-clock: $(PNR_BUILD)/6_clock.odb
 pnr-route: $(PNR_BUILD)/7_route.odb
+pnr-eco: $(PNR_BUILD)/8_eco.odb
 pnr-finish: $(PNR_BUILD)/final.odb
 pnr-gds: $(PNR_BUILD)/final.gds
 pnr-picture: $(PNR_BUILD)/reports/5_place.png

@@ -133,6 +133,18 @@ without taps, fill and macros.
      - 41,590
      - 6,481
      - `r08_signoff`_
+   * - r09
+     - dd32997+
+     - 5
+     - routed, ECO stage, flow timing
+     - +32 (flow)
+     - 0
+     - +7 (flow)
+     - not read
+     - 0
+     - 41,561
+     - 6,479
+     - `r09_eco_stage`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -141,3 +153,4 @@ without taps, fill and macros.
 .. _r06_port_buffers_and_routed_hold: r06_port_buffers_and_routed_hold.rst
 .. _r07_hold_buffers: r07_hold_buffers.rst
 .. _r08_signoff: r08_signoff.rst
+.. _r09_eco_stage: r09_eco_stage.rst

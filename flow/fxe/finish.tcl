@@ -2,7 +2,7 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/design.tcl
 source $flow_dir/lib/reports.tcl
 
-load_stage 7_route
+load_stage 8_eco
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 

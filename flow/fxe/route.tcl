@@ -39,28 +39,6 @@ report_tns -min >> $build_dir/reports/7_global_route_wns.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -top_routing_layer $top_signal_layer
-
-# HOLD ON EXTRACTED WIRES
-# Hold at the bank inputs and the scan inputs came out a few ps short once
-# extracted, so one round of hold repair follows on the routed wires, and the
-# router then reroutes only the nets that it touched.
-extract_parasitics -ext_model_file $rc_rules_file
-write_spef $build_dir/7_route_eco.spef
-read_spef $build_dir/7_route_eco.spef
-global_route -start_incremental
-set port_clock_pins [get_pins [port_register_clock_pins]]
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold $port_hold_uncertainty $port_clock_pins
-}
-repair_timing -hold -hold_margin $routed_hold_margin
-foreach mode {func shift} {
-  set_mode $mode
-  unset_clock_uncertainty -hold $port_clock_pins
-}
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -top_routing_layer $top_signal_layer
 set markers [count_route_markers $build_dir/reports/7_route_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/7_antenna.rpt]
 if {$markers > 0 || $antennas > 0} {

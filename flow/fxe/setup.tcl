@@ -215,12 +215,17 @@ set hold_margin 5.0
 set slew_margin 15                              ;# percent, for the slews that extraction adds
 
 # GLOBAL AND DETAILED ROUTE
-# On the long nets behind the port buffers the flow's extraction reads up to
-# 14 ps more hold slack than sign-off does. The registers that the input ports
-# reach get a hold uncertainty of their own in the last round, so that the
-# margin of every other endpoint can stay small.
 set route_setup_margin 5.0
 set route_hold_margin 8.0
-set routed_hold_margin 5.0
-set port_hold_uncertainty 25.0                  ;# ps, the clock's 10 ps and 15 ps for the port nets
 set rc_rules_file $platform_dir/rcx_patterns.rules
+
+# ECO
+# On the long nets behind the port buffers the flow's extraction reads up to
+# 14 ps more hold slack than sign-off does. The registers that the input ports
+# reach get a hold uncertainty of their own in the ECO round, so that the
+# margin of every other endpoint can stay small.
+set eco_hold_margin 5.0
+set port_hold_uncertainty 25.0                  ;# ps, the clock's 10 ps and 15 ps for the port nets
+# Named edits, each a file flow/fxe/eco/NAME.tcl, sourced in list order after
+# the repair and before the incremental route.
+set eco_edits {}

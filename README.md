@@ -55,7 +55,9 @@ Closed:
 - Self-checking testbench of twelve runs, with the throughput figures.
 - Constraints for the `func` and `shift` modes.
 - The layout from floorplan to GDS: power grid, scan insertion and stitching,
-  slice placement, placement, clock trees, routing, fill and the GDS merge.
+  slice placement, placement, clock trees, routing, an ECO stage on the
+  routed database that fixes the last violations (`doc/eco.rst`), fill and
+  the GDS merge.
 - A whole sign-off run with SIGNOFF PASS (r08), and the project's own checks:
   scan shift through every chain, the layout targets and the four-state check.
 
