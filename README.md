@@ -14,11 +14,11 @@ Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
 bit-ordered columns and the loader, dispatcher and packer in the middle band.
 The routed block gives **SIGNOFF PASS** in a whole run of the `signoff`
-command (run r08), and the project's own checks pass on the same layout.
+command (run r09), and the project's own checks pass on the same layout.
 
 ## Targets
 
-Figures come from the whole sign-off run r08 on commit `ce40896` (recorded in
+Figures come from the whole sign-off run r09 on commit `a472204` (recorded in
 `runs/signoff.csv`), the project's checks on that layout, and the testbench.
 
 | target | limit | measured |
@@ -38,7 +38,7 @@ Figures come from the whole sign-off run r08 on commit `ce40896` (recorded in
 | scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist |
 | coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
 | mutants | 26 of 30, 14 of 20 control | 100%, 85% |
-| cells | about 50,000 (estimate) | 41,590 placed, 32,028 synthesized |
+| cells | about 50,000 (estimate) | 41,561 placed, 32,028 synthesized |
 | power at TT on the workload | | 74.8 mW (estimate, abstract SRAM) |
 
 ## What is closed and what is open
@@ -58,7 +58,7 @@ Closed:
   slice placement, placement, clock trees, routing, an ECO stage on the
   routed database that fixes the last violations (`doc/eco.rst`), fill and
   the GDS merge.
-- A whole sign-off run with SIGNOFF PASS (r08), and the project's own checks:
+- A whole sign-off run with SIGNOFF PASS (r09), and the project's own checks:
   scan shift through every chain, the layout targets and the four-state check.
 
 - Hand-off views for the SoC top (`make views`): abstract LEF, Liberty at SS,
