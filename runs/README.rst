@@ -134,13 +134,13 @@ without taps, fill and macros.
      - 6,481
      - `r08_signoff`_
    * - r09
-     - dd32997+
+     - a472204
      - 5
-     - routed, ECO stage, flow timing
-     - +32 (flow)
+     - routed, ECO stage, whole sign-off
+     - +42
      - 0
-     - +7 (flow)
-     - not read
+     - +6
+     - 0
      - 0
      - 41,561
      - 6,479
