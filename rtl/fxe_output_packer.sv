@@ -94,7 +94,7 @@ module fxe_output_packer
     always_ff @(posedge clk) begin
       if (group_valid) begin
         for (int index = 0; index < 3; index++) begin
-          held_q[index] <= joined[3'({total[3:2], 2'b00} + 4'(index))];
+          held_q[index] <= total[2] ? joined[index + 4] : joined[index];
         end
       end
     end

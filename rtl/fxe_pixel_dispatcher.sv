@@ -199,6 +199,51 @@ module fxe_pixel_dispatcher
 
   assign tile_end = insert & last_group_q;
 
+  logic [7:0] tile_x_next;
+  logic [7:0] tile_y_next;
+  logic       frame_done_next;
+  logic       next_full_next;
+  logic [8:0] pixel_next;
+  logic       first_group_next;
+  logic       last_group_next;
+
+  always_comb begin
+    tile_x_next = tile_x_q;
+    tile_y_next = tile_y_q;
+    frame_done_next = frame_done_q;
+    next_full_next = next_full_q;
+    pixel_next = pixel_q;
+    first_group_next = first_group_q;
+    last_group_next = last_group_q;
+    if (frame_start) begin
+      tile_x_next = 8'd0;
+      tile_y_next = 8'd0;
+      frame_done_next = 1'b0;
+      next_full_next = 1'b1;
+      pixel_next = 9'd0;
+      first_group_next = 1'b1;
+      last_group_next = 1'b0;
+    end else if (insert) begin
+      first_group_next = 1'b0;
+      if (!last_group_q) begin
+        pixel_next = pixel_q + 9'(LANES);
+        last_group_next = pixel_q == 9'(LAST_GROUP_BASE - LANES);
+      end else begin
+        pixel_next = 9'd0;
+        last_group_next = 1'b0;
+        if (tile_x_q == width_m1_q) begin
+          tile_x_next = 8'd0;
+          tile_y_next = tile_y_q + 8'd1;
+          next_full_next = 1'b1;
+          frame_done_next = tile_y_q == height_m1_q;
+        end else begin
+          tile_x_next = tile_x_q + 8'd1;
+          next_full_next = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_x_q <= 8'd0;
@@ -208,32 +253,14 @@ module fxe_pixel_dispatcher
       pixel_q <= 9'd0;
       last_group_q <= 1'b0;
       first_group_q <= 1'b0;
-    end else if (frame_start) begin
-      tile_x_q <= 8'd0;
-      tile_y_q <= 8'd0;
-      frame_done_q <= 1'b0;
-      next_full_q <= 1'b1;
-      pixel_q <= 9'd0;
-      last_group_q <= 1'b0;
-      first_group_q <= 1'b1;
-    end else if (insert) begin
-      first_group_q <= 1'b0;
-      if (!last_group_q) begin
-        pixel_q <= pixel_q + 9'(LANES);
-        last_group_q <= pixel_q == 9'(LAST_GROUP_BASE - LANES);
-      end else begin
-        pixel_q <= 9'd0;
-        last_group_q <= 1'b0;
-        if (tile_x_q == width_m1_q) begin
-          tile_x_q <= 8'd0;
-          tile_y_q <= tile_y_q + 8'd1;
-          next_full_q <= 1'b1;
-          frame_done_q <= tile_y_q == height_m1_q;
-        end else begin
-          tile_x_q <= tile_x_q + 8'd1;
-          next_full_q <= 1'b0;
-        end
-      end
+    end else begin
+      tile_x_q <= tile_x_next;
+      tile_y_q <= tile_y_next;
+      frame_done_q <= frame_done_next;
+      next_full_q <= next_full_next;
+      pixel_q <= pixel_next;
+      last_group_q <= last_group_next;
+      first_group_q <= first_group_next;
     end
   end
 
