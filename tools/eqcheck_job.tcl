@@ -47,17 +47,29 @@ puts $job "verilog_design2_top: 'fxe'"
 puts $job "liberty_files: \[[join $liberty {, }]\]"
 puts $job "mode: replace"
 
-# An x that the reference keeps (a read past the end of an array, say) takes any value in the
-# netlist, so such findings need dont_care.
+# The proof runs with golden_x free, so the netlist has to agree whatever an x
+# of the reference holds. A finding of an x, an undriven net or a full or
+# parallel case would need dont_care, which lets any value pass there, so the
+# job stops and names the finding instead of weakening the proof.
 set golden_x free
-if {[file exists $job_dir/in/ref.findings]} {
-    set channel [open $job_dir/in/ref.findings]
-    foreach line [split [read $channel] "\n"] {
-        if {[lindex [split $line " "] 0] in {x undriven full_case parallel_case}} {
-            set golden_x dont_care
-        }
+if {![file exists $job_dir/in/ref.findings]} {
+    puts stderr "equivalence: no findings file from the reference"
+    exit 1
+}
+set channel [open $job_dir/in/ref.findings]
+set weakening {}
+foreach line [split [read $channel] "\n"] {
+    if {[lindex [split $line " "] 0] in {x z undriven full_case parallel_case}} {
+        lappend weakening $line
     }
-    close $channel
+}
+close $channel
+if {[llength $weakening] > 0} {
+    puts stderr "equivalence: the reference holds constructs that need golden_x dont_care:"
+    foreach line $weakening {
+        puts stderr "  $line"
+    }
+    exit 1
 }
 puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
