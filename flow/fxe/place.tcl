@@ -37,7 +37,10 @@ estimate_parasitics -placement
 repair_design
 connect_supplies
 puts "lane groups: [assign_lane_groups]"
+set positions [placement_positions]
 detailed_placement
+lassign [report_displacement $build_dir/reports/5_displacement.rpt $positions] largest mean
+puts [format "legalization: largest move %.1f um, mean %.2f um" $largest $mean]
 check_placement -verbose
 
 # CHECKS

@@ -188,6 +188,7 @@ set slice_groups {
 }
 set channel_column_margin 0.4                   ;# from the halo edge, microns
 set region_column_pitch 2.7
+set fence_reach 5.0                              ;# um, unnamed cells this near a fence join it
 set slice_tolerance_rows 2
 
 # PLACEMENT

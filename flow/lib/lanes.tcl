@@ -129,9 +129,87 @@ proc fanout_lane {inst lane_of_name} {
   return $result
 }
 
-# Puts every lane's named cells, and the logic that feeds only that lane, into
-# the lane's group. Called again after buffers are added.
+# True when the cell's origin lies in the lane's fence or within the reach
+# around it.
+proc near_fence {inst lane reach} {
+  set region [[ord::get_db_block] findRegion lane_$lane]
+  lassign [$inst getLocation] x y
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach &&
+        $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Puts every lane's named cells, and the logic that feeds only that lane or its
+# banks, into the lane's group. The banks themselves join no group. Called
+# again after buffers are added. An unnamed cell that placement put away from
+# the fence stays free. Such cells are mostly repeaters on the loader's write
+# broadcast, placed along the route between lanes, and the legalizer would
+# otherwise drag them up to 110 um into the fence.
+# The lane whose fence holds the cell, where the cell shares a net with a cell
+# of that lane, or drives through logic a cell or bank of that lane or a
+# register inside that fence. Otherwise none.
+proc fence_with_load {inst lane_of_name} {
+  set block [ord::get_db_block]
+  set fence none
+  foreach region [$block getRegions] {
+    if {[near_fence $inst [string range [$region getName] 5 end] 0]} {
+      set fence [string range [$region getName] 5 end]
+      break
+    }
+  }
+  if {$fence eq "none"} {
+    return none
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[dict exists $lane_of_name $cell] && [dict get $lane_of_name $cell] eq $fence} {
+        return $fence
+      }
+    }
+  }
+  set visited [dict create $inst 1]
+  set front [list $inst]
+  while {[llength $front] > 0 && [dict size $visited] < 2000} {
+    set next_front {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set next [$load getInst]
+          if {![$load isInputSignal] || [dict exists $visited $next]} {
+            continue
+          }
+          dict set visited $next 1
+          if {[dict exists $lane_of_name $next] && [dict get $lane_of_name $next] eq $fence} {
+            return $fence
+          }
+          if {[is_register $next] && [near_fence $next $fence 0]} {
+            return $fence
+          }
+          if {![is_register $next] && ![[$next getMaster] isBlock]} {
+            lappend next_front $next
+          }
+        }
+      }
+    }
+    set front $next_front
+  }
+  return none
+}
+
 proc assign_lane_groups {} {
+  global fence_reach
   global fanout_lane_memo
   array unset fanout_lane_memo
   set block [ord::get_db_block]
@@ -140,7 +218,7 @@ proc assign_lane_groups {} {
     set lane [lindex $entry 0]
     set pattern "^[lane_pattern $lane]"
     foreach inst [$block getInsts] {
-      if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      if {[regexp $pattern [$inst getName]]} {
         dict set lane_of_name $inst $lane
       }
     }
@@ -153,10 +231,17 @@ proc assign_lane_groups {} {
     }
     if {[dict exists $lane_of_name $inst]} {
       set lane [dict get $lane_of_name $inst]
-    } elseif {[is_register $inst] || [$master getType] ne "CORE"} {
+    } elseif {[$master getType] ne "CORE"} {
       continue
     } else {
-      set lane [fanout_lane $inst $lane_of_name]
+      set lane [expr {[is_register $inst] ? "none" : [fanout_lane $inst $lane_of_name]}]
+      if {$lane ne "none" && $lane ne "open" && [$inst isPlaced] &&
+          ![near_fence $inst $lane [dbu $fence_reach]]} {
+        set lane none
+      }
+      if {$lane in {none open} && [$inst isPlaced]} {
+        set lane [fence_with_load $inst $lane_of_name]
+      }
     }
     set old [$inst getGroup]
     if {$lane eq "none" || $lane eq "open"} {

@@ -220,3 +220,77 @@ proc report_vt_mix {file} {
   close $out
   return [expr {100.0 * [value_or $counts SL 0] / $total}]
 }
+
+# Locations of every movable standard cell, taken before a legalization.
+proc placement_positions {} {
+  set positions {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    dict set positions $inst [$inst getLocation]
+  }
+  return $positions
+}
+
+# What lies under a point before legalization: a bank or its halo, a lane
+# fence, or open rows.
+proc location_kind {x y} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set halo [dbu $macro_halo]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[inside $x $y [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]} {
+      return bank
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[inside $x $y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        return "fence [$region getName]"
+      }
+    }
+  }
+  return rows
+}
+
+# Moves of the last legalization, largest first, with each cell's group and
+# what lay under its place before. Returns the largest and the mean move.
+proc report_displacement {file positions {count 25}} {
+  set moves {}
+  set total 0.0
+  foreach {inst location} $positions {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {[microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    set total [expr {$total + $move}]
+    lappend moves [list $move $inst $x0 $y0]
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  set cells [llength $moves]
+  set mean [expr {$cells > 0 ? $total / $cells : 0.0}]
+  set largest [expr {$cells > 0 ? [lindex $moves 0 0] : 0.0}]
+  set over_10 0
+  foreach item $moves {
+    if {[lindex $item 0] > 10.0} {
+      incr over_10
+    }
+  }
+  set stream [open $file w]
+  puts $stream [format "cells %d  mean %.2f um  largest %.1f um  over 10 um %d" $cells $mean $largest $over_10]
+  puts $stream [format "%-8s %-56s %-22s %-8s %s" move cell master group "place before"]
+  foreach item [lrange $moves 0 [expr {$count - 1}]] {
+    lassign $item move inst x0 y0
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "none" : [$group getName]}]
+    puts $stream [format "%-8.1f %-56s %-22s %-8s %s (%.1f %.1f)" $move [$inst getName] \
+      [[$inst getMaster] getName] $group_name [location_kind $x0 $y0] [microns $x0] [microns $y0]]
+  }
+  close $stream
+  return [list $largest $mean]
+}
