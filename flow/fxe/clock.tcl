@@ -61,6 +61,17 @@ foreach gate [balance_clock_gates clk_core SS $gate_balance_threshold $gate_dela
   puts "clock gate delayed: $gate ps"
 }
 
+# BANK CLOCK LEAD
+# A bank asks for 50 ps of hold at every input, and its inputs are launched by
+# registers clocked with it. Each bank is therefore clocked ahead of the
+# earliest register that launches into it, which the write and address paths
+# can afford, and the read cycle gains the same time.
+estimate_parasitics -placement
+foreach line [lead_bank_clocks clk_core $bank_write_lead $bank_read_lead_limit \
+    $macro_master $macro_clock_pin $gate_delay_buffer] {
+  puts "bank clock: $line"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin

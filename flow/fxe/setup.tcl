@@ -209,6 +209,8 @@ set gate_delay_buffer BUFx2_ASAP7_75t_L
 set port_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set bank_write_lead 45.0                         ;# ps at FF, bank clock ahead of the earliest register launching into it
+set bank_read_lead_limit 100.0                   ;# ps at SS, at most this far ahead of the earliest read register
 set shift_sdc_file [expr {[info exists ::env(PNR_SHIFT_SDC)] ? $::env(PNR_SHIFT_SDC) : "constraints/fxe_shift.sdc"}]
 set slvt_limit 35.0                             ;# percent of standard cells
 set setup_margin 10.0                           ;# ps kept for extraction
