@@ -45,12 +45,18 @@ foreach inst [$block getInsts] {
 # CLOCK TREES
 # The buffers above carry the bank names, so they join their lane's fence.
 puts "lane groups: [assign_lane_groups]"
+set positions [placement_positions]
 detailed_placement
+lassign [report_displacement $build_dir/reports/6_displacement_buffers.rpt $positions] largest mean
+puts [format "legalization: largest move %.1f um, mean %.2f um" $largest $mean]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}[run_hook clock_tree_options]
 puts "lane groups: [assign_lane_groups]"
+set positions [placement_positions]
 detailed_placement
+lassign [report_displacement $build_dir/reports/6_displacement_tree.rpt $positions] largest mean
+puts [format "legalization: largest move %.1f um, mean %.2f um" $largest $mean]
 
 # PORT BUDGETS AFTER THE TREE
 estimate_parasitics -placement
@@ -78,7 +84,10 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 connect_supplies
 puts "lane groups: [assign_lane_groups]"
+set positions [placement_positions]
 detailed_placement
+lassign [report_displacement $build_dir/reports/6_displacement.rpt $positions] largest mean
+puts [format "legalization: largest move %.1f um, mean %.2f um" $largest $mean]
 check_placement -verbose
 set slvt_share [report_vt_mix $build_dir/reports/6_clock_vt.rpt]
 if {$slvt_share > $slvt_limit} {

@@ -24,7 +24,10 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
 connect_supplies
 puts "lane groups: [assign_lane_groups]"
+set positions [placement_positions]
 detailed_placement
+lassign [report_displacement $build_dir/reports/7_displacement.rpt $positions] largest mean
+puts [format "legalization: largest move %.1f um, mean %.2f um" $largest $mean]
 check_placement -verbose
 set slvt_share [report_vt_mix $build_dir/reports/7_route_vt.rpt]
 if {$slvt_share > $slvt_limit} {
