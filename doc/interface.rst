@@ -98,8 +98,7 @@ passes the ring on. The inputs are registered on every ``clk_ring`` edge.
   ``ring_in_data`` enters at segment bit 46, every bit moves down by one, and
   segment bit 0 goes to ``ring_out_data``.
 * On an edge where the registered ``ring_in_update`` is high, the segment is
-  copied into the shadow registers. If shift is high on the same edge, the
-  shadow registers get the segment as it was before the shift.
+  copied into the shadow registers.
 * ``ring_out_shift`` and ``ring_out_update`` repeat the registered inputs, so
   all three outputs lag the inputs by two ring cycles, and the next node sees
   the data with its qualifier.
@@ -123,14 +122,53 @@ bits      field                                    reset   meaning
 ========= ======================================== ======= ==============
 
 The segment and the shadow registers reset to these values on a ring reset.
-The core copies the shadow registers into a pending set a few core cycles
-after each update. The pending set becomes the active set when the
-dispatcher starts a frame, so a frame always runs with one configuration.
-The dispatcher starts a frame after the start-of-frame beat has been
-accepted and the previous frame has left the lanes. An update whose copy
-completes before the start-of-frame beat is accepted therefore always applies
-to that frame, and one whose copy completes after the frame's first result
-beat never does.
+
+Updates and frames
+~~~~~~~~~~~~~~~~~~
+
+The shadow registers are written at the ring edge after the one that samples
+``ring_in_update`` high. The core copies them into a pending set at the third
+rising ``clk_core`` edge after that ring edge, or at the fourth when the
+synchronizer resolves late. The pending set becomes the active set when the
+dispatcher starts a frame, so a frame runs with one whole configuration and
+never with a mix of two. The dispatcher starts a frame one core cycle after
+the start-of-frame beat has been accepted if the previous frame has left the
+lanes, and otherwise as soon as it has.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Update and shift on the same edge
+  The shadow registers get the segment as it was before the shift, and the
+  shift still takes place. When the update comes with the last of 47 bits,
+  the shadow registers therefore get bits 45:0 of the new segment above bit
+  46 of the old one, and a later update alone takes the whole new segment.
+
+Update against a frame start
+  Core edges are counted from the ring edge that writes the shadow registers,
+  the first edge after it being edge 1. With the previous frame gone, a
+  start-of-frame beat accepted at edge ``k`` gives the following.
+
+  ================= ===============================================
+  ``k``             the frame runs with
+  ================= ===============================================
+  2 or less         the configuration before the update
+  3                 either one, as the synchronizer resolves
+  4 or more         the updated configuration
+  ================= ===============================================
+
+  At ``k = 2`` the copy into the pending set and the frame start fall in the
+  same core cycle, and the frame takes the pending set as it was before the
+  copy. An update that a frame misses applies to the next frame.
+
+Core reset while the ring answers an earlier one
+  A core reset that acts while the ring's answer to the previous reset's
+  request is in flight discards that answer. The reset's own stretch holds the
+  request low for at least 128 core cycles, more than six ring periods, so
+  the ring node sees the request fall and rise and answers again.
+  ``tile_tready`` stays low until the answer to the last request has been
+  copied (section Resets gives the timing), and the first frame runs with
+  the shadow registers as they stand at that answer.
 
 Resets
 ------
@@ -145,9 +183,14 @@ Core reset alone (``rst_core_n``):
 * The frame in progress is abandoned. No result of it appears afterwards,
   even a beat that was offered and not yet accepted.
 * After the stretch the core requests the configuration from the ring node
-  and keeps ``tile_tready`` low until the answer has been copied. This takes
-  about 210 core cycles from the release at the pin. The first frame after
-  the reset therefore runs with the programmed values, not the defaults.
+  and keeps ``tile_tready`` low until the answer has been copied. The
+  request rises at the 131st ``clk_core`` edge after the release at the pin
+  (two synchronizer stages, the stretch and one register). The ring node
+  answers at its third rising edge after the request, and ``tile_tready``
+  rises at the fifth core edge after that answer. With the ring at 50 MHz
+  this is core edge 176 to 196 after the release, and one edge later for
+  each synchronizer that resolves late. The first frame after the reset
+  therefore runs with the programmed values, not the defaults.
 * The loader then accepts and drops beats until one carries start of frame.
 * The ring node and its outputs are not affected.
 
@@ -177,7 +220,8 @@ refill against in-flight SRAM reads          The refill starts after the last re
 configuration update during a frame          The pending set changes, the active set does not. The update
                                              takes effect at the next frame start.
 update in the same cycle as a frame start    The frame takes the pending set as it was before the copy. The
-                                             update takes effect at the frame after.
+                                             update takes effect at the frame after (section Configuration
+                                             ring gives the core edges).
 result_tready low at lane exit               Room was reserved at insertion, so every result in flight has a
                                              buffer entry. Insertion stops when the credits run out.
 start of frame in mid-frame                  The old frame is abandoned. A result beat already offered stays
@@ -187,9 +231,11 @@ start of frame in mid-frame                  The old frame is abandoned. A resul
                                              appears on the result stream after the start-of-frame beat has
                                              been accepted on the tile stream.
 beat without start of frame between frames   Accepted and dropped.
-ring update and shift on the same edge       The shadow registers get the segment before the shift.
-core reset and ring answer in flight         The core reset is stretched, so the ring sees the request fall
-                                             and rise and answers again.
+ring update and shift on the same edge       The shadow registers get the segment before the shift, and the
+                                             shift takes place.
+core reset and ring answer in flight         The answer is discarded. The core reset is stretched, so the ring
+                                             sees the request fall and rise and answers again, and the core
+                                             waits for that answer.
 ============================================ ===================================================================
 
 Timing at the ports

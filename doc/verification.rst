@@ -32,8 +32,9 @@ the next start of frame, and only a prefix of its results may appear.
   has given its first result beat, so the update lands in the middle of it.
 * A small model of the search arithmetic computes tile (0, 0) of a frame from
   its full reload. It checks itself against the case's first tile before it is
-  used, and gives the expectation of the default-configuration frame in the
-  ring reset run, which no case holds.
+  used, and gives the expectations that no case holds: the
+  default-configuration frame of the ring reset run and the one-tile frames
+  of runs 6a and 6b.
 
 Every run ends with ``BENCH PASS`` or with ``ERROR`` and ``BENCH FAIL`` at the
 first fault found, and prints ``FIGURE cycles``. A watchdog fails the run after
@@ -80,66 +81,107 @@ Runs
 These are the plusargs of the bench in ``design.json``. Each takes under
 2 seconds in Verilator, about 5 seconds for all twelve.
 
-== ====================================== ============================================ ================================ ==================
-#  plusargs                               drives                                       checks beyond the common ones    covers
-== ====================================== ============================================ ================================ ==================
-1  ``+test=workload +case=workload``      both eyes of the 2160 x 32 pixel strip,      ``FIGURE                         R1, R3
-                                          reader always valid, ``result_tready``       sustained_pixels_per_cycle``
-                                          high                                         (all pixels over the cycles
-                                                                                       from the first tile beat to
-                                                                                       the last result beat) and
-                                                                                       ``FIGURE
-                                                                                       peak_pixels_per_cycle`` (best
-                                                                                       96-cycle window)
-2  ``+test=stalls +case=random            ``result_tready`` high 65% of cycles at                                       R1, R9
-   +seed=1``                              random, reader gaps of 1 to 4 cycles
-                                          before a quarter of the beats
-3  ``+test=long_stalls +case=random       ``result_tready`` low for 200 to 800         at least one long stall and one  R1
-   +seed=2``                              cycles at random, reader gaps of 200 to      long gap happened
-                                          600 cycles, with the short gaps of run 2
-3a ``+test=slow_reader +case=random       ``result_tready`` high 25% of cycles at                                        R1, S1
-   +seed=7``                              random, slower than the lanes, so the
-                                          credits run out and return one beat at a
-                                          time
-4  ``+test=core_reset +case=reset         short core resets (3.3 ns, between two       every frame after a reset is     R5, R6, R10
-   +seed=3``                              ring edges) after one and after two ring     bit-exact with the programmed
-                                          updates, then 40-cycle resets while the      segment, which differs from the
-                                          reader holds beat 40 of the second row's     defaults
-                                          full reload, after the first beat of a
-                                          step refill (slots still in flight), and
-                                          in the middle of the second tile. The
-                                          reader holds a beat valid through each
-                                          reset and offers the frame's start again
-                                          in the first cycle after it (after a
-                                          short reset, six beats of the old frame
-                                          first, which must be dropped).
-5  ``+test=ring_reset +case=reset         the ring programmed twice, a ring reset in   frame 0 unaffected, the next     R10
-   +seed=4``                              the middle of frame 0, an update pulse in    frame (tile (0, 0) only) equal
-                                          the first ring cycle after the release,      to the bench model with the
-                                          which the node must ignore,                  
-                                          then a frame with the defaults, then the     defaults
-                                          rest of the case reprogrammed
-6  ``+test=config +case=config``          a different segment for each frame, each     at least one update landed       interface, where
-                                          update landing in the middle of the frame    while a frame was on the         requests meet
-                                          before                                       result stream
-7  ``+test=restart +case=restart          starts of frame in the middle of frames,     one restart accepted with a      interface, where
-   +seed=5``                              several in a row. The first restart that     result beat held, and the last   requests meet
-                                          can take one is made with                    frame complete
-                                          ``result_tready`` low from the start of
-                                          the cut-off frame's last refill until 100
-                                          cycles after the new start of frame. Three
-                                          beats without start of frame are sent
-                                          after a complete frame.
-8  ``+test=edges +case=edges``            first and last tile columns and rows,                                         R4
-                                          motion pointing out of the frame, frames
-                                          of 256 x 1 and 1 x 256 tiles
-9  ``+test=fill +case=fill``              fields that drive the residual above the                                      R9
-                                          threshold, depth ties
-10 ``+test=window +case=window``          footprints at window columns 27 to 30 on                                      R2
-                                          later tiles, window bases at both limits
-11 ``+test=stalls +case=window            back-pressure and reader gaps of run 2 on                                     R1, R2
-   +seed=6``                              rows of eight tiles
-== ====================================== ============================================ ================================ ==================
+The sign-off bench takes twelve runs at most, so the three tests of the ring
+node and the core request (4a, 6a and 6b) follow the main test of runs 4 and
+6. ``+test`` takes a list, main test first, and each of the three can also
+run alone with its case (``+test=reset_in_answer +case=reset``). Each prints
+``COVER`` with the count of the situation that it aims at, and fails when the
+count is zero. They aim from the ports: the bench records the time of every
+rising edge of both clocks and the core edges at which ``tile_tready`` is
+high, and uses the latencies of the interface specification, sections
+Configuration ring and Resets.
+
+== ======================================================== ============================================ ================================ ==================
+#  plusargs                                                 drives                                       checks beyond the common ones    covers
+== ======================================================== ============================================ ================================ ==================
+1  ``+test=workload +case=workload``                        both eyes of the 2160 x 32 pixel strip,      ``FIGURE                         R1, R3
+                                                            reader always valid, ``result_tready``       sustained_pixels_per_cycle``
+                                                            high                                         (all pixels over the cycles
+                                                                                                         from the first tile beat to
+                                                                                                         the last result beat) and
+                                                                                                         ``FIGURE
+                                                                                                         peak_pixels_per_cycle`` (best
+                                                                                                         96-cycle window)
+2  ``+test=stalls +case=random                              ``result_tready`` high 65% of cycles at                                       R1, R9
+   +seed=1``                                                random, reader gaps of 1 to 4 cycles
+                                                            before a quarter of the beats
+3  ``+test=long_stalls +case=random                         ``result_tready`` low for 200 to 800         at least one long stall and one  R1
+   +seed=2``                                                cycles at random, reader gaps of 200 to      long gap happened
+                                                            600 cycles, with the short gaps of run 2
+3a ``+test=slow_reader +case=random                         ``result_tready`` high 25% of cycles at                                       R1, S1
+   +seed=7``                                                random, slower than the lanes, so the
+                                                            credits run out and return one beat at a
+                                                            time
+4  ``+test=core_reset,reset_in_answer +case=reset           short core resets (3.3 ns, between two       every frame after a reset is     R5, R6, R10
+   +seed=3``                                                ring edges) after one and after two ring     bit-exact with the programmed
+                                                            updates, then 40-cycle resets while the      segment, which differs from the
+                                                            reader holds beat 40 of the second row's     defaults
+                                                            full reload, after the first beat of a
+                                                            step refill (slots still in flight), and
+                                                            in the middle of the second tile. The
+                                                            reader holds a beat valid through each
+                                                            reset and offers the frame's start again
+                                                            in the first cycle after it (after a
+                                                            short reset, six beats of the old frame
+                                                            first, which must be dropped).
+4a ``reset_in_answer``, after ``core_reset`` in run 4       four pairs of core resets. The first is 40   ``tile_tready`` low from the     interface,
+                                                            cycles long, and the second is asserted 2,   first reset until the ring edge  Configuration
+                                                            12, 22 and 32 ns after the ring edge that    that answers the last request,   ring
+                                                            samples the first one's request (the first   the start of frame accepted
+                                                            ring edge after core edge 131 from the       within 10 core cycles after
+                                                            release), as a 3.3 ns or a 40-cycle pulse.   that edge, and frame 0
+                                                            The reader holds frame 0's start valid from  bit-exact with the programmed
+                                                            the first reset on.                          segment. ``COVER
+                                                                                                         reset_in_answer`` counts second
+                                                                                                         resets that acted after the
+                                                                                                         ring sampled the request and
+                                                                                                         less than two ring periods
+                                                                                                         after that.
+5  ``+test=ring_reset +case=reset                           the ring programmed twice, a ring reset in   frame 0 unaffected, the next     R10
+   +seed=4``                                                the middle of frame 0, an update pulse in    frame (tile (0, 0) only) equal
+                                                            the first ring cycle after the release,      to the bench model with the
+                                                            which the node must ignore,                  defaults
+                                                            then a frame with the defaults, then the
+                                                            rest of the case reprogrammed
+6  ``+test=config,update_with_shift,update_at_frame_start   a different segment for each frame, each     at least one update landed       interface, where
+   +case=config``                                           update landing in the middle of the frame    while a frame was on the         requests meet
+                                                            before                                       result stream
+6a ``update_with_shift``, after ``config`` in run 6         one-tile frames made of frame 0's first      the frame after the shared edge  interface,
+                                                            tile. A segment is programmed as usual,      bit-exact with the bench model   Configuration
+                                                            then 47 bits are shifted with the update on  for the segment before the last  ring
+                                                            the edge of the last one, and then an        shift, the next one for the
+                                                            update comes alone.                          whole shifted segment, and the
+                                                                                                         bits out equal to the previous
+                                                                                                         segment. ``COVER
+                                                                                                         update_with_shift`` counts ring
+                                                                                                         cycles with ``ring_out_shift``
+                                                                                                         and ``ring_out_update`` both
+                                                                                                         high.
+6b ``update_at_frame_start``, after ``update_with_shift``   eight updates between two one-tile segments  all 64 beats of every frame      interface,
+                                                            of different phase, each with the start of   bit-exact with one of the two    Configuration
+                                                            frame accepted at a chosen core edge after   segments, the old one up to      ring
+                                                            the shadow write: 0, 1, 2, 3, 4, 6, 2 and    edge 2 and the new one from
+                                                            3. The update waits for a ring edge that     edge 4, and both seen. ``COVER
+                                                            puts this core edge in a cycle with          update_at_frame_start`` counts
+                                                            ``tile_tready`` high.                        frames accepted at edge 2.
+7  ``+test=restart +case=restart                            starts of frame in the middle of frames,     one restart accepted with a      interface, where
+   +seed=5``                                                several in a row. The first restart that     result beat held, and the last   requests meet
+                                                            can take one is made with                    frame complete
+                                                            ``result_tready`` low from the start of
+                                                            the cut-off frame's last refill until 100
+                                                            cycles after the new start of frame. Three
+                                                            beats without start of frame are sent
+                                                            after a complete frame.
+8  ``+test=edges +case=edges``                              first and last tile columns and rows,                                         R4
+                                                            motion pointing out of the frame, frames
+                                                            of 256 x 1 and 1 x 256 tiles
+9  ``+test=fill +case=fill``                                fields that drive the residual above the                                      R9
+                                                            threshold, depth ties
+10 ``+test=window +case=window``                            footprints at window columns 27 to 30 on                                      R2
+                                                            later tiles, window bases at both limits
+11 ``+test=stalls +case=window                              back-pressure and reader gaps of run 2 on                                     R1, R2
+   +seed=6``                                                rows of eight tiles
+== ======================================================== ============================================ ================================ ==================
 
 Findings R7 and R8 of the design review concern placement and the power grid
 and are not covered by the testbench.
@@ -192,7 +234,8 @@ specification now settles them. The bench follows it.
   frame has been accepted on the tile stream.
 * A frame takes the pending configuration when the dispatcher starts it. The
   bench holds every update until the running frame has given its first
-  result beat, so it never depends on the exact cycle.
+  result beat, so it never depends on the exact cycle, except in run 6b,
+  which aims at it.
 
 Mutants
 -------
@@ -217,11 +260,14 @@ the bars were met. Each survivor was answered as follows.
 Not covered
 -----------
 
-* An update in the same core cycle as a frame start, and an update and a shift
-  on the same ring edge. The bench keeps them apart, and the first cannot be
-  aimed from the ports.
-* A core reset while the ring's answer to an earlier core reset is in flight
-  is reached only by chance in run 4.
+* A start of frame at core edge 3 after the shadow write with a late
+  synchronizer. The simulators resolve every synchronizer at once, so run 6b
+  sees only the updated configuration there.
+* An update on a shift edge other than the last one. Run 6a tests only the
+  last.
+* A second core reset that acts after the ring's answer has been copied but
+  before ``tile_tready`` rises, or before the ring has sampled the first
+  request. Run 4a aims only between the sample and the answer.
 * Scan shift (``scan_en`` stays 0). The scan chains have their own simulation.
 * Throughput at three and four lanes is printed but not held to a goal.
 * Gate-level runs are left to sign-off.

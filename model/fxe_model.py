@@ -95,6 +95,79 @@ def active_base(config):
     return (clamp(config.base_x, *BASE_X_RANGE), clamp(config.base_y, *BASE_Y_RANGE))
 
 
+# CONFIGURATION RING
+
+SEGMENT_BITS = 47
+RESET_STRETCH = 128
+REQUEST_EDGE = 2 + RESET_STRETCH + 1    # core edge after the release at the pin
+RESET_ACT_EDGE = 3                      # core edge after the assertion at the pin
+ANSWER_RING_EDGE = 3                    # ring edge after the request
+READY_EDGE = 5                          # core edge after the answering ring edge
+UPDATE_COPY_EDGES = (3, 4)              # core edge after the shadow write; 4 when the synchronizer resolves late
+
+
+# Pins of one node, one rising clk_ring edge a call
+class RingNode:
+    def __init__(self):
+        self.segment = pack_config(Config())
+        self.shadow = self.segment
+        self.inputs = (0, 0, 0)         # data, shift, update as registered
+        self.outputs = (0, 0, 0)
+
+    def edge(self, data=0, shift=0, update=0):
+        in_data, in_shift, in_update = self.inputs
+        out_data = self.outputs[0]
+        if in_update:
+            self.shadow = self.segment
+        if in_shift:
+            out_data = self.segment & 1
+            self.segment = self.segment >> 1 | in_data << (SEGMENT_BITS - 1)
+        self.outputs = (out_data, in_shift, in_update)
+        self.inputs = (data, shift, update)
+        return self.outputs
+
+
+def program_node(node, segment, update_with_last_bit=False):
+    pins = [(segment >> n & 1, 1, int(update_with_last_bit and n == SEGMENT_BITS - 1))
+            for n in range(SEGMENT_BITS)]
+    if not update_with_last_bit:
+        pins.append((0, 0, 1))
+    pins += [(0, 0, 0)] * 2
+    out = [node.edge(*inputs) for inputs in pins]
+    return [data for data, shift, update in out if shift]
+
+
+def frame_configuration(old, new, accepted_edge):
+    # The start-of-frame beat is accepted at core edge accepted_edge after the ring edge
+    # that wrote the shadow registers, with the previous frame gone. The frame starts at
+    # the next edge with the pending set as it stood before it, so a copy at that edge
+    # is not seen. The answer holds every configuration that the frame can run with.
+    return {new if copy <= accepted_edge else old for copy in UPDATE_COPY_EDGES}
+
+
+def edges_after(time, edges, count):
+    return [edge for edge in edges if edge > time][count - 1]
+
+
+def tile_ready_windows(resets, core_edges, ring_edges):
+    # resets: (assertion, release) pin times of rst_core_n. Each reset raises its request
+    # after the stretch, and tile_tready rises after the answer to it. A later reset that
+    # acts before then discards that answer, and the core waits for the answer to its own
+    # request. Every synchronizer is taken to resolve early.
+    windows = []
+    for index, (assertion, release) in enumerate(resets):
+        request = edges_after(release, core_edges, REQUEST_EDGE)
+        answer = edges_after(request, ring_edges, ANSWER_RING_EDGE)
+        rise = edges_after(answer, core_edges, READY_EDGE)
+        fall = None
+        if index + 1 < len(resets):
+            fall = edges_after(resets[index + 1][0], core_edges, RESET_ACT_EDGE)
+            if fall <= rise:
+                continue
+        windows.append((rise, fall))
+    return windows
+
+
 # FRAME FIELD
 
 # Reads outside the frame return edge copies, as the reader supplies them.

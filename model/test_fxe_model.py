@@ -1,10 +1,10 @@
 import pytest
 
 from fxe_model import (
-    Config, Field, Sample, active_base, bilinear, farthest, frame_beat_count,
-    interpolate, pack_config, pack_sample, result_stream, result_word, scale,
-    search_frame, search_pixel, tile_geometry, tile_stream, tile_window,
-    unpack_config, unpack_sample,
+    Config, Field, RingNode, Sample, active_base, bilinear, farthest, frame_beat_count,
+    frame_configuration, interpolate, pack_config, pack_sample, program_node, result_stream,
+    result_word, scale, search_frame, search_pixel, tile_geometry, tile_ready_windows,
+    tile_stream, tile_window, unpack_config, unpack_sample,
 )
 
 
@@ -63,6 +63,85 @@ def test_saturated_base_moves_the_window():
     tile = tile_geometry(Config(width=4, height=4, base_x=31, base_y=-16), 1, 1)
     assert (tile.origin_x, tile.origin_y) == (128, -224)
     assert (tile.low_x, tile.high_x, tile.low_y, tile.high_y) == (0, 383, 224, 479)
+
+
+# CONFIGURATION RING
+
+def segment_bits(segment):
+    return [segment >> n & 1 for n in range(47)]
+
+
+def test_update_after_shift():
+    # (64, 8, (-3, -2)) in a one-tile frame: 0x40 | 0x008 << 8 | 0x3d << 36 | 0x1e << 42
+    node = RingNode()
+    first = pack_config(Config(64, 8, 1, 1, -3, -2))
+    assert first == 0x7BD000000840
+    assert program_node(node, first) == segment_bits(pack_config(Config()))
+    assert node.shadow == node.segment == first
+
+
+def test_update_with_last_shift_takes_segment_before_it():
+    # After 46 of the 47 shifts the segment is bits 45:0 of the new one above bit 46 of
+    # the old one (1 here): 0x3de00000045f << 1 | 1 = 0x7bc0000008bf, which reads as
+    # (191, 8, (-4, -2)). The last shift still happens, and an update alone takes it.
+    node = RingNode()
+    program_node(node, 0x7BD000000840)
+    shifted = 0x3DE00000045F
+    assert program_node(node, shifted, update_with_last_bit=True) == segment_bits(0x7BD000000840)
+    assert node.shadow == 0x7BC0000008BF
+    assert unpack_config(node.shadow) == Config(191, 8, 1, 1, -4, -2)
+    assert node.segment == shifted
+    node.edge(update=1)
+    node.edge()
+    assert node.shadow == shifted
+
+
+def test_ring_outputs_lag_two_edges():
+    node = RingNode()
+    assert node.edge(1, 1, 0) == (0, 0, 0)
+    assert node.edge(0, 0, 1) == (0, 1, 0)
+    assert node.edge() == (0, 0, 1)
+    assert node.edge() == (0, 0, 0)
+
+
+@pytest.mark.parametrize("accepted_edge, configurations", [
+    (-3, {"old"}),
+    (0, {"old"}),
+    (2, {"old"}),                       # copy and frame start in the same cycle
+    (3, {"old", "new"}),                # copy at edge 3, or at edge 4 when the synchronizer is late
+    (4, {"new"}),
+    (9, {"new"}),
+])
+def test_update_against_frame_start(accepted_edge, configurations):
+    assert frame_configuration("old", "new", accepted_edge) == configurations
+
+
+def core_edges():
+    return [n + 0.5 for n in range(1000)]
+
+
+def ring_edges():
+    return [3.3 + 20 * n for n in range(50)]
+
+
+def test_ready_after_core_reset():
+    # Release at 50.2: edge 1 is 50.5 and edge 131 is 180.5, where the request rises.
+    # Ring edges 183.3, 203.3 and 223.3 follow, and tile_tready rises at the fifth core
+    # edge after 223.3.
+    assert tile_ready_windows([(10.2, 50.2)], core_edges(), ring_edges()) == [(227.5, None)]
+
+
+def test_reset_while_answer_in_flight():
+    # The second reset is asserted at 200.2, after the ring took the request at 183.3, and
+    # acts at 202.5, before the answer at 223.3. Its own request rises at 333.5 (edge 131
+    # after 203.5), and the answer at 383.3 gives tile_tready at 387.5.
+    resets = [(10.2, 50.2), (200.2, 203.4)]
+    assert tile_ready_windows(resets, core_edges(), ring_edges()) == [(387.5, None)]
+
+    # A reset after tile_tready rose ends that window at its third edge
+    resets = [(10.2, 50.2), (300.2, 303.4)]
+    windows = tile_ready_windows(resets, core_edges(), ring_edges())
+    assert windows == [(227.5, 302.5), (487.5, None)]
 
 
 # TILE GEOMETRY
