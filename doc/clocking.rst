@@ -47,25 +47,116 @@ SRAM clock pins
 ---------------
 
 Left on the clock net, the ten ``fakeram_256x64`` clock pins would be
-grouped by the builder into a macro tree of their own. That tree is clocked
-well ahead of the registers, so every bank input would need a long hold
-delay and the read path would lose the difference.
-
-Before the tree is built, each bank clock pin is moved to a ``BUFx12f`` of
-its own, placed in the channel 3 um from the pin and named after the bank
+grouped by the builder into a macro tree of its own, whose arrival the
+builder does not relate to the registers at all. Before the tree is built,
+each bank clock pin is therefore moved to a ``BUFx12f`` of its own, placed in
+the channel 3 um from the pin and named after the bank
 (``g_lane[N].u_lane.u_bankB.u_ram_clock``), so it joins the lane's fence.
 The builder takes the buffer input as one more register sink and balances
-it with the registers around it. A bank is then clocked one buffer after a
-leaf net, about as late as the registers in its channel. The bank clock pin
-carries 25 fF, so it never shares a leaf with registers.
+it with the registers around it. The bank clock pin carries 25 fF, so it
+never shares a leaf with registers.
 
-We first hung each bank pin on the nearest free-running leaf after the tree
-was built. Both banks of a pair then shared a leaf, the slew at the bank pins
-rose to 200 ps, the registers on those leaves moved about 100 ps late, and
-hold repair stopped at its limit of 7,666 buffers. Feeding each bank from
-its own buffer on the net above the nearest leaf did no better, because the
-channel registers near the bank clock pins are all gated, and that net lay
-about 50 um away. The run records give the figures.
+Bank clock lead
+~~~~~~~~~~~~~~~
+
+A bank clocked with its registers samples its inputs 50 ps after the edge
+(the hold time of its view at every corner), while the registers that write
+it (write data, address and enables) launch about 35 ps after theirs. On the
+layout of run r10 the bank clock pins lay 9 ps after the mean of their
+launching registers at SS and 11 ps at FF, and hold repair put 2,281 buffers
+at the bank inputs, about 3 for each of the 740 input pins.
+
+At a capture pin an earlier clock eases hold. A bank clocked ahead of its
+launching registers therefore needs no hold delay at its inputs, and its read
+data reaches the read register correspondingly earlier, so the read cycle
+(the 218 ps access and the wire to the read register) gains that time. Only
+the register-to-bank setup paths lose it, and those are short channel paths.
+The lead is bounded as follows.
+
+- Write lead, at least 45 ps at FF against the earliest launching register.
+  The bank asks for 50 ps of hold and the clock for 10 ps of hold
+  uncertainty. The 5% derates cost about 16 ps on two clock paths of about
+  160 ps, and repair keeps 5 ps. The register gives back 35 ps (clock to
+  ``QN`` of ``SDFHx1`` and its output inverter at FF). That leaves
+  50 + 10 + 16 + 5 - 35 = 46 ps, and 45 ps is taken because the routed
+  tree comes out a few ps earlier than the estimate.
+- Read limit, at most 100 ps at SS against the earliest read register. The
+  read register must hold the old data until the bank's next access, which
+  the typical view gives as 196 ps at this slew and sign-off derates by 10%
+  (177 ps). The clock derates take about 28 ps at SS, and the register's
+  hold time and the uncertainty 17 ps, which allows about 130 ps on paper.
+  The repair margins and the difference between the estimated and the routed
+  tree take more: a bank 103 ps ahead of its read registers still took 50
+  hold buffers there, so the limit is 100 ps.
+- Setup at the bank inputs. The lead at SS is about 1.8 times the lead at
+  FF, so 80 to 100 ps. The worst bank input had 233 ps of setup slack at SS
+  before.
+
+After the tree, and before repair, the clock stage finds for each bank the
+registers that launch into its inputs and those that capture its read data.
+It moves the bank clock buffer up the tree, one level at a time, to the net
+that drives the buffer's present driver, until the bank clock pin leads the
+earliest launching register by 45 ps at FF. A level is worth 20 to 45 ps, so
+``BUFx2`` delay cells in front of the bank clock buffer then take back the
+overshoot, one at a time, while the bank leads its earliest read register by
+more than 100 ps at SS and the write lead still holds. The stage log lists
+the levels, delay cells and arrivals of each bank, and
+``scripts/report_bank_clock.tcl`` measures the result on the routed database.
+
+Run r12 gives the figures below. The before column is run r11, the same
+flow without the lead, in which the logic in front of the bank pins had just
+been kept beside them (floorplan notes, section Legalization), so the bank
+inputs took 4,165 hold buffers. The read cycle slack is the worst path
+through the bank outputs, and the bank input slacks are the worst at any bank
+input pin, both from the flow's timing on extracted wires. The other slacks
+and the power (an estimate, from the workload run) are sign-off's. The worst
+setup path of the block is lane arithmetic in both runs (an interpolation
+product in lane 3 before, the carry chain into the phase scaling of lane 4
+after), not a bank path, and the 16 ps between them come with the repair and
+placement around those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Bank clock against its launching registers, mean (SS / FF)
+     - +5 / +5 ps
+     - -92 / -53 ps
+   * - Hold buffers at the bank inputs
+     - 4,165
+     - 0
+   * - Hold buffers, all
+     - 6,891
+     - 2,965
+   * - Cells, taps and fill aside
+     - 43,048
+     - 38,914
+   * - Standard-cell area
+     - 6,584 um2
+     - 6,263 um2
+   * - Power (estimate)
+     - 74.8 mW
+     - 74.6 mW
+   * - Read cycle slack at SS
+     - 662 ps
+     - 761 ps
+   * - Bank input setup slack at SS
+     - 212 ps
+     - 282 ps
+   * - Bank input hold slack at FF
+     - 9.8 ps
+     - 12.4 ps
+   * - Setup slack of the block at SS, hold slack at FF (sign-off)
+     - +45.8 / +6.8 ps
+     - +29.5 / +7.2 ps
+
+An earlier attempt hung each bank pin on the nearest free-running leaf after
+the tree was built. Both banks of a pair then shared a leaf, the slew at the
+bank pins rose to 200 ps, the registers on those leaves moved about 100 ps
+late, and hold repair stopped at its limit of 7,666 buffers. The lead above
+moves only the bank's own buffer, so no register leaf changes.
 
 Clock gates
 -----------
@@ -112,8 +203,8 @@ Repair
 
 Setup is repaired at SS and hold at FF in one session, with the LVT and
 SLVT libraries of each corner and the typical SRAM view at both. The SRAM
-view asks for 50 ps of hold at every input, which buffers at the bank pins
-provide.
+view asks for 50 ps of hold at every input, which the bank clock lead
+provides (section Bank clock lead).
 
 .. list-table::
    :header-rows: 1

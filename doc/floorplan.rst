@@ -440,6 +440,63 @@ the same outline at 44.5%, where the floorplan check also passes. The check
 fails, as it should, on a copy of the placed DEF with the lane 4 bank 1 removed
 (``macro_count`` and ``macro_site``).
 
-The legalizer moves some cell by as much as 114 um, which has not been traced.
 The clock tree, routing and the sign-off timing of this floorplan are covered
 in the clocking notes.
+
+Legalization
+------------
+
+Every legalization of the flow writes its moves, largest first, with each
+cell's group and what lay under its place before
+(``reports/5_displacement.rpt``, ``6_displacement*.rpt``,
+``7_displacement.rpt``). On the first layouts the legalizer after global
+placement moved cells by up to 113 um and stretched the placed wire length by
+20%. The largest moves had three causes.
+
+- Repeaters that timing-driven global placement inserts on the loader's
+  write broadcast, placed along the route between two lanes, joined the fence
+  of the one lane they fed and were dragged up to 113 um into it. A cell that
+  is not named for a lane now joins a fence only if placement put it within
+  5 um of that fence.
+- The logic in front of the bank pins (enables, address and data inverters)
+  joined no fence, because a bank did not count as a load of its lane. It was
+  placed beside the bank pins in the channel and then pushed out through the
+  mouth, about 50 um. Banks now count as lane loads.
+- Cells of other units that global placement put inside a fence, beside the
+  lane cells they connect to (repeaters shared by two lanes, the dispatcher's
+  per-lane constants), were pushed out through the mouth too. A cell inside a
+  fence that shares a net with a cell of that lane, or drives one through
+  logic, now joins that lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Legalization
+     - Before (run r10)
+     - After (run r11)
+   * - After global placement, largest move
+     - 113.0 um
+     - 44.5 um
+   * - After global placement, mean move
+     - 2.07 um
+     - 0.36 um
+   * - After global placement, cells moved over 10 um
+     - 1,383
+     - 138
+   * - Placed wire length added by legalization
+     - 20%
+     - 2%
+   * - Clock stage, largest move (three legalizations)
+     - 90, 30 and 114 um
+     - 45, 6 and 46 um
+   * - Routing stage, largest move
+     - 98 um
+     - 1.6 um
+
+The remaining moves over 40 um are repeaters on the write broadcast between
+the tops of two north channels. Global placement sets them on the straight
+line between the channels, in the gaps between pairs and along the banks'
+top edge, where there are no rows, and the legalizer moves them about 44 um
+down to the band. A placement blockage over the two gaps was tried, and
+global placement did not take it into account (same moves), so it was not
+kept.

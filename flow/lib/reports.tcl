@@ -234,7 +234,7 @@ proc placement_positions {} {
 }
 
 # What lies under a point before legalization: a bank or its halo, a lane
-# fence, or open rows.
+# fence, or neither (open).
 proc location_kind {x y} {
   global macro_halo
   set block [ord::get_db_block]
@@ -256,7 +256,7 @@ proc location_kind {x y} {
       }
     }
   }
-  return rows
+  return open
 }
 
 # Moves of the last legalization, largest first, with each cell's group and
