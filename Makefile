@@ -75,12 +75,14 @@ ci:
 # sign-off and then the project's own checks on the routed design. Every part
 # runs, and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out || status=1; \

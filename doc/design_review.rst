@@ -162,3 +162,67 @@ Second review
        start of frame.
      - ``restart`` with ``result_tready`` held low during a restart, and the
        stability assertion on every offered beat.
+
+Review of the landed design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - Each bank was clocked with the registers that write it, so its 50 ps
+       of hold at every input took 2,281 hold buffers (run r10), 4,165 once
+       the logic in front of the bank pins stayed beside them (run r11).
+     - moderate
+     - The clock stage clocks each bank 45 ps at FF ahead of its earliest
+       launching register, and at most 100 ps at SS ahead of its earliest
+       read register, by a query of the tree (clocking notes, Bank clock
+       lead). No hold buffer is left at a bank input, and the read cycle
+       gains about 100 ps at SS.
+     - Run r12, with ``scripts/report_bank_clock.tcl`` on the routed
+       database. The closure run r13.
+   * - L2
+     - The equivalence job switched to ``golden_x: dont_care``, under which
+       a netlist may give any value where the reference holds an x. The
+       reference held two: the dispatcher's tile position registers
+       (``x Const``) and the packer's holding register index (``x Index``).
+     - moderate
+     - Both constructs were rewritten without changing a function. The job
+       now runs only with ``golden_x: free`` and stops where the reference
+       holds such a finding, which it was seen to do on the old RTL.
+     - Run r10. The placed netlist in CI and the routed netlist in
+       ``make signoff`` prove equal with ``golden_x: free``.
+   * - L3
+     - The legalizer moved cells by up to 113 um after global placement and
+       stretched the placed wire length by 20%, because repeaters far from a
+       fence joined it, the logic at the bank pins joined no fence, and
+       cells that placement put in a fence beside their lane's cells were
+       pushed out.
+     - minor
+     - Fence membership follows placement and counts the banks as lane
+       loads (floorplan notes, Legalization). The largest move is 44.5 um,
+       the mean 0.36 um.
+     - Run r11. Every legalization writes its moves to a report.
+   * - L4
+     - An update and a shift on the same ring edge, an update in the cycle
+       of a frame start, and a core reset while the ring answers an earlier
+       one were not specified at the ports or tested.
+     - minor
+     - Each outcome is stated in the interface specification (Configuration
+       ring, Requests that meet) and the reference model. The RTL already
+       met them.
+     - ``update_with_shift``, ``update_at_frame_start`` and
+       ``reset_in_answer``, each with a cover, in the sign-off bench.
+   * - L5
+     - The integration notes gave the views of run r08, while the signed-off
+       layout was the one with the ECO stage.
+     - minor
+     - Every figure in the documents and the README names the run and
+       commit that made it, from the closure run.
+     - Run r13.
