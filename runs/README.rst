@@ -6,7 +6,8 @@ corner in the functional mode, in ps. Placement figures are taken with ideal
 clocks and estimated parasitics, so they say nothing of hold. Clock tree
 figures are the flow's, on placement estimates. Routed figures are those of
 the sign-off timing run, with hold at FF. Areas are the standard-cell area
-without taps, fill and macros.
+without taps, fill and macros. Hold buffers are the cells that hold repair
+added, counted in the routed netlist, or at the stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,7 @@ without taps, fill and macros.
      - DRC
      - cells
      - area um2
+     - hold buffers
      - record
    * - r01
      - 395244a
@@ -34,6 +36,7 @@ without taps, fill and macros.
      - n/a
      - 25,381
      - 3,827
+     - n/a
      - `r01_lane_count`_
    * - r01
      - 395244a
@@ -46,6 +49,7 @@ without taps, fill and macros.
      - n/a
      - 32,071
      - 4,858
+     - n/a
      - `r01_lane_count`_
    * - r02
      - 3a97025
@@ -58,6 +62,7 @@ without taps, fill and macros.
      - not run
      - 27,754
      - 4,649
+     - n/a
      - `r01_lane_count`_
 
    * - r03
@@ -71,6 +76,7 @@ without taps, fill and macros.
      - not run
      - 34,401
      - 5,816
+     - n/a
      - `r03_five_lane_placement`_
 
    * - r04
@@ -84,6 +90,7 @@ without taps, fill and macros.
      - not run
      - 40,490
      - 6,389
+     - 5,045
      - `r04_clock_tree`_
    * - r05
      - 24178c4+
@@ -96,6 +103,7 @@ without taps, fill and macros.
      - 0
      - not kept
      - not kept
+     - not counted
      - `r05_first_routed_signoff`_
    * - r06
      - 24178c4+
@@ -108,6 +116,7 @@ without taps, fill and macros.
      - 0
      - 44,804
      - 6,732
+     - 9,037
      - `r06_port_buffers_and_routed_hold`_
    * - r07
      - 0943bca+
@@ -120,6 +129,7 @@ without taps, fill and macros.
      - 0
      - 40,733
      - 6,437
+     - 4,969
      - `r07_hold_buffers`_
    * - r08
      - ce40896
@@ -132,6 +142,7 @@ without taps, fill and macros.
      - 0
      - 41,590
      - 6,481
+     - not counted
      - `r08_signoff`_
    * - r09
      - a472204
@@ -144,7 +155,47 @@ without taps, fill and macros.
      - 0
      - 41,561
      - 6,479
+     - not counted
      - `r09_eco_stage`_
+   * - r10
+     - 1f9f238
+     - 5
+     - routed, sign-off slack and power only
+     - +38
+     - 0
+     - +8
+     - 0
+     - 0
+     - 40,738
+     - 6,428
+     - 4,595
+     - `r10_reference_without_x`_
+   * - r11
+     - 81d3254
+     - 5
+     - routed, sign-off slack and power only
+     - +46
+     - 0
+     - +7
+     - 0
+     - 0
+     - 43,048
+     - 6,584
+     - 6,891
+     - `r11_legalizer_moves`_
+   * - r12
+     - 876778c
+     - 5
+     - routed, whole sign-off
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 38,914
+     - 6,263
+     - 2,965
+     - `r12_bank_clock_lead`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -154,3 +205,6 @@ without taps, fill and macros.
 .. _r07_hold_buffers: r07_hold_buffers.rst
 .. _r08_signoff: r08_signoff.rst
 .. _r09_eco_stage: r09_eco_stage.rst
+.. _r10_reference_without_x: r10_reference_without_x.rst
+.. _r11_legalizer_moves: r11_legalizer_moves.rst
+.. _r12_bank_clock_lead: r12_bank_clock_lead.rst
