@@ -54,7 +54,7 @@
       "+test=workload +case=workload",
       "+test=stalls +case=random +seed=1",
       "+test=long_stalls +case=random +seed=2",
-      "+test=slow_reader +case=random +seed=7",
+      "+test=slow_reader,release_in_stall +case=random +seed=7",
       "+test=core_reset,reset_in_answer +case=reset +seed=3",
       "+test=ring_reset +case=reset +seed=4",
       "+test=config,update_with_shift,update_at_frame_start +case=config",

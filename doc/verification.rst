@@ -81,15 +81,15 @@ Runs
 These are the plusargs of the bench in ``design.json``. Each takes under
 2 seconds in Verilator, about 5 seconds for all twelve.
 
-The sign-off bench takes twelve runs at most, so the three tests of the ring
-node and the core request (4a, 6a and 6b) follow the main test of runs 4 and
-6. ``+test`` takes a list, main test first, and each of the three can also
-run alone with its case (``+test=reset_in_answer +case=reset``). Each prints
-``COVER`` with the count of the situation that it aims at, and fails when the
-count is zero. They aim from the ports: the bench records the time of every
-rising edge of both clocks and the core edges at which ``tile_tready`` is
-high, and uses the latencies of the interface specification, sections
-Configuration ring and Resets.
+The sign-off bench takes twelve runs at most, so the four directed tests (3b,
+4a, 6a and 6b) follow the main test of runs 3a, 4 and 6. ``+test`` takes a
+list, main test first, and each directed test can also run alone with its case
+(``+test=reset_in_answer +case=reset``). Each prints ``COVER`` with the count
+of the situation that it aims at, and fails when the count is zero. The ring
+and reset tests aim from the ports: the bench records the time of every rising
+edge of both clocks and the core edges at which ``tile_tready`` is high, and
+uses the latencies of the interface specification, sections Configuration
+ring and Resets.
 
 == ======================================================== ============================================ ================================ ==================
 #  plusargs                                                 drives                                       checks beyond the common ones    covers
@@ -108,10 +108,19 @@ Configuration ring and Resets.
 3  ``+test=long_stalls +case=random                         ``result_tready`` low for 200 to 800         at least one long stall and one  R1
    +seed=2``                                                cycles at random, reader gaps of 200 to      long gap happened
                                                             600 cycles, with the short gaps of run 2
-3a ``+test=slow_reader +case=random                         ``result_tready`` high 25% of cycles at                                       R1, S1
-   +seed=7``                                                random, slower than the lanes, so the
+3a ``+test=slow_reader,release_in_stall                     ``result_tready`` high 25% of cycles at                                       R1, S1
+   +case=random +seed=7``                                   random, slower than the lanes, so the
                                                             credits run out and return one beat at a
                                                             time
+3b ``release_in_stall``, after ``slow_reader`` in run 3a    two one-tile frames made of frame 0's first  both frames bit-exact with the   interface, where
+                                                            tile, with ``result_tready`` low until 100   bench model. ``COVER             requests meet
+                                                            cycles after ``result_tvalid`` rises, so     release_in_stall`` counts the
+                                                            the lanes use every credit. The stream       beats that groups admitted in
+                                                            then restarts for the first frame. In the    the stall added (3 at five
+                                                            second, exactly four beats are taken and     lanes): the beats offered back
+                                                            the stream stays low for 100 more cycles.    to back after the second stall,
+                                                                                                         less those after the first
+                                                                                                         minus four.
 4  ``+test=core_reset,reset_in_answer +case=reset           short core resets (3.3 ns, between two       every frame after a reset is     R5, R6, R10
    +seed=3``                                                ring edges) after one and after two ring     bit-exact with the programmed
                                                             updates, then 40-cycle resets while the      segment, which differs from the
@@ -240,22 +249,47 @@ specification now settles them. The bench follows it.
 Mutants
 -------
 
-The sign-off mutant draw over the RTL (50 mutants) left five survivors, and
-the bars were met. Each survivor was answered as follows.
+The sign-off draw over the current RTL takes 30 mutants over all modules and
+20 more in control logic. All 30 were caught (bar 85%), and 16 of the 20
+control mutants (80%, bar 70%), after one more had been proved equivalent and
+replaced. We applied each of the four survivors by hand to a copy of the RTL
+made under ``build/`` only, and ran the whole bench on it.
 
-* Two credit mutants in the dispatcher (the room test after an insertion
-  with a credit returning) let one group in without room. They show only when
-  the credits are exhausted and come back one beat at a time, so run 3a was
-  added. Both mutations, applied by hand to a copy of the RTL, fail it.
-* The right clamp limit of the last tile columns with one bit stuck high
-  shows only where the frame's right edge lies at window step 959. The edges
-  case gained a frame with window base x of -26, and the mutation applied by
-  hand fails run 8.
-* The fill selector's result register loading on every cycle and the eye tag
-  loading on cycles without an insertion change no output under any legal
-  input: the packer takes the result only with its valid bit, and the eye
-  changes only at a frame start, hundreds of cycles before the next
-  insertion. No test can catch them, and they stay listed as survivors.
+* The match of item ``2'b01`` of the dispatcher's credit test stuck at 1. The
+  draw simulates that case as a tree of multiplexers, in which the stuck match
+  wins for every selector but ``2'b10`` (last group, no credit returning). A
+  full group is then admitted with one to four credits free and none
+  returning, so up to four results more than the buffer holds are in flight.
+  Run 3b was added for it. Four beats taken from a full buffer in a stall
+  leave one credit to spare at five lanes, and the group that the mutant
+  admits on it overwrites a beat in the buffer. With the mutation applied by
+  hand, run 3a fails at result beat 1605 (beat 5 of the second frame of 3b)
+  and the other eleven runs pass. The bench built on the draw's own mutated
+  netlist gives the same with this mutant on, and passes every run with none.
+* The core reset of the dispatcher's pixel counter ``pixel_q`` stuck
+  inactive. Every frame start loads the tile position registers, this counter
+  among them. Between a core reset and the next frame start the dispatcher
+  waits for the ring and for a start of frame, and no insertion, tile end or
+  refill reads them. The tile constants follow the tile position on every
+  cycle, but the lanes take them only once the frame start has settled them.
+  Applied by hand to ``pixel_q`` alone and to all seven tile position
+  registers, the mutation passes every run in Verilator and in the four-state
+  simulator, where the registers stay unknown until the first frame start.
+  Run 4 resets the core in mid-frame and then starts a new frame.
+* The eye tag ``ins_eye_q`` loading on the cycles without an insertion. The
+  eye register changes only at a frame start, and the refill of the first
+  tile lies between a frame start and the first insertion, so the tag holds
+  the frame's eye at every insertion either way. Every run passes with it.
+* Lane 1's fill selector loading its result register on every cycle. The
+  packer takes a result only in the cycle after the lane exit that wrote it,
+  when both versions hold the same word. In the one-pixel last group, lane 1's
+  word goes only into a holding entry that the count marks empty. Every run
+  passes with it, in the four-state simulator too.
+
+No test at the ports can catch the last three, and they stay listed as
+survivors. The draw has not been repeated with run 3b. With the credit mutant
+caught it would give 17 of 20 control mutants (85%). Earlier draws gave run
+3a and the frame with window base x of -26 in the edges case.
 
 Not covered
 -----------
@@ -271,3 +305,10 @@ Not covered
 * Scan shift (``scan_en`` stays 0). The scan chains have their own simulation.
 * Throughput at three and four lanes is printed but not held to a goal.
 * Gate-level runs are left to sign-off.
+* A random two-state start. From such a start the lane's dispatcher contract
+  assertions (``fxe_search_lane``, section Dispatcher contract) fired in the
+  first cycle in the four-state simulator for two of eight seeds, because a
+  lane's registered reset can start at 0 before the core reset reaches it,
+  and the assertions are disabled only while it is high. The bench printed
+  BENCH PASS in both, but the simulator exited 1. The bench's own runs start
+  from unknown or zero state, where this does not happen.
