@@ -282,10 +282,10 @@ leaves at the end of ``T+26``. The credit pulse is registered into ``T+27``,
 where the dispatcher adds it to the free count when it decides the insertion
 for ``T+28``. Between ``T`` and ``T+27`` at most 12 groups are inserted (8 in
 one round and 4 of the next), which is ``12 L`` results, so at four lanes
-the credits never throttle the lanes while ``result_tready`` is high. At three
-and five lanes the credits come back four at a time, a beat, while a group
-takes ``L``. At five lanes the 13th group of each tile finds no credit left
-and one beat's four credits returned, and it waits one cycle for the next
+the credits never throttle the lanes while ``result_tready`` is high, nor at
+three lanes, where a returned beat's four credits cover a group of three. At
+five lanes a group takes five credits, and the 13th group of each tile finds
+none left and one beat's four returned, so it waits one cycle for the next
 beat. This costs one cycle a tile and is included in the measured throughput
 (the workload run sees it 540 times). At five lanes a round of 8
 groups is 40 results, 10 beats, which leave in 10 cycles of the 24 that a
