@@ -145,27 +145,27 @@ answered, and the answer sets ``ready_q``. The check sees only the ports.
 Results
 -------
 
-On the five-lane placed design (``build/pnr/5_place.v`` and ``.def``):
+On the routed design of the closure run r13 (commit ``f53ec13``,
+``build/pnr/final.v`` and ``final.def``):
 
 ==================== ==============================================================
 check                result
 ==================== ==============================================================
 scan shift           pass, 8 chains of 1,090 and 1,091 registers on ``clk_core``
-                     and 107 on ``clk_ring``, chain 1 non-inverting, 77 clock gates
-                     on ``scan_en``, 17,668 bits checked
-utilization          pass, 55.52% (5,815 + 86 + 7,022 um2 over 23,277 um2)
-aspect ratio         pass, 1.397 (180.36 x 129.06 um)
-SLVT share           pass, 11.4% (3,921 of 34,463 cells)
-RVT cells            pass, none
-routing layers       pass for pins only, the layout is not routed
+                     and 107 on ``clk_ring``, chain 1 non-inverting, 17,668 bits
+                     checked
+utilization          pass, 55.26% (6,263 + 89 + 7,022 um2 over 24,203 um2)
+aspect ratio         pass, 1.344 (180.36 x 134.19 um)
+SLVT share           pass, 6.5% (2,537 of 38,904 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 41,837 routed signal nets, nothing above M7
 SRAM count           pass, 10 for five lanes
 slice placement      pass, 95 groups
 four-state check     pass
 ==================== ==============================================================
 
 Not covered here: scan capture and test coverage (there is no pattern
-generation), timing in shift mode, which sign-off times, and the routed
-layout, which does not exist yet.
+generation) and timing in shift mode, which sign-off times.
 
 Flat timing across a hierarchy is not one of these checks. The block is one
 flat level with no hardened partition inside it, so the sign-off run already

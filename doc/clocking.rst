@@ -22,16 +22,18 @@ Trees
      - ``clk_core`` pin, south edge
      - 8,727 registers, 10 SRAM clock buffers
      - 77
-     - 665
-     - 5 to 8
+     - 740, and 12 bank delay cells
+     - 3 to 6
    * - ``clk_ring``
      - ``clk_ring`` pin, south edge
      - 107 registers
      - none
-     - 12
+     - 9
      - 3
 
-The trees are built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f`` and
+Buffers and levels are counted in the routed netlist of run r13, from the
+clock pin to a register or bank clock pin, clock gates not counted as a
+level. The trees are built from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f`` and
 ``BUFx16f``), with ``BUFx16f`` at the root. A leaf drives at most 24 clock
 pins within 30 um, and the builder aims at 50 ps of slew at the register
 pins at SS, which leaves room under the 60 ps limit at TT. Skew is bounded
@@ -234,9 +236,9 @@ of the block.
 Results
 -------
 
-Figures are from the whole sign-off run r08 on the frozen outline, with
-extracted parasitics. Paths into and out of the SRAMs rest on its typical
-view and are estimates.
+Figures are from the whole sign-off run r13 (commit ``f53ec13``) on the
+frozen outline, with extracted parasitics. Paths into and out of the SRAMs
+rest on its typical view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -246,24 +248,25 @@ view and are estimates.
      - TT
      - FF
    * - Mean ``clk_core`` arrival at the registers
-     - 270 ps
-     - 200 ps
-     - 161 ps
+     - 284 ps
+     - 210 ps
+     - 170 ps
    * - Mean ``clk_ring`` arrival at the registers
-     - 97 ps
-     - 71 ps
-     - 57 ps
+     - 92 ps
+     - 69 ps
+     - 56 ps
    * - Port register furthest from the mean (limit 50 ps)
-     - 23.8 ps
-     -
-     -
+     - 14.6 ps
+     - 12.6 ps
+     - 12.4 ps
    * - Largest clock pin slew (limit 60 ps at TT)
      -
-     - 32.9 ps
+     - 33.7 ps
      -
 
-The skew between any two ``clk_core`` registers joined by a path is 38 ps
-by the sign-off figure, most of it between the gate cells and the registers
-behind them. On the first routed layout (r06, before the outline was frozen)
-the same figures were 257, 191 and 154 ps of mean arrival and 17.5 ps of port
-skew.
+The sign-off clock skew figure is 50 ps (38 ps in run r09, before the bank
+clock lead). The flow's worst pair is a loader register against a lane's
+write clock gate, one of the earliest sinks. The bank clock pins lie 53 ps
+(FF) to 92 ps (SS) ahead of their launching registers on average, by design.
+On the first routed layout (r06, before the outline was frozen) the mean
+arrivals were 257, 191 and 154 ps and the port skew 17.5 ps.

@@ -3,8 +3,9 @@ Integration
 
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
 138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz. The
-views below are built from the routed database that passed sign-off (run
-r08), so every figure here belongs to that layout.
+views below are built from the routed database that passed sign-off in the
+closure run r13 (commit ``f53ec13``), so every figure here belongs to that
+layout.
 
 Views
 -----
@@ -86,7 +87,7 @@ The static drop inside the block at sign-off is 0.85% on ``VDD`` (5.9 mV)
 and 0.98% on ``VSS`` (6.9 mV), against the specification's limit of 2% on
 each rail. Drops of the levels add, so the top's grid must keep its own drop
 at the block's M9 pins to 1.15% on ``VDD`` and 1.02% on ``VSS``. The block
-draws 74.8 mW at TT on the workload (about 107 mA at 0.70 V).
+draws 74.6 mW at TT on the workload (about 107 mA at 0.70 V).
 
 Clocks
 ------
@@ -97,8 +98,9 @@ passes a synchronizer, so the top needs no timing between them.
 
 The latencies are the mean clock arrival at the registers in the sign-off run.
 The models carry the spread from the earliest to the latest sink as their
-clock tree path (rising edge, no input slew). The earliest sinks of
-``clk_core`` are its clock gates.
+clock tree path (rising edge, smallest input slew). The earliest sinks of
+``clk_core`` are its clock gates and the bank clock pins, which are clocked
+ahead of their registers on purpose (clocking notes, Bank clock lead).
 
 .. list-table::
    :header-rows: 1
@@ -110,19 +112,19 @@ clock tree path (rising edge, no input slew). The earliest sinks of
      - Tree path in the models, FF
    * - ``clk_core``
      - 1000 ps
-     - 270 / 200 / 161 ps
-     - 211 to 265 ps
-     - 131 to 168 ps
+     - 284 / 210 / 170 ps
+     - 132 to 283 ps
+     - 86 to 176 ps
    * - ``clk_ring``
      - 20000 ps
-     - 97 / 71 / 57 ps
-     - 73 to 79 ps
-     - 47 to 51 ps
+     - 92 / 69 / 56 ps
+     - 70 to 76 ps
+     - 45 to 50 ps
 
 Port budgets count from the mean register arrival, so a top register that
 exchanges data with the block is best clocked about that much after the
-block's clock pin (270 ps at SS). The minimum period that the SS model gives
-for ``clk_core`` is 968 ps.
+block's clock pin (284 ps at SS). The minimum period that the SS model gives
+for ``clk_core`` is 979 ps.
 
 Port budgets
 ------------
@@ -151,9 +153,9 @@ clocks (late and early):
 ============================== ========== ========== ==========
 arc                            SS         TT         FF
 ============================== ========== ========== ==========
-``clk_core`` to result_tvalid  538 / 508  388 / 367  302 / 287
-``clk_core`` to tile_tready    435 / 407  315 / 298  248 / 235
-``clk_ring`` to ring_out_data  308 / 290  219 / 208  168 / 162
+``clk_core`` to result_tvalid  509 / 478  367 / 347  287 / 272
+``clk_core`` to tile_tready    500 / 463  360 / 339  282 / 267
+``clk_ring`` to ring_out_data  258 / 240  186 / 176  147 / 138
 ============================== ========== ========== ==========
 
 Figures are in ps from the edge at the clock pin, so they include the tree.
@@ -171,7 +173,7 @@ Checks on the views
 * At every one of the 145 outputs the FF model's late clock-to-output is
   shorter than the SS model's.
 * Each SPEF reads against ``fxe.v`` with every loaded driver annotated. The
-  46 drivers that it leaves out are adder outputs that drive nothing.
+  49 drivers that it leaves out drive nothing.
 
 Not checked: the models against flat timing of ``fxe.v`` at the top, the
 abstract against the GDS, and the views in the shift mode.
