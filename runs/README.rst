@@ -196,6 +196,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,263
      - 2,965
      - `r12_bank_clock_lead`_
+   * - r13
+     - f53ec13
+     - 5
+     - routed, whole sign-off from a clean checkout
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 38,914
+     - 6,263
+     - 2,965
+     - `r13_closure`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -208,3 +221,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r10_reference_without_x: r10_reference_without_x.rst
 .. _r11_legalizer_moves: r11_legalizer_moves.rst
 .. _r12_bank_clock_lead: r12_bank_clock_lead.rst
+.. _r13_closure: r13_closure.rst

@@ -13,65 +13,82 @@ SRAMs.
 Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
 bit-ordered columns and the loader, dispatcher and packer in the middle band.
-The routed block gives **SIGNOFF PASS** in a whole run of the `signoff`
-command (run r09), and the project's own checks pass on the same layout.
+The routed block gives **SIGNOFF PASS** inside the frozen outline in a whole
+run of the `signoff` command from a clean checkout (run r13), and the
+project's own checks and the equivalence of the routed netlist pass on the
+same layout.
 
 ## Targets
 
-Figures come from the whole sign-off run r09 on commit `a472204` (recorded in
+Figures come from the whole sign-off run r13 on commit `f53ec13` (recorded in
 `runs/signoff.csv`), the project's checks on that layout, and the testbench.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +42 ps worst slack, both modes |
-| hold at FF | >= 0 | +6 ps (SS +26 ps, TT +14 ps) |
-| port registers against the mean clock arrival | 50 ps | 23.8 ps |
-| clock slew at TT | 60 ps | 33 ps (skew 38 ps, latency 270 ps at SS) |
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) |
 | sustained throughput | >= 1.0 pixel per cycle | 1.257 |
 | peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 |
-| utilization of the frozen outline | 56% | 56.2% (routed) |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed (the area that the bank clock lead saved stays as margin) |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) |
 | aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) |
-| SLVT share | <= 35% of cells | 7.8% |
+| SLVT share | <= 35% of cells | 6.5% |
 | static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) |
 | routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations |
 | slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups |
 | scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist |
 | coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
-| mutants | 26 of 30, 14 of 20 control | 100%, 85% |
-| cells | about 50,000 (estimate) | 41,561 placed, 32,028 synthesized |
-| power at TT on the workload | | 74.8 mW (estimate, abstract SRAM) |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized |
+| power at TT on the workload | | 74.6 mW (estimate, abstract SRAM) |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` |
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface specification and design review table (`doc/`),
+- Specification, interface specification (with the outcome wherever requests
+  meet on one register or resource) and design review table (`doc/`),
   reference model with hand-worked tests, and the testbench's cases.
 - RTL at five lanes (legal at 3 to 5), **frozen as of commit `24178c4`**; from
   then on an RTL change needs a reason from a report, a review or a failing
-  test.
+  test. The one change since, two constructs that left an x in the
+  equivalence reference, is recorded in run r10.
 - Outline frozen at 56% of the routed design: core 180.36 x 134.19 um, die
-  184.68 x 138.51 um.
-- Self-checking testbench of twelve runs, with the throughput figures.
+  184.68 x 138.51 um, held by the locked die-area goal.
+- Self-checking testbench of twelve runs with fifteen tests, the throughput
+  figures and a cover for each directed case.
 - Constraints for the `func` and `shift` modes.
 - The layout from floorplan to GDS: power grid, scan insertion and stitching,
-  slice placement, placement, clock trees, routing, an ECO stage on the
-  routed database that fixes the last violations (`doc/eco.rst`), fill and
-  the GDS merge.
-- A whole sign-off run with SIGNOFF PASS (r09), and the project's own checks:
-  scan shift through every chain, the layout targets and the four-state check.
-
+  slice placement, placement, clock trees with the banks clocked ahead of
+  their write registers (`doc/clocking.rst`), routing, an ECO stage on the
+  routed database (`doc/eco.rst`), fill and the GDS merge.
+- The whole sign-off with SIGNOFF PASS from a clean checkout (r13), the
+  project's own checks (scan shift through every chain, the layout targets,
+  the four-state check) and the routed netlist's equivalence with
+  `golden_x: free`.
 - Hand-off views for the SoC top (`make views`): abstract LEF, Liberty at SS,
   TT and FF (one session a corner), netlist, SPEF, SDC and GDS, each read
   back; integration notes in `doc/integration.rst`.
+- The review of the landed design (L1 to L5 in `doc/design_review.rst`).
 
 Open:
 
 - The timing views are not compared with flat timing of the netlist at a
   top, and no view covers the shift mode.
-- Two mutants survive that change no output (`doc/verification.rst`).
+- Three mutants survive that change no output at the ports
+  (`doc/verification.rst`).
 - Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
   timing view, so every figure that touches it is an estimate.
+- Two banks stay more than the 100 ps read limit ahead of their read
+  registers at SS, which costs 115 hold buffers there (run r12).
+- About 130 repeaters of the write broadcast are still moved about 44 um by
+  the legalizer, from places without rows along the north edge (floorplan
+  notes, Legalization).
+- From a random two-state start the lanes' contract assertions can fire
+  before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and checking
@@ -98,8 +115,9 @@ checks. It takes about four minutes on eight cores.
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS, runs the whole sign-off and then the project's own checks and the
-equivalence of the routed netlist (about 11 minutes from a clean checkout on
-ten cores, with SIGNOFF PASS).
+equivalence of the routed netlist (11 minutes from a clean checkout on ten
+cores, with SIGNOFF PASS). `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`.
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make route`, `make gds`, `make views`, `make early`, `make checks`,
 `make floorplan-check` and `make picture`. `build/` holds every result and can be a link to a cache
