@@ -58,7 +58,7 @@ Closed:
   equivalence reference, is recorded in run r10.
 - Outline frozen at 56% of the routed design: core 180.36 x 134.19 um, die
   184.68 x 138.51 um, held by the locked die-area goal.
-- Self-checking testbench of twelve runs with fifteen tests, the throughput
+- Self-checking testbench of twelve runs with sixteen tests, the throughput
   figures and a cover for each directed case.
 - Constraints for the `func` and `shift` modes.
 - The layout from floorplan to GDS: power grid, scan insertion and stitching,
