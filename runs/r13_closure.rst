@@ -79,9 +79,18 @@ The recorded figures in ``runs/signoff.csv`` were renewed from this run,
 and ``make views`` and ``make picture`` then ran on the same database (the
 integration notes give the views' figures).
 
+A second whole run, ``make signoff`` without ``--record`` in the working
+checkout of commit ``2c8a426`` (the same sources, with the renewed figures),
+rebuilt every stage and compared its figures with the recorded ones. It took
+11 minutes 54 seconds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fxe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the project checks and the routed equivalence passed again.
+
 Not run
 -------
 
-* The ``record`` check compares a run against the recorded figures, and
-  this run wrote them, so it was not judged here.
 * Power and IR drop rest on the abstract SRAM and are estimates.
+* The views were not compared with flat timing at a top.
