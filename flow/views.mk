@@ -7,27 +7,54 @@ STA ?= sta -no_init -exit
 export VIEWS_DIR
 
 views_work := $(VIEWS_DIR)/work
-views_physical := $(addprefix $(VIEWS_DIR)/,fxe.lef fxe.v fxe.sdc $(foreach corner,$(VIEW_CORNERS),fxe_$(corner).spef))
+views_physical := $(addprefix $(VIEWS_DIR)/,fxe.lef fxe.v fxe.sdc fxe_shift.sdc $(foreach corner,$(VIEW_CORNERS),fxe_$(corner).spef))
 views_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_$(corner).lib)
-views_all := $(views_physical) $(views_models) $(VIEWS_DIR)/fxe.gds
+views_all := $(views_physical) $(views_models) $(VIEWS_DIR)/fxe.gds $(VIEWS_DIR)/fxe_slice.rpt
 
 .PHONY: views views-check
 
-views: $(views_all) $(views_work)/views_check.rpt
-	@ls -l $(views_all)
+views: $(views_all) $(views_work)/views_check.rpt $(VIEWS_DIR)/MANIFEST
+	@ls -l $(views_all) $(VIEWS_DIR)/MANIFEST
 
 views-check: $(views_work)/views_check.rpt
 
 # ABSTRACT, NETLIST, PARASITICS AND SDC
-# The views' SDC is the functional one without its driving cells.
+# The views' SDCs are those of the two modes without their driving cells.
 $(views_work)/fxe_views.sdc: $(PNR_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(views_physical) &: $(PNR_BUILD)/final.odb $(views_work)/fxe_views.sdc flow/fxe/views.tcl $(pnr_common)
-	VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
+$(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(views_physical) &: $(PNR_BUILD)/final.odb $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
+    flow/fxe/views.tcl $(pnr_common)
+	VIEW_SDC=$(views_work)/fxe_views.sdc VIEW_SHIFT_SDC=$(views_work)/fxe_views_shift.sdc \
+	  $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
 	  || { tail -30 $(views_work)/views.log; exit 1; }
+
+# SLICE PLACEMENT
+# The report of the routed database, which the top receives with the views.
+$(VIEWS_DIR)/fxe_slice.rpt: $(PNR_BUILD)/final.odb $(PNR_BUILD)/slice_sites.tsv scripts/report_slice.tcl $(pnr_common)
+	@mkdir -p $(views_work)
+	SLICE_DATABASE=$(PNR_BUILD)/final.odb SLICE_SITES=$(PNR_BUILD)/slice_sites.tsv SLICE_REPORT=$@.new \
+	  $(pnr_command) scripts/report_slice.tcl > $(views_work)/slice.log 2>&1 \
+	  || { rm -f $@.new; tail -5 $(views_work)/slice.log; exit 1; }
+	mv $@.new $@
+
+# MANIFEST
+# Names the commit, the passing sign-off run of this layout and every view.
+# It stops unless the sign-off report passed on this very DEF and GDS.
+SIGNOFF_REPORT ?= build/signoff/fxe/report.json
+SIGNOFF_RUN ?=
+$(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
+	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(PNR_BUILD) > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # TIMING MODELS
 

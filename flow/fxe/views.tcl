@@ -43,3 +43,9 @@ read_spef $views_dir/fxe_SS.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 write_sdc $views_dir/fxe.sdc
+
+# The shift mode is written as a mode of its own, which replaces the default
+# mode that held the functional constraints, so it comes last.
+read_sdc -mode shift $::env(VIEW_SHIFT_SDC)
+set_mode shift
+write_sdc $views_dir/fxe_shift.sdc

@@ -1,0 +1,74 @@
+package require json
+
+lassign $argv views_dir report_file pnr_build
+set run_name [expr {[info exists ::env(SIGNOFF_RUN)] ? $::env(SIGNOFF_RUN) : ""}]
+
+proc sha256 {path} {
+  if {![file exists $path]} {
+    error "manifest: no file $path"
+  }
+  return [lindex [exec sha256sum $path] 0]
+}
+
+# SIGN-OFF RUN
+# The views count only if the sign-off report passed on the DEF and GDS that
+# they were built from.
+if {![file exists $report_file]} {
+  error "manifest: no sign-off report $report_file"
+}
+set stream [open $report_file]
+set report [json::json2dict [read $stream]]
+close $stream
+if {[dict get $report verdict] ne "PASS"} {
+  error "manifest: the sign-off report's verdict is [dict get $report verdict], not PASS"
+}
+foreach name {final.def final.gds} {
+  set key $pnr_build/$name
+  if {![dict exists $report inputs $key]} {
+    error "manifest: the sign-off report did not read $key"
+  }
+  if {[dict get $report inputs $key] ne [sha256 $key]} {
+    error "manifest: $key differs from the one that the sign-off report judged"
+  }
+}
+
+# COMMIT
+set commit [exec git rev-parse HEAD]
+set changed [exec git status --porcelain --untracked-files=no]
+set state [expr {$changed eq "" ? "clean" : "with uncommitted changes"}]
+
+# VIEWS
+set views {
+  fxe.gds        layout          -   -     {SRAM cells fakeram_256x64 are empty: the kit has no SRAM layout, and the top merges it}
+  fxe.lef        abstract        -   -     {class BLOCK, M1 to M8 obstructed, VDD and VSS as M9 pins}
+  fxe.v          netlist         -   -     {routed, taps and fill left out}
+  fxe_SS.spef    parasitics      SS  -     {one extraction, the platform has a single set of rules}
+  fxe_TT.spef    parasitics      TT  -     {same extraction}
+  fxe_FF.spef    parasitics      FF  -     {same extraction}
+  fxe.sdc        constraints     -   func  {port budgets against their reference pins, no driving cells}
+  fxe_shift.sdc  constraints     -   shift {port budgets against their reference pins, no driving cells}
+  fxe_SS.lib     timing          SS  func  {scan_en held at 0}
+  fxe_TT.lib     timing          TT  func  {scan_en held at 0}
+  fxe_FF.lib     timing          FF  func  {scan_en held at 0}
+  fxe_slice.rpt  {slice placement} -   -   {per register group, from the routed database}
+}
+
+set figures [dict get $report figures]
+puts "fxe hand-off views"
+puts ""
+puts "commit      $commit ($state)"
+if {$run_name ne ""} {
+  puts "sign-off    run $run_name, verdict PASS, release [expr {[dict get $report release] ? "yes" : "no"}], signoff [dict get $report version]"
+} else {
+  puts "sign-off    verdict PASS, release [expr {[dict get $report release] ? "yes" : "no"}], signoff [dict get $report version]"
+}
+puts [format "            setup %+.1f ps at SS, hold %+.1f ps at FF, power %.1f mW (estimate)" \
+  [expr {1000 * [dict get $figures setup_slack_ns]}] [expr {1000 * [dict get $figures hold_slack_ns]}] \
+  [dict get $figures power_mw]]
+puts "layout      $pnr_build/final.def [string range [sha256 $pnr_build/final.def] 0 15]"
+puts ""
+puts [format "%-14s %-16s %-6s %-6s %-16s %s" file kind corner mode sha256 note]
+foreach {name kind corner mode note} $views {
+  puts [format "%-14s %-16s %-6s %-6s %-16s %s" $name $kind $corner $mode \
+    [string range [sha256 $views_dir/$name] 0 15] $note]
+}
