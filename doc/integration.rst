@@ -21,7 +21,8 @@ It takes about 25 seconds on four threads.
      - How it is made
    * - ``fxe.gds``
      - layout
-     - copy of the GDS of the layout flow (SRAMs as empty cells)
+     - copy of the GDS of the layout flow (SRAMs as empty cells, which the
+       top fills with the SRAM layout it uses)
    * - ``fxe.lef``
      - abstract, class BLOCK
      - the router's abstract writer, with every used layer blocked over the die
@@ -34,9 +35,17 @@ It takes about 25 seconds on four threads.
    * - ``fxe_SS.spef``, ``fxe_TT.spef``, ``fxe_FF.spef``
      - parasitics
      - extracted once with the platform's rules
-   * - ``fxe.sdc``
-     - functional constraints
+   * - ``fxe.sdc``, ``fxe_shift.sdc``
+     - constraints of the ``func`` and ``shift`` modes
      - written after the tree, with the reference pins of the port budgets
+   * - ``fxe_slice.rpt``
+     - slice placement, per register group
+     - the slice report of the routed database (every scripted register
+       within two rows of its site and in bit order)
+   * - ``MANIFEST``
+     - commit, sign-off run and every file with its corner and mode
+     - written last, and only if the sign-off report passed on the same DEF
+       and GDS
 
 Notes on how they were made:
 
@@ -47,8 +56,13 @@ Notes on how they were made:
   ``set_driving_cell`` lines. A driver on the clock port would be counted into
   every arc of the model (about 25 ps), and at the top the ports are driven by
   real cells.
-* The models are for the functional mode, with ``scan_en`` held at 0. Shift
-  mode at the top must be timed flat, with ``fxe.v`` and the SPEF.
+* The models are for the functional mode, with ``scan_en`` held at 0. The
+  top times the shift mode flat, with ``fxe.v``, the SPEF of the corner and
+  ``fxe_shift.sdc`` read for the ``fxe`` instance (``scan_en`` held at 1,
+  ``clk_core`` at 10 ns, ``clk_ring`` at 20 ns, half of each period outside
+  the block for the scan ports). Chains 0 to 7 run on ``clk_core`` and chain
+  8 on ``clk_ring``, each on one clock from ``scan_in[k]`` to
+  ``scan_out[k]`` (project checks notes, Scan shift).
 * The ASAP7 platform has a single set of extraction rules, so the three SPEF
   files are the same extraction under three names. Corner differences come
   from the cell libraries alone.
@@ -71,9 +85,10 @@ north    ``ring_*``                                           6     M5
 south    ``clk_core``, ``clk_ring``, ``rst_*``, ``scan_*``    23    M5
 ======== ==================================================== ===== =====
 
-The abstract blocks M1 to M8 over the whole die, M8 because it carries the
-block's own power mesh. M9 holds the supply pins, so no signal of the top can
-cross the block.
+The abstract blocks M1 to M8 over the whole die. Signals stay on M1 to M7,
+and M8 carries the block's own power mesh under the M9 straps, so a top
+strap on M8 across the block would short it. M9 holds the supply pins, so no
+signal of the top can cross the block.
 
 Power pins
 ----------
@@ -126,12 +141,35 @@ exchanges data with the block is best clocked about that much after the
 block's clock pin (284 ps at SS). The minimum period that the SS model gives
 for ``clk_core`` is 979 ps.
 
+Resets
+------
+
+Each reset enters its own synchronizer, and no port accepts a transfer while
+the logic behind it is in reset. The interface specification, section
+Resets, gives the cycle counts. In short:
+
+* A core reset alone (``rst_core_n``) drops ``tile_tready`` and
+  ``result_tvalid`` from the third ``clk_core`` edge, abandons the frame in
+  progress, and keeps ``tile_tready`` low for 128 cycles after the release
+  and then until the ring node has answered the core's request for its
+  configuration (core edge 176 to 196 after the release). The ring node and
+  its outputs carry on.
+* A ring reset alone (``rst_ring_n``) drops the ring outputs from the third
+  ``clk_ring`` edge and returns the ring node to its defaults, which take
+  effect at the next frame start. The tile and result streams carry on.
+
+The top may assert either reset at any time, asynchronously to both clocks.
+
 Port budgets
 ------------
 
 Each port budget counts from the mean clock arrival at the block's registers,
-as derived in Timing constraints, section Port budgets. The top owns the
-outside share of each functional period:
+as derived in Timing constraints, section Port budgets. In ``fxe.sdc`` and
+``fxe_shift.sdc`` every ``clk_core`` port delay names the reference pin
+``u_packer.body_q[5][23]$_DFFE_PP_/CLK`` and every ``clk_ring`` port delay
+``u_ring.shadow_q[26]$_SDFFE_PP0P_/CLK``, the register clock pins nearest the
+mean arrival of their clock in this layout. The top owns the outside share of
+each functional period:
 
 =============== ================================== ========= ================ ===========
 interface       ports                              clock     outside budget   output load
