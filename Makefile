@@ -8,6 +8,7 @@ JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/model_check.mk
 include bench/bench.mk
 include checks/checks.mk
 

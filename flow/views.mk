@@ -47,10 +47,11 @@ $(VIEWS_DIR)/fxe_slice.rpt: $(PNR_BUILD)/final.odb $(PNR_BUILD)/slice_sites.tsv 
 
 # MANIFEST
 # Names the commit, the passing sign-off run of this layout and every view.
-# It stops unless the sign-off report passed on this very DEF and GDS.
+# It is written after the models have been checked against flat timing, and
+# stops unless the sign-off report passed on this very DEF and GDS.
 SIGNOFF_REPORT ?= build/signoff/fxe/report.json
 SIGNOFF_RUN ?=
-$(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
+$(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
 	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(PNR_BUILD) > $@.new \
 	  || { rm -f $@.new; exit 1; }
 	mv $@.new $@
