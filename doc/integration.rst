@@ -66,9 +66,12 @@ Notes on how they were made:
 * The ASAP7 platform has a single set of extraction rules, so the three SPEF
   files are the same extraction under three names. Corner differences come
   from the cell libraries alone.
-* The models carry the block's derates (5% on cells and wires, 10% on the
-  SRAM). A top that derates the ``fxe`` cell again counts them twice, which is
-  pessimistic.
+* The models' setup, hold, pulse width and period arcs carry the block's
+  derates (5% on cells and wires, 10% on the SRAM), and so do their clock
+  tree paths (0.95 on the earliest, 1.05 on the latest). The clock-to-output
+  arcs are nominal. The top must derate the ``fxe`` instance's cell delays by
+  5% early and late, as it does for every cell, and must not derate its
+  checks again (section Models against flat timing).
 
 Pins
 ----
@@ -113,9 +116,10 @@ passes a synchronizer, so the top needs no timing between them.
 
 The latencies are the mean clock arrival at the registers in the sign-off run.
 The models carry the spread from the earliest to the latest sink as their
-clock tree path (rising edge, smallest input slew). The earliest sinks of
-``clk_core`` are its clock gates and the bank clock pins, which are clocked
-ahead of their registers on purpose (clocking notes, Bank clock lead).
+clock tree path (rising edge, smallest input slew, derated as the block
+is). The earliest sinks of ``clk_core`` are its clock gates and the bank
+clock pins, which are clocked ahead of their registers on purpose (clocking
+notes, Bank clock lead).
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +132,13 @@ ahead of their registers on purpose (clocking notes, Bank clock lead).
    * - ``clk_core``
      - 1000 ps
      - 284 / 210 / 170 ps
-     - 132 to 283 ps
-     - 86 to 176 ps
+     - 125 to 297 ps
+     - 81 to 185 ps
    * - ``clk_ring``
      - 20000 ps
      - 92 / 69 / 56 ps
-     - 70 to 76 ps
-     - 45 to 50 ps
+     - 67 to 80 ps
+     - 43 to 53 ps
 
 Port budgets count from the mean register arrival, so a top register that
 exchanges data with the block is best clocked about that much after the
@@ -186,7 +190,7 @@ synchronizer. The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving
 every input.
 
 Clock-to-output from the models, at the loads above and with propagated
-clocks (late and early):
+clocks (late and early, nominal, before the top's 5% derate):
 
 ============================== ========== ========== ==========
 arc                            SS         TT         FF
@@ -213,8 +217,85 @@ Checks on the views
 * Each SPEF reads against ``fxe.v`` with every loaded driver annotated. The
   49 drivers that it leaves out drive nothing.
 
-Not checked: the models against flat timing of ``fxe.v`` at the top, the
-abstract against the GDS, and the views in the shift mode.
+``make views`` also runs the model check of the next section before it
+writes the manifest. Not checked: the abstract against the GDS, and the
+views in the shift mode.
+
+Models against flat timing
+--------------------------
+
+``make model-check`` times a small top that holds ``fxe`` once as ``u_fxe``,
+with every port passed straight to a top port of the same name. Each corner
+runs in sessions of its own, one with the model ``fxe_CORNER.lib`` and one
+with ``fxe.v``, the corner's SPEF read with ``-path u_fxe``, the cell
+libraries of all three flavors and the SRAM's view. Both get the same
+constraints: the two clocks with the specification's periods and
+uncertainties, propagated, the outside budgets of the port table above as
+input and output delays, the loads of that table, a ``BUFx4_ASAP7_75t_L`` on
+every input and ``scan_en`` at 0. The netlist gets the block's derates on its
+own cells and wires. The model gets the 5% early and late cell-delay derate
+that a top sets on every cell, on the ``u_fxe`` instance. A third session
+times the netlist without derates, for diagnosis only. The small top has no clock
+tree, so the budgets count from the edge at its clock port and the slacks
+are not the sign-off's port slacks. Only their differences are judged.
+
+For the tile, result, ring and scan ports we compare:
+
+* the worst setup and hold slack of the paths from the inputs and at the
+  outputs,
+* the same slacks at every single port, so that an arc that is off at one pin
+  shows even where another pin holds the worst slack,
+* for both clocks, the earliest and latest arrival at the block's clock sinks
+  (registers and SRAMs) against the model's clock tree path.
+
+The resets and the shift mode are not compared. A session that does not run,
+a group without a path and a port without a slack fail the check.
+
+Read with ``-path``, the 295 port nets keep their wire capacitance but lose
+the resistance between the top's port and the block's port buffer, which
+takes about 13 ps off the clock pin's wire at SS. The check therefore reads
+these nets again at the top level, from a copy of the SPEF, and stops if any
+load is left unjoined. A top that times ``fxe.v`` flat must do the same.
+
+The tolerance is 5 ps on every difference. The top closes hold at the
+block's ports against the hold uncertainty of 10 ps, and we let a model
+error take half of it, as much as the hold margin of the block's last repair
+round (clocking notes, Repair). A latency error is skew between the top's
+registers and the block's, so the same bound applies.
+
+The first run of the check (run r14, commit ``bfaa183``) failed. The input
+checks agreed within 3.5 ps, but clock to output differed by up to 28.9 ps
+and the ``clk_core`` latency by up to 12.6 ps, at SS. The model writer puts
+the SDC's derates into the setup, hold, pulse width and period arcs only. The
+clock-to-output arcs and the clock tree paths came out nominal, within
+3.4 ps of the netlist timed without derates. The top derates a delay arc of
+the model as it derates any cell, so those arcs need nothing more, but it
+does not derate a clock tree path. The models are therefore written with the
+block's early derate (0.95) on the minimum and its late derate (1.05) on the
+maximum clock tree path, and the top must derate the ``fxe`` instance's cell
+delays by 5% each way, as it does for every cell.
+
+With that, the check passes. The largest differences (model minus flat, at
+any port) of run r14 after the fix, on commit ``bfaa183`` with the changes of
+the fix, are:
+
+====== ============ =============== ============= ===========
+corner input checks clock to output clock latency result
+====== ============ =============== ============= ===========
+SS     +3.5 ps      +3.4 ps         +3.4 ps       pass
+TT     +3.0 ps      +3.0 ps         +3.0 ps       pass
+FF     +2.9 ps      +2.9 ps         +2.8 ps       pass
+====== ============ =============== ============= ===========
+
+The few ps left come mostly from the driver of the clock pin, which the model
+sees as a lumped load. Without drivers the input arcs agree within 0.01 ps at
+SS.
+
+``scripts/damage_model_arc.tcl`` writes a copy of a model with one arc moved,
+or moves it in place. With 50 ps added to ``clk_core`` to ``result_tvalid``
+at SS, the check fails in the result group at ``result_tvalid`` (setup
+-26.3 ps, hold +77.5 ps). With 50 ps on the setup arc of ``result_tready``,
+a row that passes on the real model fails (-46.7 ps).
 
 SRAM estimates
 --------------

@@ -22,4 +22,36 @@ read_spef $views_dir/fxe_$corner_name.spef
 # its delay to every arc of the model, and the top brings its own.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name fxe_$corner_name -cell_name $top_module $views_dir/fxe_$corner_name.lib
+set model_file $views_dir/fxe_$corner_name.lib
+write_timing_model -library_name fxe_$corner_name -cell_name $top_module $model_file
+
+# TREE PATH DERATES
+# The model writer puts the SDC's derates into the check arcs but leaves the
+# delay arcs and the clock tree paths nominal. A top derates the model's delay
+# arcs as it derates any cell, but not its tree paths, so the block's early
+# and late derates are applied to those here.
+set model_tree_derate {0.95 1.05}                ;# the SDC's cell and net derates
+set stream [open $model_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set factor 1.0
+set scaled 0
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
+    set factor [expr {$side eq "min" ? [lindex $model_tree_derate 0] : [lindex $model_tree_derate 1]}]
+  } elseif {[regexp {^\s*(timing|pin)\(} $line]} {
+    set factor 1.0
+  } elseif {$factor != 1.0 && [regexp {^(\s*values\(")([-0-9.eE+,]+)("\);.*)$} $line -> head numbers tail]} {
+    set values [lmap value [split $numbers ,] {format %.2f [expr {$value * $factor}]}]
+    set line "$head[join $values ,]$tail"
+    incr scaled
+  }
+  lappend output $line
+}
+if {$scaled != 8} {
+  error "$model_file: $scaled clock tree path tables scaled, 8 expected (two clocks, min and max, rise and fall)"
+}
+set stream [open $model_file w]
+puts -nonewline $stream [join $output "\n"]
+close $stream
