@@ -51,3 +51,15 @@ reason = "each reset is asserted asynchronously and enters only its own two-flop
 # POWER
 [power]
 workload = "test=workload,case=workload"
+
+# OWN CHECKS
+# The model check must pass on the hand-off views and fail on a model with one
+# wrong arc (50 ps more from clk_core to result_tvalid at SS). The views are
+# built by make views before a release run.
+[[fault]]
+name = "wrong_model_arc"
+build = "tclsh scripts/damage_model_arc.tcl build/views/fxe_SS.lib"
+command = "make model-check"
+says = "model check: FAIL"
+release = true
+needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib", "build/views/fxe_FF.lib", "build/views/fxe_SS.spef", "build/views/fxe_TT.spef", "build/views/fxe_FF.spef"]
