@@ -209,6 +209,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,263
      - 2,965
      - `r13_closure`_
+   * - r14
+     - c1d3855
+     - 5
+     - hand-off views, models against flat timing
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 38,914
+     - 6,263
+     - 2,965
+     - `r14_model_check`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -222,3 +235,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r11_legalizer_moves: r11_legalizer_moves.rst
 .. _r12_bank_clock_lead: r12_bank_clock_lead.rst
 .. _r13_closure: r13_closure.rst
+.. _r14_model_check: r14_model_check.rst

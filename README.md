@@ -70,14 +70,15 @@ Closed:
   the four-state check) and the routed netlist's equivalence with
   `golden_x: free`.
 - Hand-off views for the SoC top (`make views`): abstract LEF, Liberty at SS,
-  TT and FF (one session a corner), netlist, SPEF, SDC and GDS, each read
-  back; integration notes in `doc/integration.rst`.
+  TT and FF (one session a corner), netlist, SPEF, the SDC of both modes,
+  GDS, the slice-placement report and a manifest, each read back, and the
+  models checked against flat timing of the routed netlist at every corner
+  (within 3.5 ps, run r14); integration notes in `doc/integration.rst`.
 - The review of the landed design (L1 to L5 in `doc/design_review.rst`).
 
 Open:
 
-- The timing views are not compared with flat timing of the netlist at a
-  top, and no view covers the shift mode.
+- No timing model covers the shift mode, which the top times flat.
 - Three mutants survive that change no output at the ports
   (`doc/verification.rst`).
 - Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
