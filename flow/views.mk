@@ -11,10 +11,14 @@ views_physical := $(addprefix $(VIEWS_DIR)/,fxe.lef fxe.v fxe.sdc fxe_shift.sdc 
 views_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_$(corner).lib)
 views_all := $(views_physical) $(views_models) $(VIEWS_DIR)/fxe.gds $(VIEWS_DIR)/fxe_slice.rpt
 
-.PHONY: views views-check
+.PHONY: views views-files views-check
 
+# views-files builds and reads back the views alone, without the model check
+# and the manifest, for a release run whose own checks need the models.
 views: $(views_all) $(views_work)/views_check.rpt $(VIEWS_DIR)/MANIFEST
 	@ls -l $(views_all) $(VIEWS_DIR)/MANIFEST
+
+views-files: $(views_all) $(views_work)/views_check.rpt
 
 views-check: $(views_work)/views_check.rpt
 
