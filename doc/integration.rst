@@ -10,8 +10,11 @@ layout.
 Views
 -----
 
-``make views`` writes the views to ``build/views`` and reads each one back.
-It takes about 25 seconds on four threads.
+``make views`` writes the views to ``build/views``, reads each one back,
+checks the models against flat timing and writes the manifest. From a routed
+database it takes about a minute on eight threads, and 18 seconds in the
+release run r15 (commit ``85b797d``), where ``make views-files`` had already
+built the views.
 
 .. list-table::
    :header-rows: 1

@@ -222,6 +222,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,263
      - 2,965
      - `r14_model_check`_
+   * - r15
+     - 85b797d
+     - 5
+     - release 1.0, whole sign-off with the release bars and views
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 38,914
+     - 6,263
+     - 2,965
+     - `r15_release_1_0`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -236,3 +249,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r12_bank_clock_lead: r12_bank_clock_lead.rst
 .. _r13_closure: r13_closure.rst
 .. _r14_model_check: r14_model_check.rst
+.. _r15_release_1_0: r15_release_1_0.rst

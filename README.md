@@ -13,14 +13,16 @@ SRAMs.
 Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
 bit-ordered columns and the loader, dispatcher and packer in the middle band.
-The routed block gives **SIGNOFF PASS** inside the frozen outline in a whole
-run of the `signoff` command from a clean checkout (run r13), and the
-project's own checks and the equivalence of the routed netlist pass on the
+The routed block gives **SIGNOFF PASS** inside the frozen outline, with the
+release bars, in a whole run of the `signoff` command from a clean checkout
+(release 1.0, run r15), and the project's own checks, the equivalence of the
+routed netlist and the timing models' check against flat timing pass on the
 same layout.
 
 ## Targets
 
-Figures come from the whole sign-off run r13 on commit `f53ec13` (recorded in
+Figures come from the release run r15 on commit `85b797d` (the same layout and
+figures as the closure run r13 on commit `f53ec13`, recorded in
 `runs/signoff.csv`), the project's checks on that layout, and the testbench.
 
 | target | limit | measured |
@@ -91,6 +93,17 @@ Open:
 - From a random two-state start the lanes' contract assertions can fire
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
+
+## Release 1.0
+
+Release 1.0 is commit `85b797d`, tagged `v1.0`. From a clean checkout of it,
+`make views-files`, `make signoff SIGNOFF_FLAGS=--release` and `make views`
+rebuilt the block to GDS and gave **SIGNOFF PASS** with the release bars
+(30 checks, the planted fault caught, nothing pending), the project's checks,
+the routed equivalence, the model check (largest difference 3.5 ps) and the
+manifest, in 20 minutes on ten cores (run r15). The hand-off views are those
+of `make views` (`doc/integration.rst`). Power and IR drop, and every SRAM
+path, rest on the abstract SRAM and are estimates.
 
 ## Building and checking
 
