@@ -4,17 +4,17 @@ Integration
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
 138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz. The
 views below are built from the routed database that passed sign-off in the
-closure run r13 (commit ``f53ec13``), so every figure here belongs to that
-layout.
+closure run r13 (commit ``f53ec13``) and again, with the same DEF, in the
+release run r15 (commit ``85b797d``, release 1.0), so every figure here
+belongs to that layout.
 
 Views
 -----
 
 ``make views`` writes the views to ``build/views``, reads each one back,
 checks the models against flat timing and writes the manifest. From a routed
-database it takes about a minute on eight threads, and 18 seconds in the
-release run r15 (commit ``85b797d``), where ``make views-files`` had already
-built the views.
+database it took 41 seconds on four threads in run r14, and 18 seconds in the
+release run r15, where ``make views-files`` had already built the views.
 
 .. list-table::
    :header-rows: 1
