@@ -398,8 +398,9 @@ these:
 Results
 -------
 
-These figures come from the five-lane netlist of the first synthesis, through
-detailed placement. The IR figures are estimates, because they rest on the
+These figures come from the five-lane netlist through detailed placement, in
+the closure run r13 (commit ``f53ec13``), whose placement the release run r15
+repeated exactly. The IR figures are estimates, because they rest on the
 abstract SRAM current.
 
 .. list-table::
@@ -408,37 +409,38 @@ abstract SRAM current.
    * - Figure
      - Five lanes
    * - Core
-     - 180.36 x 129.06 um, aspect ratio 1.40
-   * - Utilization (cells, taps, macros)
-     - 55.7% (5,854 + 87 + 7,022 um2)
+     - 180.36 x 134.19 um, aspect ratio 1.344 (frozen)
+   * - Utilization after placement (cells, taps, macros)
+     - 53.5% (5,835 + 90 + 7,022 um2)
    * - Placed cells, taps and macros aside
-     - 34,805
+     - 34,564
    * - Lane cell area in channel
-     - 173 to 184 um2 of 671 um2 of rows (26 to 27%)
+     - 193 to 201 um2 of 671 um2 of rows (29 to 30%)
    * - Lane cell area in region
-     - 386 to 392 um2 of 587 to 602 um2 of rows (65 to 67%)
+     - 384 to 389 um2 of 601 to 608 um2 of rows (64%)
    * - Other units' cells in a lane fence
-     - 0
+     - 0 (a cell of another unit that joined a lane's group counts as the lane's)
    * - Mouth nets on M3, M5, M7
-     - 205 to 230, 137 to 156, 77 to 94 (37 to 41%, 33 to 38%, 25 to 30% of tracks)
+     - 176 to 196, 111 to 130, 68 to 74 (32 to 35%, 27 to 31%, 22 to 24% of tracks)
    * - Gcell edges over their reduced capacity
-     - 2, both with free tracks
-   * - Worst and total negative slack after placement
-     - -10.4 ps, -33.1 ps
-   * - Worst IR drop, grid only (estimate)
-     - 1.56% on VDD, 1.54% on VSS
+     - 15, all with free tracks
+   * - Worst negative slack after placement
+     - none (setup met with ideal clocks)
+   * - Worst IR drop, grid and SRAMs only (estimate)
+     - 0.56% on VDD, 0.65% on VSS
    * - Scan chains
      - 8 x 1,090 or 1,091 on ``clk_core``, 107 on ``clk_ring``
    * - ``scan_en`` tree
-     - 546 buffers, largest fanout 18
+     - 546 buffers
    * - Slice registers beyond two rows
      - 0
 
 The floorplan check and the slice report pass on this placement. The same
-scripts on the four-lane netlist choose the four corner sites and place it in
-the same outline at 44.5%, where the floorplan check also passes. The check
-fails, as it should, on a copy of the placed DEF with the lane 4 bank 1 removed
-(``macro_count`` and ``macro_site``).
+scripts on the four-lane netlist (25,589 cells) choose the four corner sites
+and place it in the same outline at 42.7%, where the floorplan check also
+passes (commit ``6d81cbf``). The check fails, as it should, on a copy of the
+placed DEF with the lane 4 bank 1 removed (``macro_count`` and
+``macro_site``).
 
 The clock tree, routing and the sign-off timing of this floorplan are covered
 in the clocking notes.
