@@ -495,8 +495,8 @@ placement moved cells by up to 113 um and stretched the placed wire length by
      - 98 um
      - 1.6 um
 
-The remaining moves over 40 um are repeaters on the write broadcast between
-the tops of two north channels. Global placement sets them on the straight
+The 25 largest remaining moves, all over 40 um, are mostly repeaters on the
+write broadcast between the tops of two north channels. Global placement sets them on the straight
 line between the channels, in the gaps between pairs and along the banks'
 top edge, where there are no rows, and the legalizer moves them about 44 um
 down to the band. A placement blockage over the two gaps was tried, and

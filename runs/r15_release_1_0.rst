@@ -61,5 +61,6 @@ Open at the release
 * No timing model covers the shift mode, which the top times flat.
 * The abstract is not compared with the GDS.
 * Three mutants survive that change no output at the ports, two banks keep
-  115 hold buffers at their read registers, and about 130 repeaters are still
-  moved some 44 um by the legalizer (README, What is closed and what is open).
+  115 hold buffers at their read registers, and the legalizer still moves
+  138 cells by more than 10 um, at most 44.5 um (README, What is closed and
+  what is open).

@@ -87,9 +87,10 @@ Open:
   timing view, so every figure that touches it is an estimate.
 - Two banks stay more than the 100 ps read limit ahead of their read
   registers at SS, which costs 115 hold buffers there (run r12).
-- About 130 repeaters of the write broadcast are still moved about 44 um by
-  the legalizer, from places without rows along the north edge (floorplan
-  notes, Legalization).
+- The legalizer after global placement still moves 138 cells by more than
+  10 um, at most 44.5 um. The largest are mostly repeaters of the write
+  broadcast that global placement sets where there are no rows along the
+  north edge (floorplan notes, Legalization).
 - From a random two-state start the lanes' contract assertions can fire
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
