@@ -63,7 +63,8 @@ setup at SS, hold at FF (sign-off)                +38.0, +7.6 ps  +45.8, +6.8 ps
 power (sign-off estimate)                         74.7 mW         74.8 mW
 ================================================= =============== ===============
 
-The remaining moves over 40 um are repeaters that global placement put on
+The 25 largest remaining moves (the report lists 25), all over 40 um, are
+mostly repeaters that global placement put on
 the straight line between the tops of two north channels, in the gaps and
 along the banks' top edge, where there are no rows. They move down to the
 band between the pairs.
