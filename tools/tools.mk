@@ -65,3 +65,18 @@ export PNR_HOOKS
 # FOUR-STATE SIMULATION
 # $(call sim4,FILE_LIST,TOPS,SEED,PARAMETERS,PLUSARGS)
 sim4 = poppy sim -nospecify -f $(1) $(addprefix --top ,$(2)) --seed $(3) $(addprefix -G,$(4)) $(5)
+
+# SYNTHESIS OF THE RELEASE 1.1 SOURCES
+# The patched copy is synthesized with the same script and settings as the
+# frozen RTL, so that the two netlists can be compared register by register.
+ECO_SYNTH_DIR ?= build/eco1/synth
+
+$(ECO_SYNTH_DIR)/fxe.v: $(ECO_SRC)/applied constraints/fxe_func.sdc tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(LANES) $(THREADS) constraints/fxe_func.sdc $(ECO_RTL_FILES) \
+		> $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/summary.txt
+
+eco-synth: $(ECO_SYNTH_DIR)/fxe.v
+
+.PHONY: eco-synth
