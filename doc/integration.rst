@@ -108,7 +108,24 @@ The static drop inside the block at sign-off is 0.85% on ``VDD`` (5.9 mV)
 and 0.98% on ``VSS`` (6.9 mV), against the specification's limit of 2% on
 each rail. Drops of the levels add, so the top's grid must keep its own drop
 at the block's M9 pins to 1.15% on ``VDD`` and 1.02% on ``VSS``. The block
-draws 74.6 mW at TT on the workload (about 107 mA at 0.70 V).
+draws 74.6 mW at TT on the workload (about 107 mA at 0.70 V), an estimate
+from the sign-off report of run r15:
+
+=========================== ========
+part                        mW
+=========================== ========
+SRAMs (ten)                 58.2
+clock network               4.4
+sequential cells            9.0
+combinational cells         3.0
+total                       74.6
+=========================== ========
+
+The SRAM figure counts each SRAM twice: its abstract Liberty view's power on
+the workload (2.8 mW) plus the 3 mW that the specification gives for an SRAM
+at full load, which the sign-off adds to every SRAM instance. The logic draws
+16.4 mW. The IR drop above rests on the same 5.8 mW for each SRAM, so both
+figures are estimates on the high side.
 
 Clocks
 ------
@@ -309,7 +326,8 @@ only, a LEF and no layout. This affects the views as follows:
 * The SRAM paths in every model rest on the typical view at all three
   corners, with 10% derate each way. The read paths are internal, so this
   touches the minimum period, not the port arcs.
-* The power figure and the IR drop assume 3 mW for each bank at full load,
-  so both are estimates.
+* The power figure and the IR drop count each bank as its view's power on
+  the workload plus 3 mW at full load (section Power pins), so both are
+  estimates.
 * The banks are empty cells in ``fxe.gds``. The top's DRC and LVS see their
   pins and blockages only.

@@ -44,8 +44,17 @@ figures as the closure run r13 on commit `f53ec13`, recorded in
 | coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
 | mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) |
 | cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized |
-| power at TT on the workload | | 74.6 mW (estimate, abstract SRAM) |
+| power at TT on the workload | | 74.6 mW (estimate, abstract SRAM): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) |
 | equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` |
+
+The power figure is an estimate, and it counts the SRAMs twice. Of the
+74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
+counted as its abstract Liberty view's power on the workload (2.8 mW) plus the
+3 mW that the specification gives for an SRAM at full load, which the
+sign-off configuration adds to every SRAM instance. The logic draws 16.4 mW:
+4.4 mW in the clock network, 9.0 mW in sequential cells and 3.0 mW in
+combinational cells. The IR drop check loads each SRAM with the same 5.8 mW,
+so the drop figures overstate the SRAMs' share as well.
 
 ## What is closed and what is open
 
@@ -97,7 +106,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit `85b797d`, tagged `v1.0`. From a clean checkout of it,
+Release 1.0 is commit `85b797d`. Releases are named by commit, and the
+repository holds no tags. From a clean checkout of it,
 `make views-files`, `make signoff SIGNOFF_FLAGS=--release` and `make views`
 rebuilt the block to GDS and gave **SIGNOFF PASS** with the release bars
 (30 checks, the planted fault caught, nothing pending), the project's checks,
