@@ -226,3 +226,86 @@ Review of the landed design
      - Every figure in the documents and the README names the run and
        commit that made it, from the closure run.
      - Run r13.
+
+Release 1.1
+-----------
+
+The edge flag of release 1.1 goes in as an ECO on the routed database of
+release 1.0. The plan of that change was reviewed in one round against the
+requirements and the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A spare ``SDFHx1`` with every input tied still has a scan input, so
+       the scan trace finds a scan register in no chain and fails. A spare
+       in a lane region drives nothing and joins no lane group, so
+       legalization pushes it out of the lane's exclusive fence and the
+       floorplan check counts it as a fault.
+     - major
+     - Spare flops are stitched into the nearest chain of their clock, with
+       D tied and the scan enable on the ``scan_en`` tree. Spares inside a
+       lane region join that lane's fence group.
+     - Scan shift through all nine chains on the ECO layout with the spares
+       in. The floorplan check on the ECO layout, and the generated spare
+       list with the region of each spare.
+   * - E2
+     - On an interior tile at phase 255, trip 3 gives ``n = -150``, below
+       ``L``, and the residual of 647 marks the pixel disoccluded. Its
+       result is the fill sample, 20 samples inside the window, yet bit 15
+       would say that the clamp range held it. At tile column 0 with base
+       -14 the low bound is the frame's edge, 14 samples inside the
+       window's, so a flag defined by the window's edge alone is wrong
+       there.
+     - major
+     - The flag is set on found results only. The interface specification
+       says that the bound that acted may be the window's edge or the
+       frame's (specification and interface specification, Result word).
+     - Directed edge-flag cases of the testbench, each with a cover and
+       checked against the model: clamped and disoccluded (flag clear),
+       clamped at the frame's edge on the first and last tile column and
+       row, and at the window's edge inside the frame. The model's
+       hand-worked tests of the same cases.
+   * - E3
+     - The new slot bit ``w_edge_q`` must stand within two rows of a
+       scripted site, but placing it at free sites near its loads gives it
+       none. Adding it to the slice groups of release 1.0 stops the rebuild
+       of release 1.0 (slice groups that match no register), and naming it
+       only in the report fails for want of a site.
+     - major
+     - The ECO computes each site by the slice stage's rule (the next slot
+       after the lane's last W-stage register in its column), places the
+       flop within two rows of it and writes a sites file of its own, which
+       the rebuild of release 1.0 never reads.
+     - Slice report of the ECO layout: the 95 groups of release 1.0 and the
+       five ``w_edge_q`` sites, each within two rows. The rebuild of release
+       1.0 is compared with the ``final.def`` digest of run r15.
+   * - E4
+     - The plan counted about 80 new registers. Synthesis keeps registers,
+       so the netlist of release 1.0 already holds 68 bit-15 registers at
+       zero (5 in the fill selectors, 56 in the beat buffer, 3 holding and
+       4 head register bits), and only the fill selector's D input is
+       tied. A script written to the plan would create 63 flops whose
+       names already exist.
+     - major
+     - The change is five new W-stage flops, one per lane, and the fill
+       selector's bit-15 logic. The packer is untouched.
+     - The ECO report lists the cells added by master and the registers
+       compared between the two netlists. Equivalence of the ECO netlist
+       with the netlist of the patched RTL.
+   * - E5
+     - The ECO's sign-off configuration had the limits of ``fxe`` and no
+       targets of its own, so an ECO that adds 2,000 cells or reroutes
+       most nets would still pass.
+     - minor
+     - Goals on the frozen figures, set before the first ECO run: no cell
+       of release 1.0 moved, and caps on the cells added and the nets
+       rerouted.
+     - Sign-off goals of ``fxe_eco1``.

@@ -77,9 +77,6 @@ Result stream
 
 Beat ``q`` (0 to 63) of a tile carries pixels ``4q`` to ``4q + 3`` of the
 tile in raster order (pixel ``n`` is column ``n & 15``, row ``n >> 4``).
-Result ``m`` is in bits ``32m+31 : 32m``: source x in bits 14:0, source y in
-bits 30:16 (both unsigned 12.3 pixels), and the disocclusion flag in bit 31.
-Bit 15 is zero.
 
 * ``result_tlast`` is set on beat 63 of every tile.
 * ``result_tuser[0]`` is set on the first beat of a frame.
@@ -87,6 +84,36 @@ Bit 15 is zero.
 * A beat that is offered is held unchanged until it is accepted.
 
 Results come in tile order, and within a tile in pixel order.
+
+Result word
+~~~~~~~~~~~
+
+Result ``m`` of a beat is in bits ``32m+31 : 32m``:
+
+===== ==========================================================
+bits  field
+===== ==========================================================
+14:0  source x, unsigned 12.3 pixels
+15    edge flag from release 1.1, zero in release 1.0
+30:16 source y, unsigned 12.3 pixels
+31    disocclusion flag
+===== ==========================================================
+
+The edge flag is 1 on a found result (bit 31 clear) when the refinement trip
+gave a new position outside the tile's clamp range on either axis, so that
+the clamp and not the search set the position. The bound that acted may be
+the window's edge or the frame's, so a flagged result need not lie on the
+frame's edge.
+
+* A new position exactly on a bound (``n = L`` or ``n = H``) is not clamped,
+  and the flag is 0.
+* A clamp on trip 1 or 2 alone leaves the flag at 0.
+* A disoccluded result (bit 31 set) carries 0 in bit 15, even when its
+  refinement trip was clamped.
+
+The Sancerre-FXE specification gives the clamp range in section Frame, tiles
+and window and the rule in section Result word. In release 1.0 bit 15 is
+always zero.
 
 Configuration ring
 ------------------

@@ -126,11 +126,43 @@ either, since the edge sample and its copy have equal depths and the tie
 goes to the sample inside the frame. It acts only when the reader sends
 samples outside the frame that are not edge copies.
 
-The result word holds x in bits 14:0, y in bits 30:16 and the disocclusion
-flag in bit 31. Bit 15 is zero.
+Result word
+~~~~~~~~~~~
+
+===== ==========================================================
+bits  field
+===== ==========================================================
+14:0  source x, unsigned 12.3 pixels
+15    edge flag from release 1.1, zero in release 1.0
+30:16 source y, unsigned 12.3 pixels
+31    disocclusion flag
+===== ==========================================================
+
+The edge flag tells the color warp unit that the clamp range, not the
+search, set the position of a found result. It is set when the pixel is not
+disoccluded and the new position of trip 3 lay outside the tile's clamp
+range on either axis (``n < L`` or ``n > H``), so that ``w(3)`` was clamped.
+
+* ``n = L`` and ``n = H`` lie inside the range and leave the flag clear.
+* Only trip 3 counts. A pixel clamped on trip 1 or 2 whose trip 3 lands
+  inside the range has the flag clear.
+* A disoccluded result carries 0 in bit 15 even when trip 3 was clamped,
+  because bit 31 already marks it and its position is the fill sample. The
+  limit of a fill position to the frame does not set the flag either.
+* The bound that acted may be the window's edge or the frame's. The frame's
+  edge is the bound on each side where the window reaches past the frame.
+  With the default base of (-14, -6) these are the low x side of the first
+  four tile columns, the high x side of the last four, and the low and high
+  y sides of the first and last two tile rows. At tile column 0 the frame's
+  edge lies 448 steps inside the window's.
+
+No other result bit, port, ring field or throughput figure changes with the
+flag.
 
 The reference model (``model/fxe_model.py``) implements exactly these steps
-and the RTL matches it bit for bit.
+and the RTL matches it bit for bit. In release 1.1 the model and the RTL
+are those of release 1.0 with the edge-flag patches in ``eco/``, which make
+applies to a copy of the sources.
 
 Window memory
 -------------
@@ -214,6 +246,11 @@ the fill selector, and the slot is free in the same cycle. A flush clears
 every slot, including a pixel inserted in the same cycle. Each lane registers
 the phase once ahead of its P1 multiplier.
 
+From release 1.1 stage P2 also registers whether the unclamped new
+position lay outside the clamp range on either axis (``w_edge_q``), and a
+slot that leaves on trip 3 passes this bit to the fill selector with the
+rest.
+
 A read and a write never meet on a bank, so the word that an SRAM returns
 during a write is never used.
 
@@ -235,7 +272,9 @@ Fill selector
 
 One per lane, at the lane exit. In one cycle it computes the residual, the
 disocclusion flag and the result word, which it registers. It therefore adds
-one cycle between the lane exit and the packer.
+one cycle between the lane exit and the packer. From release 1.1 it writes
+the lane's edge bit into bit 15 of the result when the pixel is not
+disoccluded. The packer passes bit 15 on like every other result bit.
 
 Pixel dispatcher
 ~~~~~~~~~~~~~~~~
