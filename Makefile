@@ -5,8 +5,10 @@ LANES ?= 5
 THREADS ?= 4
 JOBS ?= 4
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1/eco1.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
