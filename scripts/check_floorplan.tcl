@@ -213,24 +213,31 @@ foreach inst [$block getInsts] {
 result scan_registers [expr {$plain == 0 && [dict size $scan_registers] > 0}] \
   "[dict size $scan_registers] scan registers, $plain plain flops left"
 
-# Follows the shift path from a net to the next scan input, through buffers.
+# Follows the shift path from a net to the next scan input, through buffers
+# and inverters. After routing a register output can feed hold buffers of
+# functional paths beside its scan link, and repair can split a link with an
+# inverter pair, so every such branch is followed.
 proc next_scan_input {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $iterm
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([regexp $::buffer_pattern $master] || [regexp {^INVx} $master])} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
       }
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp $::buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      return NULL
-    }
-    set net $next
+    set front $next
   }
   return NULL
 }
