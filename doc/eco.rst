@@ -46,3 +46,184 @@ legal site with the other new cells. The incremental route
 removes the wires of every net whose pins an edit changes, so the edit need
 not destroy them. New cells take names of their own, and the report gives
 each edit's count of added cells.
+
+Spare cells
+-----------
+
+Release 1.1 adds a field of spare cells to the routed database, so that a
+later fix can be made in metal only. The spare stage
+(``flow/eco1/spares.tcl``) reads the database of the functional change
+(``e1_change``), adds the field and saves ``e2_spares`` for the repair and
+route stages. It writes the list of spares to ``spare_cells.tsv`` in its
+build folder, and the same list is kept in ``eco/spare_cells.tsv``. The stage
+takes about 5 seconds.
+
+Every cluster holds one cell of each kind below, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Connections
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - D tied low, SI and QN in a scan chain, SE on a ``scan_en`` leaf, CLK on a free-running ``clk_core`` leaf
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_L``
+     - inputs tied high
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - inputs tied low
+   * - ao22
+     - ``AO22x1_ASAP7_75t_L``
+     - inputs tied low
+   * - inv
+     - ``INVx1_ASAP7_75t_L``
+     - input tied low
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - input tied low
+   * - tielo, tiehi
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - drive the cluster's tied inputs
+
+One cluster can therefore make a flop with an enable (the AO22 and the
+inverter as its hold mux), a 2-input function of either polarity (NAND2 or
+NOR2, with the inverter) or a buffer. The NAND2 takes the high tie so that
+both constants are at hand in every cluster. Cells are named
+``spare_NN_KIND`` and their nets ``spare_NN_low``, ``spare_NN_high`` and
+``spare_NN_scan``, so ``spare_*`` lists the whole field.
+
+Placement
+~~~~~~~~~
+
+The stage finds the parts of the core from the floorplan: each slice channel
+(``channel_N``) and lane region (``lane_N``), and the middle band, cut into
+the loader strip west of the lane regions (``band_west``), the dispatcher's
+column in the middle of the core below the centre lane (``band_centre``), the
+packer strip east of the lane regions (``band_east``) and the rest of the band
+(``band``). The gaps between pairs that hold rows follow (``gap_south``
+between lanes 3 and 4; the north gaps have no rows). Each part is cut into
+tiles of about 30 um on a side, and one cluster goes to the centre of each
+tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+     - Clusters
+   * - each channel
+     - 20 x 42
+     - 1 (5 in all)
+   * - each lane region
+     - 25 x 25
+     - 1 (5 in all)
+   * - ``band_west``, ``band_east``
+     - 14 x 50
+     - 2 each
+   * - ``band_centre``
+     - 25 x 25
+     - 1
+   * - ``band``
+     - two pieces of 38 x 50
+     - 2 each
+   * - ``gap_south``
+     - 69 x 42
+     - 2
+
+That gives 21 clusters of 8 cells, 168 cells and 18.4 um2 in all, about 0.4%
+of the placed cells. We chose the 30 um pitch so that every channel and
+region gets its own cluster and every point of the rows has a spare of each
+kind within about 40 um, a wire short enough to need no repeater. A 25 um
+pitch would give each channel two clusters, but the band and the south gap
+would take 14 clusters instead of 6, and the field would grow to 272 cells.
+
+Each cell goes to the free site nearest its cluster's target. A spare of a
+lane stays inside that lane's fence and joins its group (``lane_N``), and any
+other spare stays outside every fence and joins no group. Every cell of the
+input is locked while the legalizer checks the new cells, and the stage stops
+if one of them moved. Without the groups the legalizer moved 80 spares out of
+the fences, by up to 37 um.
+
+The spare gates are marked ``dont_touch``, so that repair never removes them.
+The flops are left free, because a ``dont_touch`` flop stops the clock tree
+builder, and so are the tie cells, because the repair stage reconnects one pin
+of every unwired net to mark it for the router. Spare gates drive nothing, so
+``assign_lane_groups`` would take them out of their lane group. A later stage
+that calls it must call ``join_spare_fences`` (``flow/eco1/spares_lib.tcl``)
+after it.
+
+Scan
+~~~~
+
+Each spare flop is stitched into the ``clk_core`` chain link that passes
+nearest to it, counted as the detour that the link takes through the spare.
+Only links that join two free-running registers directly are used, none of
+them a synchronizer stage, so the spare shares a clock branch with both
+neighbours and no chain end changes. The spare's SI joins the QN net of the
+register before it, and its own QN drives the SI of the register after it.
+CLK goes to the nearest leaf of the free-running tree (a clock buffer's net
+that drives only register clock pins), and SE to the nearest leaf of the
+``scan_en`` tree that has fewer than 24 loads.
+
+The repair stage must repair hold on the new links, at the SI pin of each
+spare and of each register after one. The tied D inputs have no timing path,
+so they must be left out of its endpoints. The report lists the links with
+their chain, clock leaf and scan enable leaf, and the nets of the input that
+the spares join (one QN net, one clock leaf and one ``scan_en`` leaf for each
+flop, 61 nets, since two clock leaves take two spares each).
+
+Results
+~~~~~~~
+
+The figures come from a run on the functional change's ``e1_change`` of
+this release. A run on the routed 1.0 database with its fill removed put every
+spare on the same site and stitched the same links. The report is
+``reports/e2_spares.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spare cells
+     - 168 in 21 clusters, 18.4 um2
+   * - Utilization
+     - 55.27% before, 55.35% after
+   * - Density
+     - 6.94 spares per 1,000 um2 of core
+   * - Density by part (per 1,000 um2)
+     - 9.5 in a channel, 12.7 to 12.9 in a lane region, 22.5 in ``band_west`` and ``band_east``, 12.9 in ``band_centre``, 8.3 in ``band``, 5.5 in ``gap_south``
+   * - Largest distance from a core point to a spare of each kind
+     - 52.1 to 52.9 um, at the top of a north gap between pairs
+   * - Largest distance from a point of the rows
+     - 37.7 to 38.7 um, at the bottom of ``gap_south``
+   * - Registers in each ``clk_core`` chain
+     - 1,090 to 1,092 before, 1,092 to 1,096 after
+   * - Spares in each chain
+     - 3 in chains 0, 1, 2, 3 and 7, 4 in chain 6, 1 in chains 4 and 5
+   * - Cells of the input moved
+     - 0
+
+The distances are Manhattan, from every point of a 1 um grid to the centre of
+the nearest spare. They differ by kind only by the cells' places in their
+cluster.
+
+On the output netlist the scan trace finds all 9 chains and 8,860 scan
+registers, every one in a chain, and the shift simulation passes on every
+chain. The floorplan check stops at its routing layer test on any routed DEF,
+the 1.0 layout's included, so we ran it on a copy of the output without wires.
+There it passes utilization (55.35%), the halos, the lane fences (0 cells on
+the wrong side) and the ``scan_en`` tree (largest fanout 19). Its chain test
+follows buffers only and stops at the inverters that repair put on some scan
+links, so on the routed layout it fails seven of the nine chains, with the
+same chains and ends before and after the spares.
+
+We also took the output through the repair, route and finishing stages with
+the tied D inputs left out of the repair's endpoints. The repair added 27
+hold buffers, against 3 for the functional change alone, and every spare SI
+then had at least 15 ps of hold slack on placement estimates. The router wired
+the 167 changed nets with no violation or antenna fault, and the scan trace
+and shift simulation pass on the final netlist.
