@@ -15,10 +15,11 @@ include bench/bench.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/fxe.toml
+SIGNOFF_ECO_CONFIG := signoff/fxe_eco1.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
-.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci
+.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -29,7 +30,8 @@ help:
 	@echo "make route       clock tree, routing, fill and final checks"
 	@echo "make gds         GDS and a picture of the routed layout"
 	@echo "make early       early sign-off on the placed design"
-	@echo "make signoff     the routed design, the whole sign-off run and the project checks"
+	@echo "make eco-gds     the release 1.1 ECO on the routed release 1.0 database, to its GDS"
+	@echo "make signoff     both routed levels, their whole sign-off runs and the project checks"
 	@echo "make views       hand-off views for the SoC top: LEF, Liberty, netlist, SPEF, SDC, GDS"
 
 # REFERENCE MODEL
@@ -40,6 +42,15 @@ model:
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# The release 1.1 level runs on the patched copy of the sources.
+eco-function: eco-sources
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco1_function
+
+# Early sign-off of the release 1.1 level on its synthesized netlist, since CI
+# builds no ECO layout.
+eco-early: eco-synth
+	signoff run $(SIGNOFF_ECO_CONFIG) --early $(ECO_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/eco1_early
 
 # LAYOUT THROUGH PLACEMENT
 place: $(PNR_BUILD)/5_place.odb
@@ -61,7 +72,7 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model function synth place placed-equiv early floorplan-check
+CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early
 
 ci:
 	@passed=0; failed=0; \
@@ -74,21 +85,42 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS, runs the whole
-# sign-off and then the project's own checks on the routed design. Every part
-# runs, and the target fails if any part failed.
+# Rebuilds every stage whose inputs changed up to the GDS of both levels, the
+# release 1.0 block and its release 1.1 ECO, runs the whole sign-off of each
+# and then the project's own checks on each routed design. Every part runs,
+# and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
+# SIGNOFF_ECO_FLAGS=--release holds the ECO level to the release bars.
 SIGNOFF_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
-signoff: gds
+signoff: gds eco-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ECO_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The project's checks on the ECO layout: scan shift, layout targets with
+# the slice sites of both releases, the floorplan check, the four-state
+# check of the patched sources and the equivalence of the routed netlist
+# with the patched RTL.
+eco-checks: eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(ECO_BUILD)/final.v LAYOUT=$(ECO_BUILD)/final.def LAYOUT_ROUTED=1 \
+	  CHECKS_BUILD=build/eco1/checks CHECKS_SLICE_SITES=$(ECO_BUILD)/slice_sites.tsv \
+	  BENCH_DESIGN=eco/fxe_eco1.json BENCH_BUILD=build/eco1/bench || status=1; \
+	FLOORPLAN_DEF=$(ECO_BUILD)/e3_placement.def $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_DIR=$(ECO_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=1; \
 	exit $$status
 
 # README PICTURE

@@ -5,14 +5,16 @@ BENCH_PERIOD ?= 1.0
 BENCH_SEED ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_RUNS ?= $(BENCH_BUILD)/runs.txt
+# BENCH_DESIGN=eco/fxe_eco1.json runs the release 1.1 sources.
+BENCH_DESIGN ?= design.json
 
 ifndef sim4
 -include tools/tools.mk
 endif
 
-BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["bench"]["top"])')
 
 # CELL MODELS
 # The kit ships Verilog for the RVT flavor only. The LVT clock gate that the RTL
@@ -25,9 +27,9 @@ $(BENCH_CELLS): $(BENCH_KIT_SEQ)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
 # RUN LISTS
-$(BENCH_BUILD)/runs.txt: design.json
+$(BENCH_BUILD)/runs.txt: $(BENCH_DESIGN)
 	mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $@
 
 $(BENCH_BUILD)/xcheck.txt:
 	mkdir -p $(@D)

@@ -35,3 +35,5 @@ eco-model: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
 
 .PHONY: eco-sources eco-model
+
+$(ECO_SRC)/%: $(ECO_SRC)/applied ;

@@ -3,6 +3,9 @@
 # session of their own for each corner.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
+# Release 1.1 hands off the ECO layout. VIEWS_LAYOUT=$(PNR_BUILD) gives the
+# views of release 1.0.
+VIEWS_LAYOUT ?= $(ECO_BUILD)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 
@@ -34,17 +37,17 @@ $(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(views_physical) &: $(PNR_BUILD)/final.odb $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
+$(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
     flow/fxe/views.tcl $(pnr_common)
-	VIEW_SDC=$(views_work)/fxe_views.sdc VIEW_SHIFT_SDC=$(views_work)/fxe_views_shift.sdc \
+	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_SDC=$(views_work)/fxe_views.sdc VIEW_SHIFT_SDC=$(views_work)/fxe_views_shift.sdc \
 	  $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
 	  || { tail -30 $(views_work)/views.log; exit 1; }
 
 # SLICE PLACEMENT
 # The report of the routed database, which the top receives with the views.
-$(VIEWS_DIR)/fxe_slice.rpt: $(PNR_BUILD)/final.odb $(PNR_BUILD)/slice_sites.tsv scripts/report_slice.tcl $(pnr_common)
+$(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_sites.tsv scripts/report_slice.tcl $(pnr_common)
 	@mkdir -p $(views_work)
-	SLICE_DATABASE=$(PNR_BUILD)/final.odb SLICE_SITES=$(PNR_BUILD)/slice_sites.tsv SLICE_REPORT=$@.new \
+	PNR_BUILD=$(VIEWS_LAYOUT) SLICE_DATABASE=$(VIEWS_LAYOUT)/final.odb SLICE_SITES=$(VIEWS_LAYOUT)/slice_sites.tsv SLICE_REPORT=$@.new \
 	  $(pnr_command) scripts/report_slice.tcl > $(views_work)/slice.log 2>&1 \
 	  || { rm -f $@.new; tail -5 $(views_work)/slice.log; exit 1; }
 	mv $@.new $@
@@ -53,23 +56,23 @@ $(VIEWS_DIR)/fxe_slice.rpt: $(PNR_BUILD)/final.odb $(PNR_BUILD)/slice_sites.tsv 
 # Names the commit, the passing sign-off run of this layout and every view.
 # It is written after the models have been checked against flat timing, and
 # stops unless the sign-off report passed on this very DEF and GDS.
-SIGNOFF_REPORT ?= build/signoff/fxe/report.json
+SIGNOFF_REPORT ?= build/signoff/fxe_eco1/report.json
 SIGNOFF_RUN ?=
 $(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
-	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(PNR_BUILD) > $@.new \
+	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(VIEWS_LAYOUT) > $@.new \
 	  || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
 # TIMING MODELS
 
-$(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc flow/fxe/timing_model.tcl $(pnr_common) $(PNR_BUILD)/final.odb
-	VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/timing_model.tcl \
+$(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
+	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/timing_model.tcl \
 	  > $(views_work)/timing_model_$*.log 2>&1 || { tail -30 $(views_work)/timing_model_$*.log; exit 1; }
 
 # GDS
 # A copy, so that the hand-off stays with the other views when the layout is rebuilt.
-$(VIEWS_DIR)/fxe.gds: $(PNR_BUILD)/final.gds
+$(VIEWS_DIR)/fxe.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 

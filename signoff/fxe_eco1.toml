@@ -55,7 +55,40 @@ reason = "each reset is asserted asynchronously and enters only its own two-flop
 workload = "test=workload,case=workload"
 
 # FROZEN RELEASE 1.0 LAYOUT
+# Every release 1.0 cell keeps its place, and the clock tree keeps its cells
+# and places. The excepted cells are those that the change removes (the five
+# gates that tied bit 15 of the fill selectors' result registers low, which
+# nothing reads once those registers take the edge flag) and the flops that
+# it adds as clock sinks (the five w_edge_q registers and the spare flops).
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is an ECO on the routed release 1.0 database"
+except = ["_36722_", "_37049_", "_37665_", "_38231_", "_42810_", "*w_edge_q*", "spare_*"]
+reason = "release 1.1 is an ECO on the routed release 1.0 database: the bit-15 tie gates that the edge flag leaves unread are removed, and the w_edge_q registers and spare flops join the clock tree as new sinks"
+
+# ECO TARGETS
+# Set from the plan of the change before the first ECO run. The change is
+# five scan flops, at most eight gates a lane for the cones, one delay
+# buffer for each of about 60 new register inputs, and a spare field of at
+# most 200 cells. It removes at most four gates a lane and resizes nothing.
+# Its own nets, about 100 for the function and 250 for the spares, and the
+# neighbours that the router may move, stay within 1% of the block's nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500

@@ -350,13 +350,18 @@ proc change_endpoints {base_cells} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
+      # Pins tied to a constant have no path to time.
       set driver_new 0
+      set tied 0
       foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal] && ![dict exists $base_cells [[$other getInst] getName]]} {
           set driver_new 1
         }
+        if {[$other isOutputSignal] && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
       }
-      if {$new_register || $driver_new} {
+      if {($new_register || $driver_new) && !$tied} {
         lappend pins "[string map {\\ {}} [$inst getName]]/$pin_name"
       }
     }

@@ -56,6 +56,16 @@ unwire_nets $touched
 global_route -end_incremental
 save_stage e3_repair
 
+# PLACEMENT VIEW
+# The floorplan check reads placement alone, as it does at the release 1.0
+# placement stage, so a copy of the DEF goes without wires.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_def $build_dir/e3_placement.def
+
 # REPORT
 set report [open $build_dir/reports/e3_repair.rpt w]
 puts $report "endpoints of the change  [llength $endpoints]"
