@@ -54,6 +54,24 @@ reason = "each reset is asserted asynchronously and enters only its own two-flop
 [power]
 workload = "test=workload,case=workload"
 
+# SPARE LIST
+# The committed list of spare cells is the one that the spare stage writes.
+[[rebuilt]]
+committed = "eco/spare_cells.tsv"
+built = "$layout/spare_cells.tsv"
+
+# OWN CHECKS
+# The model check must pass on the release 1.1 hand-off views and fail on a
+# model with one wrong arc (50 ps more from clk_core to result_tvalid at SS).
+# The views are built by make views-files before a release run.
+[[fault]]
+name = "wrong_model_arc"
+build = "tclsh scripts/damage_model_arc.tcl build/views/fxe_SS.lib"
+command = "make model-check"
+says = "model check: FAIL"
+release = true
+needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib", "build/views/fxe_FF.lib", "build/views/fxe_SS.spef", "build/views/fxe_TT.spef", "build/views/fxe_FF.spef"]
+
 # FROZEN RELEASE 1.0 LAYOUT
 # Every release 1.0 cell keeps its place, and the clock tree keeps its cells
 # and places. The excepted cells are those that the change removes (the five

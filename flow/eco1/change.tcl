@@ -11,7 +11,9 @@ file mkdir $build_dir/reports
 remove_fillers
 set cells_before [cell_snapshot]
 set stream [open $build_dir/base_cells.txt w]
-puts $stream [join [dict keys $cells_before] \n]
+dict for {name cell} $cells_before {
+  puts $stream "$name\t[lindex $cell 0]"
+}
 close $stream
 global_route -start_incremental
 

@@ -401,3 +401,15 @@ proc nets_of_new_cells {snapshot} {
   }
   return [dict values $nets]
 }
+
+# Masters of the release 1.0 cells, by name, as the change stage listed them.
+proc read_base_cells {path} {
+  set cells {}
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name master
+    dict set cells $name $master
+  }
+  close $stream
+  return $cells
+}

@@ -21,11 +21,7 @@ read_constraints_after_tree
 # ENDPOINTS OF THE CHANGE
 # Register inputs of new registers, and those of old registers that a new
 # cell drives: the changed D inputs and the scan links around new flops.
-set base_cells {}
-foreach name [split [read [set stream [open $build_dir/base_cells.txt]]] \n] {
-  dict set base_cells $name 1
-}
-close $stream
+set base_cells [read_base_cells $build_dir/base_cells.txt]
 set endpoints [change_endpoints $base_cells]
 puts "endpoints of the change: [llength $endpoints]"
 
