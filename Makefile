@@ -124,8 +124,9 @@ eco-checks: eco-gds
 	exit $$status
 
 # README PICTURE
-# The committed picture is generated here from the routed database.
-doc/images/fxe_routed.png: $(PNR_BUILD)/reports/final.png
+# The committed picture is generated here from the routed database of the
+# latest release, the ECO layout of release 1.1.
+doc/images/fxe_routed.png: $(ECO_BUILD)/reports/final.png
 	mkdir -p $(@D)
 	convert $< -resize 720x -colors 64 $@
 

@@ -47,6 +47,145 @@ removes the wires of every net whose pins an edit changes, so the edit need
 not destroy them. New cells take names of their own, and the report gives
 each edit's count of added cells.
 
+Release 1.1: the edge flag
+--------------------------
+
+Release 1.1 puts the edge flag into bit 15 of each result word as an ECO on
+the routed release 1.0 database. The frozen sources and scripts are not
+touched, so make rebuilds the 1.0 database exactly (``build/pnr``), and the
+ECO reads its ``final.odb``. The RTL, model and testbench changes are the
+patches ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/bench.patch``, which
+make applies in that order to a copy of the sources in ``build/eco1/src``
+(``make eco-sources``). The copy is synthesized with the frozen synthesis
+script and settings (``build/eco1/synth/fxe.v``). Its level has the design
+file ``eco/fxe_eco1.json`` and the sign-off configuration
+``signoff/fxe_eco1.toml``. ``make eco-gds`` runs the stages below in
+``build/eco1/pnr``, each again only when the content of an input changes.
+The whole chain takes about 70 seconds on eight threads.
+
+.. figure:: images/fxe_eco1_cells.png
+
+   The ECO layout: the edge-flag cells and their delay buffers in red, the
+   spare field in blue, over the release 1.0 cells and the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Saves
+   * - netlist comparison
+     - ``flow/eco1/compare_netlists.py``
+     - ``patch.tcl``, ``reports/compare.rpt``
+   * - functional change
+     - ``flow/eco1/change.tcl``
+     - ``e1_change``, ``eco_sites.tsv``
+   * - spare cells
+     - ``flow/eco1/spares.tcl``
+     - ``e2_spares``, ``spare_cells.tsv``
+   * - hold and setup of the change
+     - ``flow/eco1/repair.tcl``
+     - ``e3_repair``, ``e3_placement.def``
+   * - incremental route
+     - ``flow/eco1/route.tcl``
+     - ``e4_route``
+   * - fill and final checks
+     - ``flow/eco1/finish.tcl``
+     - ``final``, ``reports/eco1_changes.rpt``
+
+Netlist comparison
+~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the comparison does it by register.
+Registers of the routed 1.0 netlist and of the new netlist are paired by
+name. Every net of both netlists gets a signature of 4,096 random patterns,
+driven from the ports, register outputs and SRAM outputs, which carry the same
+values in both netlists for the same name, with ``scan_en`` at 0. A register
+is new when the routed netlist lacks it, and changed when the signatures of
+its two D inputs differ. The fan-in cone of each new and changed register is
+then copied from the new netlist, back to nets whose signature, or its
+complement, the routed netlist already carries. A complement is taken with a
+new inverter. Of equal routed nets the one driven by a cell that is no buffer
+is used, so the patch taps a signal ahead of its hold buffers. Signatures that
+are constant are never matched, since a rare event would look like a
+constant. Equal signatures are not a proof. The equivalence of the routed ECO
+netlist with the patched RTL is what proves the patch.
+
+The comparison finds what the plan expects. The five ``w_edge_q`` registers
+are new, and the five ``u_fill.result[15]`` registers are changed, since
+their D inputs held a constant in 1.0. No other register differs. 19 cells
+are copied (5 ``AO32x1``, 9 ``INVx1``, 4 ``NAND2x1`` and one ``OR2x2``), and
+26 nets of the new netlist are found in the routed one, among them the four
+clamp compares of each lane and the disocclusion test of each fill selector.
+
+Functional change
+~~~~~~~~~~~~~~~~~
+
+The change stage removes the fill and adds the new registers as ``SDFHx1``
+scan flops, as the scan stage would have made them, then the copied cells.
+The changed registers take their new D nets, and the five gates that drove
+the old constant D inputs, which nothing reads any more, are removed.
+
+A ``w_edge_q`` register is slot state of stage W, so it takes a site by the
+slice stage's rule: the next slot of its lane's W column, one row past the
+last scripted register there. In the routed database the rows at the end of
+each W column are full, and the next free stretch of the slot's own row lies
+15 um to 100 um away, so the rule's search along that row would scatter the
+flops across the band. The site is therefore the free place nearest to the
+slot on its row or on the rows beyond it along the column, so that the column
+keeps its bit order. The five sites lie 0.9 to 4.1 um from their slots (15
+rows at most, lane 0). They are written to the ECO's own ``eco_sites.tsv``,
+which the 1.0 flow never reads, and the slice report of the ECO layout reads
+the 1.0 sites and these together.
+
+Each new register hangs on the clock leaf of the register of its own gated
+clock (the lane's W bank) that stands nearest, takes that register's scan
+enable leaf, and goes in front of it in its chain: the new flop's SI takes the
+net that fed the neighbour's SI, and its QN feeds the neighbour's SI. The
+copied cells start at the mean place of the cells that they connect to. New
+cells inside a lane fence join that lane's group, every cell of 1.0 is locked,
+and the legalizer moves only the new cells. The nets whose pins changed lose
+their wires, and the incremental global route gives them new routes.
+
+Repair and route
+~~~~~~~~~~~~~~~~
+
+The repair stage times the change's endpoints in both modes at SS and FF on
+placement estimates, since the new nets have no wires yet. The endpoints are
+the register inputs that are new or that a new cell drives: the D inputs of
+the new and changed registers and the scan links around every new flop, 62
+pins with the spare field. A pin below a hold margin of 12 ps gets delay
+buffers (``BUFx2``) at the pin, one at a time and at most six, so that no
+other path is touched. The margin covers the wire that the router adds and
+the spread between the flow's extraction and sign-off's. The stage stops if
+setup at an endpoint is below 20 ps. It also writes a copy of its DEF without
+wires, which the floorplan check reads as it reads the 1.0 placement.
+
+The incremental global router routes only nets that change in its own
+session. The nets that earlier stages left without wires are therefore
+disconnected from one pin and connected again after the incremental route
+starts, which marks them. The route stage then wires every net without wires
+and keeps the rest. It fails on any router or antenna violation and on any
+net left without wires. The finish stage places fill, checks supplies, port
+buffers and constraints as the 1.0 finish stage does, and writes the changes
+against 1.0.
+
+Sign-off
+~~~~~~~~
+
+``signoff/fxe_eco1.toml`` includes the locked limits of the ECO level, which
+are those of ``fxe``. Its ``[frozen]`` table compares the ECO layout with the
+1.0 ``final.def`` and keeps pins, pin order, outline, placement and the clock
+tree. Under ``except`` stand only the five removed gates and the new clock
+sinks (``w_edge_q`` and the spare flops). Fill is not counted as a cell. The
+ECO's own goals were set from the plan before the first whole ECO run: no 1.0
+cell moved or resized, at most 300 cells added (five flops, up to eight gates
+a lane, a delay buffer for each of about 60 new register inputs and a spare
+field of up to 200 cells), at most 20 removed, and at most 500 nets rerouted,
+about 1% of the block's nets. The committed spare list is held to the built
+one by ``[[rebuilt]]``. Equivalence and the RTL check compare with the
+patched RTL and its netlist.
+
 Spare cells
 -----------
 
@@ -168,9 +307,9 @@ CLK goes to the nearest leaf of the free-running tree (a clock buffer's net
 that drives only register clock pins), and SE to the nearest leaf of the
 ``scan_en`` tree that has fewer than 24 loads.
 
-The repair stage must repair hold on the new links, at the SI pin of each
-spare and of each register after one. The tied D inputs have no timing path,
-so they must be left out of its endpoints. The report lists the links with
+The repair stage repairs hold on the new links, at the SI pin of each spare
+and of each register after one. The tied D inputs have no timing path, so
+they are left out of its endpoints. The report lists the links with
 their chain, clock leaf and scan enable leaf, and the nets of the input that
 the spares join (one QN net, one clock leaf and one ``scan_en`` leaf for each
 flop, 61 nets, since two clock leaves take two spares each).

@@ -90,3 +90,14 @@ eco-repair: $(ECO_BUILD)/e3_repair.odb
 eco-route: $(ECO_BUILD)/e4_route.odb
 eco-finish: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final.png $(ECO_BUILD)/slice_sites.tsv
+
+# PICTURE OF THE CHANGE
+# The committed picture is generated here from the ECO layout: edge-flag cells
+# and their delay buffers in red, spare cells in blue.
+doc/images/fxe_eco1_cells.png: $(ECO_BUILD)/final.def flow/eco1/picture.py
+	mkdir -p $(@D)
+	python3 flow/eco1/picture.py --def $(ECO_BUILD)/final.def --svg $(ECO_BUILD)/reports/eco1_cells.svg \
+	  --lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	convert $(ECO_BUILD)/reports/eco1_cells.svg -colors 64 $@
+
+eco-picture: doc/images/fxe_eco1_cells.png
