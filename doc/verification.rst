@@ -312,3 +312,131 @@ Not covered
   and the assertions are disabled only while it is high. The bench printed
   BENCH PASS in both, but the simulator exited 1. The bench's own runs start
   from unknown or zero state, where this does not happen.
+
+Edge flag (release 1.1)
+-----------------------
+
+From release 1.1, bit 15 of a found result is the edge flag (Sancerre-FXE
+specification, section Result word). The testbench change is
+``eco/bench.patch``, which make applies after the RTL and model patches to
+the copy under ``build/eco1/src``. It patches ``tb/fxe_tb.sv``,
+``model/gen_cases.py`` and ``tests/cases/README.rst`` of the copy. The
+patched bench reads its cases from ``build/eco1/src/tests/cases``, which the
+copy's generator writes (``make eco-sources``), and its bench model sets
+bit 15 as well. The run list is the ``bench`` entry of ``eco/fxe_eco1.json``.
+
+Every accepted beat is still compared in all 131 bits with the model's
+expectation, so bit 15 is checked in all twelve runs. The regenerated cases of
+release 1.0 already hold many flagged results, for example 2,664 in the
+workload and 94,526 in the edges case.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed cases are the ``edge_flag`` case, five frames of 2 x 2 and
+3 x 3 tiles that the cases README of the copy lists. The first frame moves
+pixels 8 steps towards the low bound in its left and top halves and 7 steps
+towards the high bound in its right and bottom halves, so that trip 3 lands
+exactly on ``L`` and ``H``. The other four have random motion, with window
+bases that put the window's edges inside the frame and thresholds that
+disocclude clamped pixels.
+
+For this case the generator also writes ``edge.hex``, which gives the classes
+of every result. They are taken from the trip-3 position before the clamp and
+the tile's clamp range, not from the model's result word. The bench holds
+bit 15 of each result to its flagged class as well as to the expected beat,
+so a flag that the model and the RTL get wrong alike still fails the run. The
+generator stops when a class, a lane or a beat slot has no result.
+
+The test ``edge_flag`` follows the main test of run 9
+(``+test=edges,edge_flag +case=edges``). It appends the case to the edges
+case and plays it with the back-pressure and reader gaps of run 2
+(``result_tready`` high in 65% of cycles at random). At the end it prints a
+cover for each class, lane and beat slot, and fails when one is zero. It can
+also run alone (``+test=edge_flag``).
+
+=============================== ================================================== =======================
+cover                           results counted                                    run 9
+=============================== ================================================== =======================
+``edge_flagged``                found, trip 3 outside the range (bit 15 set)       3,935
+``edge_x_low``, ``edge_x_high`` flagged, clamped on x alone, below ``L`` or        296, 165
+                                above ``H``
+``edge_y_low``, ``edge_y_high`` flagged, clamped on y alone                        421, 212
+``edge_both_axes``              flagged, clamped on both axes                      2,841
+``edge_early_trip_only``        found, clamped on trip 1 or 2, trip 3 inside       139
+                                (bit 15 clear)
+``edge_at_low``,                found, trip 3 exactly on ``L`` or ``H`` (bit 15    61, 62
+``edge_at_high``                clear)
+``edge_clamped_disoccluded``    disoccluded with trip 3 outside the range (bit 15  1,207
+                                clear)
+``edge_frame_first_column``,    flagged by the frame's left or right edge in the   826, 704
+``edge_frame_last_column``      first or last tile column
+``edge_frame_first_row``,       flagged by the frame's top or bottom edge in the   902, 867
+``edge_frame_last_row``         first or last tile row
+``edge_window_edge``            flagged by a window edge that lies inside the      1,349
+                                frame
+``edge_lane_0`` to ``_4``       flagged results of each lane (pixel ``n mod 5``)   807, 783, 784, 786, 775
+``edge_stalled_slot_0`` to      flagged results in each result position of a beat  331, 313, 312, 315
+``_3``                          that waited for ``result_tready``
+=============================== ================================================== =======================
+
+The frame-edge covers count only frames of more than one tile column or row,
+so that the first and last column or row differ. The lane covers take the
+five lanes of the delivered block.
+
+Results
+~~~~~~~
+
+We ran the function checks of the ECO level on the patched copy with the
+three patches in place::
+
+    signoff run signoff/fxe_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/eco1_function_bench
+
+================= ======================= ====================================================
+check             bar                     result
+================= ======================= ====================================================
+bench             twelve runs, 40 s       all pass, 3.2 s of simulation (run 9 is 2.0 s of
+                                          the 5.0 s that the twelve take one after another)
+coverage          90% lines and branches  99.4% of lines (643 of 647), 99.3% of branches
+                                          (291 of 293)
+mutants           26 of 30                30 of 30
+control mutants   14 of 20                18 of 20, one more proved equivalent and replaced
+================= ======================= ====================================================
+
+The four lines and two branches not reached are in the dispatcher (lines 606
+to 607 and 627 to 628), which the patches leave as they are, and release 1.0
+did not reach them either. The draw placed one mutant on the new lines, lane
+1's ``w_edge_q`` stuck at 1, which run 7 caught. The two survivors are those
+of release 1.0 that no test at the ports can catch (section Mutants): the core
+reset of the dispatcher's ``pixel_q`` stuck inactive, and the eye tag
+``ins_eye_q`` loading on cycles without an insertion.
+
+Two further draws (``--seed 2`` and ``--seed 3``, each with its own output
+folder) put no mutant on the new lines either. They caught 26 and 30 of 30
+mutants, and 17 and 18 of 20 control mutants. Their survivors lie in logic
+that the patches leave as they are (the fill position limit, lane and ring
+resets, the ring's toggle synchronizer and the dispatcher's refill and abandon
+state), and we have not yet worked them through.
+
+Because no draw put a mutant on ``edge_hit`` or ``edge_flag``, we applied
+eleven mutations of the new lines by hand to a copy of the patched RTL made
+under ``build/`` only, each in every lane in turn and in all lanes at once:
+each of the four terms of ``edge_hit`` dropped, ``edge_hit`` inverted or stuck
+at 0 or 1, and ``edge_flag`` with its disocclusion term dropped or inverted,
+with its ``exit_edge`` term dropped, or stuck at 0. The ``edge_flag`` test
+alone failed on all 66, and the whole run list failed on each of the eleven
+applied in all lanes. We also changed the model's flag in the same way as
+``edge_flag`` without its disocclusion term and ran that RTL mutation against
+the cases it gave. The class check then failed the run at the first
+disoccluded result that the two got wrong alike.
+
+Other simulators and gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The twelve runs of the ECO bench also pass in the four-state simulator
+  (9.1 s), and ``+test=edge_flag +xcheck`` passes there. Gate-level runs on
+  the ECO netlists are left to sign-off.
+* The runs at three and four lanes were not repeated with the ECO sources.
+* The ``edge_flag`` test was not run with the slow reader of run 3a or with
+  the long stalls of run 3.

@@ -59,7 +59,7 @@
       "+test=ring_reset +case=reset +seed=4",
       "+test=config,update_with_shift,update_at_frame_start +case=config",
       "+test=restart +case=restart +seed=5",
-      "+test=edges +case=edges",
+      "+test=edges,edge_flag +case=edges",
       "+test=fill +case=fill",
       "+test=window +case=window",
       "+test=stalls +case=window +seed=6"
