@@ -2,11 +2,37 @@ Integration
 ===========
 
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
-138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz. The
-views below are built from the routed database that passed sign-off in the
-closure run r13 (commit ``f53ec13``) and again, with the same DEF, in the
-release run r15 (commit ``85b797d``, release 1.0), so every figure here
-belongs to that layout.
+138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz.
+Release 1.1 is the current hand-off. Its views are built from the ECO layout
+(``build/eco1/pnr``), which is the routed release 1.0 database with the edge
+flag and a spare-cell field added. Figures below that name run r13, r14 or
+r15 belong to the release 1.0 layout (commit ``85b797d``), and those that
+name run r17 or r18 to the release 1.1 layout. ``make views
+VIEWS_LAYOUT=build/pnr`` still builds the views of release 1.0.
+
+Release 1.1 at the ports
+------------------------
+
+The ports, their pins, the outline, the abstract's blockages and the supply
+pins are those of release 1.0, which the ECO's sign-off holds by its
+``[frozen]`` table (pins, pin order, outline, placement of every 1.0 cell and
+the clock tree). Only the meaning of one bit of each result word changes:
+
+* Bit 15 of each result, ``result_tdata[15]``, ``[47]``, ``[79]`` and
+  ``[111]``, is the edge flag (interface specification, section Result
+  word). In release 1.0 these bits are always 0. A top that ignored them
+  needs no change.
+* The new logic drives the fill selectors' result registers, five
+  registers inside the block, so no port path gains logic. The timing models
+  of release 1.1 are written from the ECO layout and checked against its flat
+  timing like those of release 1.0 (section Models against flat timing).
+* The block holds 21 clusters of spare cells for metal-only fixes (ECO
+  notes, section Spare cells). Their flops and the five ``w_edge_q``
+  registers are in the scan chains, so each chain of ``clk_core`` is 1 to 5
+  registers longer than in release 1.0 (1,092 to 1,096 registers), and a
+  chain that gained an odd number of registers changed its polarity, since
+  every scan flop inverts. The top's pattern tools must take the chains from
+  the release 1.1 netlist.
 
 Views
 -----
