@@ -15,3 +15,19 @@ fxe,setup_slack_ns,0.029496
 fxe,synth_cells,32186
 fxe,timed_endpoints,37220
 fxe,wire_length_um,315019
+fxe_eco1,bench_cycles,111789
+fxe_eco1,bench_peak_pixels_per_cycle,1.6667
+fxe_eco1,bench_sustained_pixels_per_cycle,1.2567
+fxe_eco1,cell_area_um2,6285.93
+fxe_eco1,core_area_um2,24202.5
+fxe_eco1,die_area_um2,25580
+fxe_eco1,excepted_endpoints,204
+fxe_eco1,exceptions,14
+fxe_eco1,hold_slack_ns,0.007163
+fxe_eco1,max_delays_ns,1
+fxe_eco1,period_ns,1
+fxe_eco1,power_mw,74.6589
+fxe_eco1,setup_slack_ns,0.029673
+fxe_eco1,synth_cells,32092
+fxe_eco1,timed_endpoints,37282
+fxe_eco1,wire_length_um,316063
