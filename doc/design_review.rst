@@ -254,8 +254,10 @@ requirements and the routed design.
        D tied and the scan enable on the ``scan_en`` tree. Spares inside a
        lane region join that lane's fence group.
      - Scan shift through all nine chains on the ECO layout with the spares
-       in. The floorplan check on the ECO layout, and the generated spare
-       list with the region of each spare.
+       in, and the floorplan check on the ECO placement: all chains traced,
+       0 cells on the wrong side of a lane fence (runs r16, r17). The
+       generated spare list ``eco/spare_cells.tsv`` gives each spare's
+       region.
    * - E2
      - On an interior tile at phase 255, trip 3 gives ``n = -150``, below
        ``L``, and the residual of 647 marks the pixel disoccluded. Its
@@ -272,7 +274,7 @@ requirements and the routed design.
        checked against the model: clamped and disoccluded (flag clear),
        clamped at the frame's edge on the first and last tile column and
        row, and at the window's edge inside the frame. The model's
-       hand-worked tests of the same cases.
+       hand-worked tests of the same cases. Every cover hit in run r17.
    * - E3
      - The new slot bit ``w_edge_q`` must stand within two rows of a
        scripted site, but placing it at free sites near its loads gives it
@@ -283,10 +285,13 @@ requirements and the routed design.
      - The ECO computes each site by the slice stage's rule (the next slot
        after the lane's last W-stage register in its column), places the
        flop within two rows of it and writes a sites file of its own, which
-       the rebuild of release 1.0 never reads.
-     - Slice report of the ECO layout: the 95 groups of release 1.0 and the
-       five ``w_edge_q`` sites, each within two rows. The rebuild of release
-       1.0 is compared with the ``final.def`` digest of run r15.
+       the rebuild of release 1.0 never reads. The routed rows at the slot
+       are full, so the site is the free place nearest to the slot along the
+       column, 0.9 to 4.1 um from it (run r16).
+     - Slice report of the ECO layout: the 95 groups of release 1.0, the
+       five W groups with the ``w_edge_q`` sites, each flop on its site
+       (run r17). The rebuild of release 1.0 gives the ``final.def`` digest
+       of run r15.
    * - E4
      - The plan counted about 80 new registers. Synthesis keeps registers,
        so the netlist of release 1.0 already holds 68 bit-15 registers at
@@ -297,9 +302,9 @@ requirements and the routed design.
      - major
      - The change is five new W-stage flops, one per lane, and the fill
        selector's bit-15 logic. The packer is untouched.
-     - The ECO report lists the cells added by master and the registers
-       compared between the two netlists. Equivalence of the ECO netlist
-       with the netlist of the patched RTL.
+     - The netlist comparison finds 5 registers added and 5 changed, and
+       the ECO report lists the cells added by master (run r16). The routed
+       ECO netlist is proved equal to the patched RTL (run r17).
    * - E5
      - The ECO's sign-off configuration had the limits of ``fxe`` and no
        targets of its own, so an ECO that adds 2,000 cells or reroutes
@@ -308,4 +313,5 @@ requirements and the routed design.
      - Goals on the frozen figures, set before the first ECO run: no cell
        of release 1.0 moved, and caps on the cells added and the nets
        rerouted.
-     - Sign-off goals of ``fxe_eco1``.
+     - Sign-off goals of ``fxe_eco1``: 0 moved, 0 resized, 219 of 300
+       added, 5 of 20 removed, 249 of 500 nets rerouted (run r17).

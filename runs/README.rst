@@ -236,6 +236,33 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,965
      - `r15_release_1_0`_
 
+   * - r16
+     - 44c26eb
+     - 5
+     - ECO of release 1.1, trial sign-off without the function group
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r16_edge_flag_eco`_
+   * - r17
+     - 2fc2a15
+     - 5
+     - both levels, whole sign-off and project checks, ECO figures recorded
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r17_edge_flag_signoff`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -250,3 +277,5 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r13_closure: r13_closure.rst
 .. _r14_model_check: r14_model_check.rst
 .. _r15_release_1_0: r15_release_1_0.rst
+.. _r16_edge_flag_eco: r16_edge_flag_eco.rst
+.. _r17_edge_flag_signoff: r17_edge_flag_signoff.rst

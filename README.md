@@ -6,46 +6,53 @@ quarter-resolution motion field for the source pixel whose scaled motion lands
 on it, flags disoccluded pixels and fills them from the farthest sample, and
 streams source coordinates to the color warp unit. It is one flat ASAP7 block,
 `fxe`, clocked at 1.0 GHz, with five search lanes and ten `fakeram_256x64`
-SRAMs.
+SRAMs. From release 1.1, bit 15 of each result is the edge flag, set when the
+clamp range and not the search gave the position.
 
 ![fxe, routed](doc/images/fxe_routed.png)
 
 Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
 bit-ordered columns and the loader, dispatcher and packer in the middle band.
-The routed block gives **SIGNOFF PASS** inside the frozen outline, with the
-release bars, in a whole run of the `signoff` command from a clean checkout
-(release 1.0, run r15), and the project's own checks, the equivalence of the
-routed netlist and the timing models' check against flat timing pass on the
-same layout.
+Release 1.0 gave **SIGNOFF PASS** inside the frozen outline with the release
+bars (run r15). Release 1.1 is an ECO on that routed database: five new
+flops, 19 gates, 27 delay buffers and a field of 168 spare cells, with no
+release 1.0 cell moved (picture in `doc/eco.rst`). Both levels, `fxe` (1.0)
+and `fxe_eco1` (1.1), give **SIGNOFF PASS** in one `make signoff`, and the
+project's own checks, the equivalence of each routed netlist with its RTL and
+the timing models' check against flat timing pass on the same layouts.
 
 ## Targets
 
-Figures come from the release run r15 on commit `85b797d` (the same layout and
-figures as the closure run r13 on commit `f53ec13`, recorded in
-`runs/signoff.csv`), the project's checks on that layout, and the testbench.
+Release 1.0 figures come from the release run r15 on commit `85b797d`, and
+release 1.1 figures from the whole run r17 on commit `2fc2a15` (both recorded
+in `runs/signoff.csv`), the project's checks on those layouts, and the
+testbench.
 
-| target | limit | measured |
-|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes |
-| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
-| port registers against the mean clock arrival | 50 ps | 14.6 ps |
-| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 |
-| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed (the area that the bank clock lead saved stays as margin) |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) |
-| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) |
-| SLVT share | <= 35% of cells | 6.5% |
-| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) |
-| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations |
-| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
-| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) |
-| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized |
-| power at TT on the workload | | 74.6 mW (estimate, abstract SRAM): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) |
-| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` |
+| target | limit | release 1.0 (r15) | release 1.1 (r17) |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | the same outline, held by the ECO's frozen check |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 |
+| SLVT share | <= 35% of cells | 6.5% | 6.5% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) |
+| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL |
+| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 |
+| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 |
+| ECO: nets rerouted | at most 500 | | 249 |
 
 The power figure is an estimate, and it counts the SRAMs twice. Of the
 74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
@@ -54,7 +61,11 @@ counted as its abstract Liberty view's power on the workload (2.8 mW) plus the
 sign-off configuration adds to every SRAM instance. The logic draws 16.4 mW:
 4.4 mW in the clock network, 9.0 mW in sequential cells and 3.0 mW in
 combinational cells. The IR drop check loads each SRAM with the same 5.8 mW,
-so the drop figures overstate the SRAMs' share as well.
+so the drop figures overstate the SRAMs' share as well. Release 1.1 adds
+0.05 mW of logic.
+
+The ECO targets are the goals of `signoff/fxe_eco1.toml`, set from the plan
+of the change before its first whole run (`doc/eco.rst`, Sign-off).
 
 ## What is closed and what is open
 
@@ -66,7 +77,8 @@ Closed:
 - RTL at five lanes (legal at 3 to 5), **frozen as of commit `24178c4`**; from
   then on an RTL change needs a reason from a report, a review or a failing
   test. The one change since, two constructs that left an x in the
-  equivalence reference, is recorded in run r10.
+  equivalence reference, is recorded in run r10. The edge flag of release
+  1.1 reaches the RTL only as a patch (`eco/rtl.patch`).
 - Outline frozen at 56% of the routed design: core 180.36 x 134.19 um, die
   184.68 x 138.51 um, held by the locked die-area goal.
 - Self-checking testbench of twelve runs with sixteen tests, the throughput
@@ -83,15 +95,42 @@ Closed:
 - Hand-off views for the SoC top (`make views`): abstract LEF, Liberty at SS,
   TT and FF (one session a corner), netlist, SPEF, the SDC of both modes,
   GDS, the slice-placement report and a manifest, each read back, and the
-  models checked against flat timing of the routed netlist at every corner
-  (within 3.5 ps, run r14); integration notes in `doc/integration.rst`.
+  models checked against flat timing of the routed netlist at every corner;
+  integration notes in `doc/integration.rst`.
 - The review of the landed design (L1 to L5 in `doc/design_review.rst`).
+- Release 1.1, the edge flag as an ECO on the routed release 1.0 database:
+  - Specification and interface specification of the edge flag with its
+    boundary cases, the model and its hand-worked tests, the cases and the
+    testbench, each as a patch in `eco/` that make applies to a copy of the
+    frozen sources. The directed `edge_flag` case has 27 covers, all hit
+    (`doc/verification.rst`).
+  - The ECO stages (`flow/eco1/`, `doc/eco.rst`): a register-by-register
+    netlist comparison that found the five new and five changed registers
+    of the plan, the copied cones, slice sites of the ECO's own, scan links,
+    a spare field of 21 clusters in every channel, lane region and the
+    middle band, hold repair on the change's endpoints only, incremental
+    route, fill and GDS.
+  - The release 1.0 database rebuilds from the frozen sources with run r15's
+    `final.def` digest, and `fxe` still gives SIGNOFF PASS on it (r17).
+  - `fxe_eco1` gives SIGNOFF PASS with its `[frozen]` table and goals (r17),
+    the project's checks and the floorplan check pass on the ECO layout, and
+    the routed netlist is proved equal to the patched RTL.
+  - Views from the ECO layout with the model check passing at every corner
+    (within 3.5 ps, r17); what changed at the ports is in the integration
+    notes.
+  - E1 to E5 of the review of the change in `doc/design_review.rst`.
 
 Open:
 
 - No timing model covers the shift mode, which the top times flat.
-- Three mutants survive that change no output at the ports
-  (`doc/verification.rst`).
+- Mutants: two survivors of the ECO level's draw, and three of release 1.0's,
+  change no output at the ports (`doc/verification.rst`). The draw of the ECO
+  level put one mutant on the new lines (caught), and two other draws put
+  none there, so the edge-flag logic rests on 66 mutations applied by hand,
+  all caught by the `edge_flag` test, rather than on the sign-off's draw.
+- The five `w_edge_q` sites stand 0.9 to 4.1 um from their column's next
+  slot, because the routed rows at the end of each W column are full and no
+  1.0 cell may move (run r16). Each flop stands on its site.
 - Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
   timing view, so every figure that touches it is an estimate.
 - Two banks stay more than the 100 ps read limit ahead of their read
@@ -104,24 +143,30 @@ Open:
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `85b797d`. Releases are named by commit, and the
-repository holds no tags. From a clean checkout of it,
+Releases are named by commit, and the repository holds no tags.
+
+Release 1.0 is commit `85b797d`. From a clean checkout of it,
 `make views-files`, `make signoff SIGNOFF_FLAGS=--release` and `make views`
 rebuilt the block to GDS and gave **SIGNOFF PASS** with the release bars
 (30 checks, the planted fault caught, nothing pending), the project's checks,
 the routed equivalence, the model check (largest difference 3.5 ps) and the
-manifest, in 20 minutes on ten cores (run r15). The hand-off views are those
-of `make views` (`doc/integration.rst`). Power and IR drop, and every SRAM
-path, rest on the abstract SRAM and are estimates.
+manifest, in 20 minutes on ten cores (run r15). Its views are those of
+`make views VIEWS_LAYOUT=build/pnr`.
+
+Release 1.1 is signed off in run r17 on commit `2fc2a15`, in a working tree
+with built stages. Its release run from a clean checkout is recorded in
+`runs/`. The hand-off views are those of `make views`
+(`doc/integration.rst`). Power and IR drop, and every SRAM path, rest on the
+abstract SRAM and are estimates.
 
 ## Building and checking
 
 The tools the project needs are the installed `signoff` command (the
 project's sign-off), a synthesis tool, an OpenROAD-compatible place and route
 tool, a four-state simulator, an equivalence checker, Verilator, OpenROAD for
-pictures, KLayout for the GDS merge, ImageMagick for the README picture,
+pictures, KLayout for the GDS merge, ImageMagick for the pictures, GNU patch,
 Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. Which tool runs each step, with its version and command line, is
 in `tools/README.rst`.
@@ -136,31 +181,36 @@ through detailed placement (failing on an unconstrained endpoint, an
 unconnected supply or an illegal placement), the equivalence check of the
 placed netlist against the RTL, the early sign-off on the placed design (which
 fails on a constraint that matches nothing) and the floorplan and slice
-checks. It takes about four minutes on eight cores.
+checks. For release 1.1 it then applies the patches, runs the patched model's
+tests, the ECO level's source groups and its early sign-off on its
+synthesized netlist. It took 14 minutes on four cores from a clean clone.
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
-the GDS, runs the whole sign-off and then the project's own checks and the
-equivalence of the routed netlist (11 minutes from a clean checkout on ten
-cores, with SIGNOFF PASS). `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`.
+the GDS of both levels, runs the whole sign-off of `fxe` and of `fxe_eco1`,
+and after each the project's own checks and the equivalence of its routed
+netlist (28 minutes on eight cores in run r17, where the layouts were built).
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
+`SIGNOFF_ECO_FLAGS=--release` holds the ECO level to the release bars.
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
-`make route`, `make gds`, `make views`, `make early`, `make checks`,
-`make floorplan-check` and `make picture`. `build/` holds every result and can be a link to a cache
-folder.
+`make route`, `make gds`, `make eco-sources`, `make eco-model`,
+`make eco-gds`, `make eco-checks`, `make views`, `make early`, `make checks`,
+`make floorplan-check`, `make picture` and `make eco-picture`. `build/` holds
+every result and can be a link to a cache folder.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
+| `eco/` | release 1.1: RTL, model and testbench patches, the ECO level's design file, the spare list |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` the ECO stages |
 | `checks/` | the project's own sign-off checks |
 | `scripts/` | floorplan, slice and bench scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, floorplan, clocking, constraints, checks, verification and review |
+| `signoff/` | sign-off configurations of both levels, locked limits and pending items |
+| `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification and review |
 | `runs/` | run table, records and the recorded sign-off figures |
