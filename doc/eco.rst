@@ -352,13 +352,15 @@ cluster.
 
 On the output netlist the scan trace finds all 9 chains and 8,860 scan
 registers, every one in a chain, and the shift simulation passes on every
-chain. The floorplan check stops at its routing layer test on any routed DEF,
-the 1.0 layout's included, so we ran it on a copy of the output without wires.
-There it passes utilization (55.35%), the halos, the lane fences (0 cells on
-the wrong side) and the ``scan_en`` tree (largest fanout 19). Its chain test
-follows buffers only and stops at the inverters that repair put on some scan
-links, so on the routed layout it fails seven of the nine chains, with the
-same chains and ends before and after the spares.
+chain. The floorplan check reads placement without wires, as at the 1.0
+placement stage (on a routed DEF it stops at its routing layer test, the 1.0
+layout's included), so the repair stage writes ``e3_placement.def`` for it.
+There it passes utilization (55.36%), the halos, the lane fences (0 cells on
+the wrong side), the ``scan_en`` tree (largest fanout 19) and all nine chains
+with every scan register in one. Its chain test first followed only the last
+buffer on a net, and lost seven chains at the hold buffers and repair
+inverters that 1.0's route stage put beside the scan links. It now follows
+every buffer and inverter branch (run r16).
 
 We also took the output through the repair, route and finishing stages with
 the tied D inputs left out of the repair's endpoints. The repair added 27

@@ -395,6 +395,12 @@ these:
   ``scan_out[k]`` on one clock, a chain that ends on a synchronizer stage, a
   scan register in no chain, or a ``scan_en`` net with more than 24 loads
 
+The chain test follows every buffer and inverter branch of a register's
+output, since after hold repair a scan link can pass an inverter pair and the
+same output can feed hold buffers of functional paths. It therefore also
+reads the placement of the release 1.1 ECO, which stands behind the routed
+release 1.0 design (ECO notes).
+
 Results
 -------
 

@@ -108,7 +108,8 @@ Closed:
     netlist comparison that found the five new and five changed registers
     of the plan, the copied cones, slice sites of the ECO's own, scan links,
     a spare field of 21 clusters in every channel, lane region and the
-    middle band, hold repair on the change's endpoints only, incremental
+    middle band (6.9 spares per 1,000 um2 of core, every core point within
+    53 um of a spare of each kind), hold repair on the change's endpoints only, incremental
     route, fill and GDS.
   - The release 1.0 database rebuilds from the frozen sources with run r15's
     `final.def` digest, and `fxe` still gives SIGNOFF PASS on it (r17).
