@@ -28,11 +28,11 @@ endef
 $(ECO_BUILD)/patch.digest: flow/eco1/compare_netlists.py $(PNR_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v FORCE
 	$(eco_digest)
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/patch.digest
-	python3 flow/eco1/compare_netlists.py --base $(PNR_BUILD)/final.v --new $(ECO_SYNTH_DIR)/fxe.v \
-	  --liberty $(shell cat $(ECO_SYNTH_DIR)/libraries.txt) --tcl $@ --report $(ECO_BUILD)/reports/compare.rpt \
-	  > $(ECO_BUILD)/compare.log 2>&1 || { cat $(ECO_BUILD)/compare.log; exit 1; }
 	@mkdir -p $(ECO_BUILD)/reports
-	cat $(ECO_BUILD)/reports/compare.rpt
+	python3 flow/eco1/compare_netlists.py --base $(PNR_BUILD)/final.v --new $(ECO_SYNTH_DIR)/fxe.v \
+	  --liberty $(shell cat $(ECO_SYNTH_DIR)/libraries.txt) --tcl $@.new --report $(ECO_BUILD)/reports/compare.rpt \
+	  > $(ECO_BUILD)/compare.log 2>&1 || { cat $(ECO_BUILD)/compare.log; exit 1; }
+	mv $@.new $@
 
 # FUNCTIONAL CHANGE
 $(ECO_BUILD)/e1_change.digest: flow/eco1/change.tcl $(eco_common) $(ECO_BUILD)/patch.tcl \
