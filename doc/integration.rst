@@ -337,6 +337,10 @@ The few ps left come mostly from the driver of the clock pin, which the model
 sees as a lumped load. Without drivers the input arcs agree within 0.01 ps at
 SS.
 
+The views of release 1.1, from the ECO layout, pass the same check in the
+release run r18, with the largest differences +3.46 ps at SS, +2.98 ps at TT
+and +2.86 ps at FF, all at a tile input's setup.
+
 ``scripts/damage_model_arc.tcl`` writes a copy of a model with one arc moved,
 or moves it in place. With 50 ps added to ``clk_core`` to ``result_tvalid``
 at SS, the check fails in the result group at ``result_tvalid`` (setup

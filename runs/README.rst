@@ -263,6 +263,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r17_edge_flag_signoff`_
 
+   * - r18
+     - bbabbfb
+     - 5
+     - release 1.1, both levels from a clean checkout, ECO with the release bars, views
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r18_release_1_1`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -279,3 +293,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r15_release_1_0: r15_release_1_0.rst
 .. _r16_edge_flag_eco: r16_edge_flag_eco.rst
 .. _r17_edge_flag_signoff: r17_edge_flag_signoff.rst
+.. _r18_release_1_1: r18_release_1_1.rst

@@ -15,18 +15,20 @@ Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
 bit-ordered columns and the loader, dispatcher and packer in the middle band.
 Release 1.0 gave **SIGNOFF PASS** inside the frozen outline with the release
-bars (run r15). Release 1.1 is an ECO on that routed database: five new
-flops, 19 gates, 27 delay buffers and a field of 168 spare cells, with no
-release 1.0 cell moved (picture in `doc/eco.rst`). Both levels, `fxe` (1.0)
-and `fxe_eco1` (1.1), give **SIGNOFF PASS** in one `make signoff`, and the
-project's own checks, the equivalence of each routed netlist with its RTL and
-the timing models' check against flat timing pass on the same layouts.
+bars (run r15), and release 1.1 did too (run r18). Release 1.1 is an ECO on
+that routed database: five new flops, 19 gates, 27 delay buffers and a field
+of 168 spare cells, with no release 1.0 cell moved (picture in
+`doc/eco.rst`). Both levels, `fxe` (1.0) and `fxe_eco1` (1.1), give
+**SIGNOFF PASS** in one `make signoff`, and the project's own checks, the
+equivalence of each routed netlist with its RTL and the timing models' check
+against flat timing pass on the same layouts.
 
 ## Targets
 
 Release 1.0 figures come from the release run r15 on commit `85b797d`, and
-release 1.1 figures from the whole run r17 on commit `2fc2a15` (both recorded
-in `runs/signoff.csv`), the project's checks on those layouts, and the
+release 1.1 figures from the whole run r17 on commit `2fc2a15`, which the
+release run r18 on commit `bbabbfb` repeated exactly (both recorded in
+`runs/signoff.csv`), the project's checks on those layouts, and the
 testbench.
 
 | target | limit | release 1.0 (r15) | release 1.1 (r17) |
@@ -156,9 +158,15 @@ the routed equivalence, the model check (largest difference 3.5 ps) and the
 manifest, in 20 minutes on ten cores (run r15). Its views are those of
 `make views VIEWS_LAYOUT=build/pnr`.
 
-Release 1.1 is signed off in run r17 on commit `2fc2a15`, in a working tree
-with built stages. Its release run from a clean checkout is recorded in
-`runs/`. The hand-off views are those of `make views`
+Release 1.1 is commit `bbabbfb`. From a clean checkout of it, `make
+views-files`, `make signoff SIGNOFF_ECO_FLAGS=--release` and `make views`
+rebuilt release 1.0 with run r15's `final.def` digest and the ECO on it, and
+gave **SIGNOFF PASS** on `fxe` (29 checks) and on `fxe_eco1` with the release
+bars (32 checks, the planted fault caught, the frozen table, the goals and
+the recorded figures held, nothing pending), the project's checks on both
+layouts, both routed equivalences, the model check of the release 1.1 views
+(largest difference 3.5 ps) and the manifest, in 26 minutes on ten cores
+(run r18). The hand-off views are those of `make views`
 (`doc/integration.rst`). Power and IR drop, and every SRAM path, rest on the
 abstract SRAM and are estimates.
 
