@@ -164,6 +164,30 @@ slice placement      pass, 95 groups
 four-state check     pass
 ==================== ==============================================================
 
+The same checks run on the release 1.1 ECO layout (``make eco-checks``,
+part of ``make signoff``), with the slice sites of release 1.0 and those of
+the ECO together, and the four-state check on the patched sources with the
+patched testbench. ``make eco-checks`` also runs the floorplan check on the
+ECO placement and the equivalence of the routed ECO netlist with the patched
+RTL. On the ECO layout of the release run r18 (commit ``bbabbfb``):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 8 chains of 1,092 to 1,096 registers on ``clk_core``
+                     (the 21 spare flops and five ``w_edge_q`` among them) and
+                     107 on ``clk_ring``
+utilization          pass, 55.36% (6,286 + 89 + 7,022 um2 over 24,203 um2)
+aspect ratio         pass, 1.344
+SLVT share           pass, 6.5% (2,537 of 39,118 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 41,946 routed signal nets, nothing above M7
+SRAM count           pass, 10 for five lanes
+slice placement      pass, 95 groups, the five W groups with 63 sites each
+four-state check     pass
+floorplan check      pass, on ``e3_placement.def``
+==================== ==============================================================
+
 Not covered here: scan capture and test coverage (there is no pattern
 generation) and timing in shift mode, which sign-off times.
 
