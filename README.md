@@ -40,7 +40,7 @@ testbench.
 | sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 |
 | peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 |
 | utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | the same outline, held by the ECO's frozen check |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check |
 | aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 |
 | SLVT share | <= 35% of cells | 6.5% | 6.5% |
 | static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) |
