@@ -192,7 +192,8 @@ placed netlist against the RTL, the early sign-off on the placed design (which
 fails on a constraint that matches nothing) and the floorplan and slice
 checks. For release 1.1 it then applies the patches, runs the patched model's
 tests, the ECO level's source groups and its early sign-off on its
-synthesized netlist. It took 14 minutes on four cores from a clean clone.
+synthesized netlist. From a clean clone with an empty home folder, `.ci/run`
+took 9 minutes (eight jobs), and `make ci` on four jobs 14 minutes.
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of both levels, runs the whole sign-off of `fxe` and of `fxe_eco1`,
