@@ -50,6 +50,7 @@ $(PNR_BUILD)/4_slice.digest: flow/fxe/slice.tcl $(pnr_common) $(PNR_SDC) $(PNR_B
 	$(pnr_digest)
 $(PNR_BUILD)/4_slice.odb: $(PNR_BUILD)/4_slice.digest
 	$(call pnr_run,flow/fxe/slice.tcl,4_slice)
+$(PNR_BUILD)/slice_sites.tsv: $(PNR_BUILD)/4_slice.odb ;
 
 # GLOBAL AND DETAILED PLACEMENT
 $(PNR_BUILD)/5_place.digest: flow/fxe/place.tcl $(pnr_common) $(PNR_SDC) $(PNR_BUILD)/4_slice.odb FORCE
