@@ -6,6 +6,7 @@ THREADS ?= 4
 JOBS ?= 4
 
 include eco/eco.mk
+include eco/eco2.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk

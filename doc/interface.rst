@@ -140,7 +140,7 @@ Fields
 ========= ======================================== ======= ==============
 bits      field                                    reset   meaning
 ========= ======================================== ======= ==============
-7:0       phase, unsigned 0.8                      128     0.5
+7:0       phase, unsigned 0.8                      0       0 (see below)
 19:8      residual threshold, steps (1/8 pixel)    16      2 pixels
 27:20     frame width in tiles, minus one          134     135 tiles
 35:28     frame height in tiles, minus one         134     135 tiles
@@ -149,6 +149,14 @@ bits      field                                    reset   meaning
 ========= ======================================== ======= ==============
 
 The segment and the shadow registers reset to these values on a ring reset.
+From release 1.2 the phase resets to 0. In releases 1.0 and 1.1 it resets
+to 128 (0.5), and every other reset value is the same in all three releases.
+
+A frame that starts before the host has programmed the ring runs with the
+reset values. With phase 0 every scaled vector is zero, so each result is
+its output pixel's own position (source x and y equal to the pixel's x and
+y in 12.3), found and not disoccluded, with the edge flag clear. The frame
+is shown unextrapolated.
 
 Updates and frames
 ~~~~~~~~~~~~~~~~~~
@@ -218,6 +226,9 @@ Core reset alone (``rst_core_n``):
   this is core edge 176 to 196 after the release, and one edge later for
   each synchronizer that resolves late. The first frame after the reset
   therefore runs with the programmed values, not the defaults.
+  The pending set and the active set reset to the defaults (phase 0 from
+  release 1.2), but the answer overwrites the pending set before
+  ``tile_tready`` rises, so no frame runs with them.
 * The loader then accepts and drops beats until one carries start of frame.
 * The ring node and its outputs are not affected.
 
@@ -231,6 +242,9 @@ Ring reset alone (``rst_ring_n``):
 * The segment and the shadow registers return to their reset values, and
   the core copies them into the pending set. The frame in progress keeps its
   active configuration, and the defaults take effect at the next frame start.
+  From release 1.2 that frame runs at phase 0, so its results are the pixels'
+  own positions. The segment shifted out after the reset is the reset
+  values, bit 0 first, with bit 7 low.
 * The tile and result streams are not affected.
 
 When both resets are asserted together, the core waits after its stretch

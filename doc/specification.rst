@@ -162,7 +162,9 @@ flag.
 The reference model (``model/fxe_model.py``) implements exactly these steps
 and the RTL matches it bit for bit. In release 1.1 the model and the RTL
 are those of release 1.0 with the edge-flag patches in ``eco/``, which make
-applies to a copy of the sources.
+applies to a copy of the sources. Release 1.2 applies the phase patches of
+``eco/`` after those, and changes only the phase's reset value from 128 to 0
+(section Resets).
 
 Window memory
 -------------
@@ -412,6 +414,13 @@ and every control register resets synchronously.
   the ring node flips the toggle, so the core copies the defaults into the
   pending set, and they become active at the next frame start. The frame in
   progress keeps its active configuration.
+* From release 1.2 the phase resets to 0 (128 before), in the segment, the
+  shadow registers, the pending set and the dispatcher's active phase. A
+  frame run from the reset values is therefore unextrapolated: every scaled
+  vector is zero, the first search step lands on the pixel itself, and each
+  result is the pixel's own position, found, with the edge flag clear. The
+  lanes' phase copies have no reset and load from the active phase at each
+  frame start.
 
 Modes
 ~~~~~
