@@ -80,3 +80,16 @@ $(ECO_SYNTH_DIR)/fxe.v: $(ECO_SRC)/applied constraints/fxe_func.sdc tools/synth.
 eco-synth: $(ECO_SYNTH_DIR)/fxe.v
 
 .PHONY: eco-synth
+
+# Release 1.2: the twice-patched copy, synthesized with the same script.
+ECO2_SYNTH_DIR ?= build/eco2/synth
+
+$(ECO2_SYNTH_DIR)/fxe.v: $(ECO2_SRC)/applied constraints/fxe_func.sdc tools/synth.tcl
+	mkdir -p $(ECO2_SYNTH_DIR)
+	gatesyn tools/synth.tcl $(ECO2_SYNTH_DIR) $(LANES) $(THREADS) constraints/fxe_func.sdc $(ECO2_RTL_FILES) \
+		> $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO2_SYNTH_DIR)/summary.txt
+
+eco2-synth: $(ECO2_SYNTH_DIR)/fxe.v
+
+.PHONY: eco2-synth
