@@ -10,6 +10,7 @@ include eco/eco2.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
+include flow/eco2/eco2.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
