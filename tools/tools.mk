@@ -27,6 +27,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/fxe_func.sdc tools/synth.tcl design.j
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_REMOVED_PORTS ?=
+# The synthesis stages guide the pairing of registers. EQUIV_HINTS= leaves them
+# out where the netlist keeps register names that those stages do not have.
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
@@ -36,7 +39,7 @@ equiv: $(EQUIV_NETLIST)
 		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	THREADS=$(THREADS) tclsh tools/eqcheck_job.tcl $(EQUIV_DIR) $(EQUIV_NETLIST) "$(EQUIV_HINTS)" \
 		$(SYNTH_DIR)/libraries.txt $(EQUIV_REMOVED_PORTS)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -1 run.log; exit $$status
