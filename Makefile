@@ -18,10 +18,12 @@ include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/fxe.toml
 SIGNOFF_ECO_CONFIG := signoff/fxe_eco1.toml
+SIGNOFF_ECO2_CONFIG := signoff/fxe_eco2.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
-.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks
+.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks \
+	eco2-function eco2-early eco2-checks
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -33,7 +35,8 @@ help:
 	@echo "make gds         GDS and a picture of the routed layout"
 	@echo "make early       early sign-off on the placed design"
 	@echo "make eco-gds     the release 1.1 ECO on the routed release 1.0 database, to its GDS"
-	@echo "make signoff     both routed levels, their whole sign-off runs and the project checks"
+	@echo "make eco2-gds    the release 1.2 metal-only ECO on the routed release 1.1 database, to its GDS"
+	@echo "make signoff     the three routed levels, their whole sign-off runs and the project checks"
 	@echo "make views       hand-off views for the SoC top: LEF, Liberty, netlist, SPEF, SDC, GDS"
 
 # REFERENCE MODEL
@@ -53,6 +56,14 @@ eco-function: eco-sources
 # builds no ECO layout.
 eco-early: eco-synth
 	signoff run $(SIGNOFF_ECO_CONFIG) --early $(ECO_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/eco1_early
+
+# The release 1.2 level, on the twice-patched copy.
+eco2-function: eco2-sources
+	signoff run $(SIGNOFF_ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/eco2_function
+
+# Early sign-off of the release 1.2 level on its synthesized netlist.
+eco2-early: eco2-synth
+	signoff run $(SIGNOFF_ECO2_CONFIG) --early $(ECO2_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/eco2_early
 
 # LAYOUT THROUGH PLACEMENT
 place: $(PNR_BUILD)/5_place.odb
@@ -74,7 +85,8 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts the steps that passed and failed.
-CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early
+CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
+	eco2-model eco2-function eco2-early
 
 ci:
 	@passed=0; failed=0; \
@@ -87,20 +99,23 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS of both levels, the
-# release 1.0 block and its release 1.1 ECO, runs the whole sign-off of each
-# and then the project's own checks on each routed design. Every part runs,
-# and the target fails if any part failed.
+# Rebuilds every stage whose inputs changed up to the GDS of the three
+# levels, the release 1.0 block, its release 1.1 ECO and the release 1.2 ECO
+# on that, runs the whole sign-off of each and then the project's own checks
+# on each routed design. Every part runs, and the target fails if any part
+# failed.
 SIGNOFF_OUT := build/signoff/fxe
 SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
+SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_ECO_FLAGS=--release holds the ECO level to the release bars.
+# SIGNOFF_ECO2_FLAGS=--release holds the latest release to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
-signoff: gds eco-gds
+signoff: gds eco-gds eco2-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
@@ -108,6 +123,8 @@ signoff: gds eco-gds
 	  EQUIV_REMOVED_PORTS=scan_out || status=1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ECO_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(JOBS) $(SIGNOFF_ECO2_FLAGS) --out $(SIGNOFF_ECO2_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO layout: scan shift, layout targets with
@@ -125,10 +142,27 @@ eco-checks: eco-gds
 	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=1; \
 	exit $$status
 
+# The project's checks on the release 1.2 layout, as for release 1.1. No cell
+# moved, so the slice sites are those of release 1.1. The four patched
+# registers keep their release 1.1 names, which carry the old reset value,
+# and the synthesis stages of release 1.2 name them otherwise: with those
+# stages as hints the proof ended undecided after nine minutes, without them
+# it is proved in under a minute.
+eco2-checks: eco2-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(ECO2_BUILD)/final.v LAYOUT=$(ECO2_BUILD)/final.def LAYOUT_ROUTED=1 \
+	  CHECKS_BUILD=build/eco2/checks CHECKS_SLICE_SITES=$(ECO2_BUILD)/slice_sites.tsv \
+	  BENCH_DESIGN=eco/fxe_eco2.json BENCH_BUILD=build/eco2/bench || status=1; \
+	FLOORPLAN_DEF=$(ECO2_BUILD)/placement.def $(OPENROAD) scripts/check_floorplan.tcl > $(ECO2_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(ECO2_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_BUILD)/final.v EQUIV_DIR=$(ECO2_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_HINTS= || status=1; \
+	exit $$status
+
 # README PICTURE
 # The committed picture is generated here from the routed database of the
-# latest release, the ECO layout of release 1.1.
-doc/images/fxe_routed.png: $(ECO_BUILD)/reports/final.png
+# latest release, the ECO layout of release 1.2.
+doc/images/fxe_routed.png: $(ECO2_BUILD)/reports/final.png
 	mkdir -p $(@D)
 	convert $< -resize 720x -colors 64 $@
 

@@ -73,3 +73,16 @@ eco2-gds: $(ECO2_BUILD)/final.gds $(ECO2_BUILD)/reports/final.png $(ECO2_BUILD)/
 
 # Written by the release 1.1 spare stage.
 $(ECO_BUILD)/spare_cells.tsv: $(ECO_BUILD)/e2_spares.odb ;
+
+# PICTURE OF THE CHANGE
+# The committed close-up is generated here from the ECO layout: patched
+# registers in red, the spares that serve them in blue, rewired nets by layer.
+doc/images/fxe_eco2_change.png: $(ECO2_BUILD)/final.def $(ECO2_BUILD)/spare_cells.tsv flow/eco2/picture.py flow/eco1/picture.py
+	mkdir -p $(@D)
+	python3 flow/eco2/picture.py --def $(ECO2_BUILD)/final.def --spares $(ECO2_BUILD)/spare_cells.tsv \
+	  --nets $(ECO2_BUILD)/reports/p1_patch.rpt --svg $(ECO2_BUILD)/reports/eco2_change.svg --width 480 \
+	  --lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	convert $(ECO2_BUILD)/reports/eco2_change.svg -colors 64 $@
+
+eco2-picture: doc/images/fxe_eco2_change.png
+.PHONY: eco2-picture

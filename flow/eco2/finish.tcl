@@ -69,6 +69,19 @@ dict for {name slack} $slacks_after {
 }
 puts $report "worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps, all modes and corners"
 close $report
+
+# PLACEMENT VIEW
+# The floorplan check reads placement alone, as at the release 1.0 placement
+# stage, so a copy of the DEF goes without wires and fill. The saved
+# database keeps both.
+remove_fillers
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+write_def $build_dir/placement.def
+
 if {[llength $added] + [llength $removed] + [llength $changed] > 0} {
   error "the base layers changed, in $build_dir/reports/eco2_changes.rpt"
 }
