@@ -162,13 +162,16 @@ def main():
             pins_of[(instance, pin)] = name
 
     # FREE SPARES
-    # A spare is free while every input is on its own cluster's tie nets.
+    # A gate is free while every input is on its own cluster's tie nets, and a
+    # flop while its D input is. Tie cells are not counted.
     free = []
     for spare in spares:
-        if spare["kind"] not in ("inv", "nor2", "ao22", "buf"):
+        if spare["kind"] in ("tielo", "tiehi"):
             continue
         ties = {f"spare_{spare['cluster']}_low", f"spare_{spare['cluster']}_high"}
-        inputs = [name for (instance, pin), name in pins_of.items() if instance == spare["cell"]]
+        pins = {pin: name for (instance, pin), name in pins_of.items() if instance == spare["cell"]}
+        inputs = [pins.get("D")] if spare["kind"] == "flop" else [name for pin, name in pins.items()
+                                                                   if pin not in ("Y", "QN")]
         if inputs and all(name in ties for name in inputs):
             free.append(spare)
     if not free:
