@@ -277,6 +277,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r18_release_1_1`_
 
+   * - r19
+     - 306d9fb
+     - 5
+     - ECO of release 1.2 in metal only, trial sign-off without the function group
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r19_phase_reset_eco`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -294,3 +308,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r16_edge_flag_eco: r16_edge_flag_eco.rst
 .. _r17_edge_flag_signoff: r17_edge_flag_signoff.rst
 .. _r18_release_1_1: r18_release_1_1.rst
+.. _r19_phase_reset_eco: r19_phase_reset_eco.rst
