@@ -23,7 +23,7 @@ PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
 .PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks \
-	eco2-function eco2-early eco2-checks
+	eco2-function eco2-default-frame eco2-early eco2-checks
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -65,6 +65,17 @@ eco2-function: eco2-sources
 eco2-early: eco2-synth
 	signoff run $(SIGNOFF_ECO2_CONFIG) --early $(ECO2_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/eco2_early
 
+# The whole default frame, 135 x 135 tiles from the reset values, takes 33 s
+# of simulation, more than the sign-off bench allows for all its runs, so it
+# runs here on the release 1.2 RTL. The sign-off runs stop after tile (1, 1).
+ECO2_WHOLE_FRAME := +test=default_frame +whole_frame
+
+eco2-default-frame: eco2-sources
+	mkdir -p build/eco2/bench
+	echo '$(ECO2_WHOLE_FRAME)' > build/eco2/bench/whole_frame.txt
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=eco/fxe_eco2.json BENCH_BUILD=build/eco2/bench \
+	  BENCH_RUNS=build/eco2/bench/whole_frame.txt
+
 # LAYOUT THROUGH PLACEMENT
 place: $(PNR_BUILD)/5_place.odb
 
@@ -86,7 +97,7 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 # CONTINUOUS INTEGRATION
 # Every step runs, and the last line counts the steps that passed and failed.
 CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
-	eco2-model eco2-function eco2-early
+	eco2-model eco2-function eco2-default-frame eco2-early
 
 ci:
 	@passed=0; failed=0; \
@@ -157,6 +168,7 @@ eco2-checks: eco2-gds
 	  || { tail -5 $(ECO2_BUILD)/logs/floorplan_check.log; status=1; }; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_BUILD)/final.v EQUIV_DIR=$(ECO2_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_HINTS= || status=1; \
+	$(MAKE) --no-print-directory eco2-default-frame || status=1; \
 	exit $$status
 
 # README PICTURE

@@ -440,3 +440,263 @@ Other simulators and gaps
 * The runs at three and four lanes were not repeated with the ECO sources.
 * The ``edge_flag`` test was not run with the slow reader of run 3a or with
   the long stalls of run 3.
+
+Release 1.2: phase reset value
+------------------------------
+
+From release 1.2 the phase field of the configuration ring resets to 0
+instead of 128 (Sancerre-FXE interface specification, sections Fields and
+Resets). A frame that starts before the host has programmed the ring then
+leaves every pixel at its own position, found, with the edge flag clear. In
+the RTL only bit 7 of four registers changes its reset value:
+``u_ring.segment_q[7]`` and ``u_ring.shadow_q[7]`` on ``clk_ring``, and the
+core's pending set ``pending_q[7]`` and the dispatcher's active phase
+``phase_q[7]`` on ``clk_core``.
+
+The model and its cases change in ``eco/eco2_model.patch``, and the
+testbench in ``eco/eco2_bench.patch``. Make applies them after the release
+1.1 patches and ``eco/eco2_rtl.patch`` to the copy under ``build/eco2/src``
+(``make eco2-sources``), and the copy's generator writes the cases there. The
+bench reads them from ``build/eco2/src/tests/cases``. The run list is the
+``bench`` entry of ``eco/fxe_eco2.json``.
+
+Tests that rested on the old value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 bench fails every run on the twice-patched RTL at its first
+programming, since the bits shifted out after power-on no longer match
+(``ring_out_data bit 7 is 0, previous segment bit is 1``). Three places
+rested on the old value and now follow the new one:
+
+* The bench's ``DEFAULT_SEGMENT`` holds phase 0. Every run holds the bits
+  shifted out at its first programming to it, run 5 expects the tile after
+  its ring reset from it, and runs 4 and 4a refuse a case that uses it.
+* The model's ``Config`` defaults to phase 0, so ``RingNode`` resets to
+  ``0x6B2868601000``, and ``test_default_segment`` now expects that segment.
+* The workload case took its phase from that default. Its generator now
+  names phase 128, and its files stay the same byte for byte.
+
+Model tests and cases
+~~~~~~~~~~~~~~~~~~~~~
+
+The new model tests are worked by hand:
+
+* ``test_ring_node_resets_to_phase_0`` takes the first 47 bits out of a new
+  ring node, which are the reset values with bits 7 to 0 low.
+* ``test_reset_values_give_own_position`` works the corner pixels of the four
+  corner tiles of the 135 x 135-tile default frame, with their clamp ranges
+  and result words (``0x43784378`` for pixel (15, 15) of tile (134, 134)), in
+  a window whose motion reaches the 11-bit limits.
+* ``test_reset_values_on_frame_border`` requires ``x = 128 tx + 8 i`` and
+  ``y = 128 ty + 8 j`` with bits 15 and 31 clear for every pixel of the 536
+  tiles in the first and last tile row and column.
+* ``test_old_reset_phase_moved_pixels`` shows a pixel that phase 128 clamps
+  at the frame's top edge and flags, and that phase 0 leaves at (0, 0).
+* ``test_phase_192_scaling``, ``_uniform_motion`` and ``_three_trips`` work
+  the scaling and its half-up ties, a uniform window at phases 192, 64 and
+  128, and a pixel whose trips read three different samples at phase 192
+  (``w`` = 0, 192, 300, 228), which phase 64 leaves at 64.
+
+The generator writes two new cases, which the cases README of the copy
+describes:
+
+* ``default_frame`` holds tile rows 0, 1 and 134 of the frame that the reset
+  values give (6,816 tile beats and 25,920 result beats), over motion that
+  spans the 11-bit range. The generator stops unless every result is the
+  pixel's own position and, on every eighth tile, phase 128 and phase 1 each
+  move more than half of the results. They move 13,056 and 12,912 of 13,056.
+* ``phase_192`` has three frames at phase 192: smooth motion, random motion
+  with clamps, and blocks with fills. Its ``phase.hex`` marks the results
+  that phase 64, 128 or 0 would change, 3,183, 2,455 and 3,583 of 3,584.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+Four directed tests follow the main tests of runs 4, 5 and 6. Each can also
+run alone, with the reset case or, for ``phase_192``, its own case.
+
+=== ================== ============================================ ============================================
+run test               drives                                       checks
+=== ================== ============================================ ============================================
+4   ``reset_defaults`` one-tile frames made of frame 0's first      the frames after the ring resets bit-exact
+                       tile, in four steps. Steps 0 and 2 program a with the bench model for the reset values,
+                       segment of phase 192 after one of phase 77   and those after the core resets for the
+                       (two and three updates), reset the ring      programmed segment
+                       alone and run a frame. Step 2 also sends an
+                       update pulse alone after the ring reset.
+                       Steps 1 and 3 program the segment again,
+                       reset the core alone for 40 cycles and run a
+                       frame.
+5   ``reset_segment``  the complement of the reset values shifted   the 47 bits shifted out equal the reset
+                       in and updated, a ring reset alone, then     values, bit 0 first, with bits 7 to 0 low
+                       frame 0's segment shifted in
+5   ``default_frame``  a ring reset alone and a 40-cycle core reset every result beat bit-exact with the model's
+                       alone, with nothing programmed after them,   results in the case and with the phase-0
+                       then tile row 0 and the first two tiles of   rule (each result at its pixel's own
+                       row 1 of case default_frame. The frame is    position, found, bit 15 clear)
+                       left cut off.
+6   ``phase_192``      the three frames of case phase_192 with the  every result beat bit-exact with the model's
+                       back-pressure and reader gaps of run 2       results
+=== ================== ============================================ ============================================
+
+The whole reset-value frame is 18,225 tiles. Alone it took 3,712,820 core
+cycles, 32.9 s in Verilator and 44.9 s in the four-state simulator, against
+40 s for all twelve runs together. The sign-off runs therefore send 137
+tiles: the first tile row, which holds the first column's tile (0, 0) and the
+last column's tile (134, 0), and tiles (0, 1) and (1, 1), so that a full
+reload and a step refill follow the end of a tile row. All 35,072 results
+are bit-exact with the model and with the rule, in all five lanes.
+
+With ``+whole_frame`` the test sends all 135 rows and checks all 1,166,400
+result beats, and the watchdog's limit becomes 8 ms. Rows 2 to 133 are the
+beats of row 1 sent again, so their results are held to the phase-0 rule
+alone, while rows 0, 1 and 134 are also held to the model's results. It runs
+apart from the sign-off's bench, as ``make eco2-default-frame``, which CI and
+the project's checks of ``make signoff`` both run (31 s of simulation in
+Verilator). It passed in Verilator and in the four-state simulator, with 4,665,600
+results against the rule, 103,680 of them against the model, and 34,560 in
+each of the first and last tile row and column.
+
+Covers
+~~~~~~
+
+Each test prints its covers at the end and fails when one is zero. The counts
+are those of the function run below (``build/signoff/eco2_function/bench``).
+
+============================================ ============================================ ===== ============
+cover                                        counts                                       run   count
+============================================ ============================================ ===== ============
+``reset_defaults_ring``                      results of the frame after the ring reset of 4     256
+                                             step 0 that phase 128 would change
+``reset_defaults_update``                    the same in step 2, after the update pulse   4     256
+``reset_defaults_core``                      results of the frames after the core resets  4     512
+                                             that the reset values would change
+``reset_segment_bits``                       bits out at their reset value after the ring 5     47
+                                             reset, each the complement before it
+``default_frame_results``                    results of the reset-value frame             5     35,072
+``default_frame_model_results``              of those, results also held to the model     5     35,072
+``default_frame_first_row``                  results in tile row 0                        5     34,560
+``default_frame_first_column``,              results in tile columns 0 and 134            5     512, 256
+``default_frame_last_column``
+``default_frame_last_row``                   results in tile row 134, printed with              (34,560)
+                                             ``+whole_frame`` only
+``default_frame_lane_0`` to ``_4``           results of each lane (pixel ``n mod 5``)     5     7,124, then
+                                                                                                6,987 each
+``phase_192_results``                        results of the phase-192 frames              6     3,584
+``phase_192_not_64``, ``_not_128``,          of those, results that the other phase would 6     3,183,
+``_not_0``                                   change                                             2,455, 3,583
+``phase_192_not_64_lane_0`` to ``_4``        results that phase 64 would change, by lane  6     644, 634,
+                                                                                                631, 636,
+                                                                                                638
+============================================ ============================================ ===== ============
+
+Results
+~~~~~~~
+
+We ran the function checks of the release 1.2 level on the twice-patched
+copy::
+
+    make eco2-sources
+    signoff run signoff/fxe_eco2.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/eco2_function
+
+================= ======================= ====================================================
+check             bar                     result
+================= ======================= ====================================================
+lock, design      twelve runs at most     pass, twelve runs
+bench             twelve runs, 40 s       all pass, 2.8 s of simulation (sign-off's figure)
+coverage          90% lines and branches  99.4% of lines (643 of 647), 99.3% of branches
+                                          (291 of 293)
+mutants           26 of 30                30 of 30
+control mutants   14 of 20                18 of 20, one more proved equivalent and replaced
+================= ======================= ====================================================
+
+The lines and branches not reached are those of release 1.1 (dispatcher
+lines 606 to 607 and 627 to 628). The draw is that of release 1.1, with the
+same two survivors (section Mutants), and it placed no mutant on the phase's
+reset value. Eight mutants that the release 1.1 run caught in run 5 now end
+as hung in run 9 (fill). The release 1.1 bench also hangs in run 9 on the
+first of them (mutant 0), and a hang counts as caught.
+
+``make eco2-model`` passes (83 model tests, then the cases against their
+generator). In Verilator the twelve runs take 4.9 s one after another
+(``make bench`` with ``BENCH_DESIGN=eco/fxe_eco2.json``), and 10.8 s in the
+four-state simulator, where the four new tests also pass alone with
+``+xcheck``.
+
+The function run took 5 min 10 s of wall time with four jobs, beside one
+four-state simulation. The same checks of release 1.1 (``signoff/fxe_eco1.toml``,
+into ``build/signoff/eco2_compare_eco1``) took 5 min 5 s beside two builds of
+the bench. Most of the time goes to compiling the bench for each check, not
+to simulation. A first version of the new tests, which called the ring and
+frame tasks from several places, grew the C++ that sign-off generates for the
+bench from 9.4 MB (release 1.1) to 13.8 MB, and its function run took 7 min
+11 s on an idle machine (``build/signoff/eco2_function_quiet``). The tests
+now call those tasks from one place each, and the bench model computes a
+tile with one call of its pixel function, which gives 10.3 MB.
+
+Hand mutations
+~~~~~~~~~~~~~~
+
+The draw placed no mutant on the changed constant, so we applied mutations of
+the change by hand to copies of the twice-patched RTL made under
+``build/eco2_hand`` only. Each copy was built in Verilator and ran the twelve
+runs and five tests alone: ``reset_segment``, ``reset_defaults``,
+``default_frame``, ``phase_192`` and ``ring_reset``. A register that keeps
+the old value resets with bit 7 set.
+
+======================================== ==================================== ====================================
+mutation                                 runs that fail                       tests alone that fail
+======================================== ==================================== ====================================
+none                                     none                                 none
+``segment_q[7]`` keeps 128               all twelve, at the first programming all but ``default_frame``
+                                         after power-on
+``shadow_q[7]`` keeps 128                4 (in ``reset_defaults``) and 5 (in  ``reset_defaults``,
+                                         ``ring_reset``)                      ``default_frame``, ``ring_reset``
+``pending_q[7]`` keeps 128               none                                 none
+``phase_q[7]`` keeps 128                 none                                 none
+``segment_q`` and ``shadow_q``           all twelve                           all five
+``segment_q`` with ``pending_q`` or      all twelve                           all but ``default_frame``
+``phase_q``
+``shadow_q`` with ``pending_q`` or       4 and 5                              ``reset_defaults``,
+``phase_q``                                                                   ``default_frame``, ``ring_reset``
+``pending_q`` and ``phase_q``            none                                 none
+``PHASE_DEFAULT`` of 128 (release 1.1),  all twelve                           all five
+64, 1 or 192
+``shadow_q[7]`` reads 0 out of reset     all but 5, whose frames run at       ``reset_defaults``, ``phase_192``
+(the AO22 fault of finding P3)           phases 96 and 0
+======================================== ==================================== ====================================
+
+A wrong segment bit is caught by the bits shifted out at the first
+programming of every run, after the power-on reset, before any frame runs.
+``default_frame`` alone passes with it, since a frame reads the segment only
+through an update. A wrong shadow bit is caught by every frame that runs
+from the reset values.
+
+The reset values of ``pending_q[7]`` and ``phase_q[7]`` are not seen at the
+ports, so both mutations and their pair pass every run. After a core reset
+the ring's answer overwrites the pending set before ``tile_tready`` rises
+(Sancerre-FXE interface specification, section Resets), and the active set
+takes the pending set at every frame start, before the first group is
+inserted and before the lanes copy the phase. They stay listed here as
+misses of the testbench. Only the equivalence of the release 1.2 netlists
+with the twice-patched RTL, which compares each register's next-state
+function with its reset, holds them. The routed ECO netlist passes sign-off's
+``equiv`` and ``rtl`` checks and the project's equivalence job (runs r19 and
+r20).
+
+Gaps
+~~~~
+
+* The last tile row of the reset-value frame runs only in
+  ``make eco2-default-frame``, not in the sign-off's bench, whose runs stop
+  after tile (1, 1). In the whole frame rows 2 to 133 are held to the
+  phase-0 rule alone.
+* The reset values of ``pending_q[7]`` and ``phase_q[7]`` (see above).
+* The ring resets of the new tests come between frames. Run 5 also resets the
+  ring in the middle of a frame, but no test resets it in the middle of a
+  segment being shifted.
+* The runs at three and four lanes were not repeated with the release 1.2
+  sources.
+* Gate-level runs, among them ``phase_192`` on the routed ECO netlist (finding
+  P3), are left to sign-off and were not run here.
