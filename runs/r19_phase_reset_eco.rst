@@ -62,8 +62,9 @@ Nearest first over all four registers puts the ring registers on cluster 15
 and the core registers on cluster 16, 26 to 28 um away. The core registers
 have 446 and 580 ps of setup slack, so the longer wires cost nothing that
 matters. ``net916`` and ``net918`` reach M7 and were not candidates. The
-first patch stage stopped with ODB-0370 on ``spare_16_ao22``: the spares are
-dont_touch. The stage now takes the mark off for the move and puts it back.
+first patch stage stopped at ``spare_16_ao22``, whose pins the database
+would not disconnect, because the spares are dont_touch. The stage now takes
+the mark off for the move and puts it back.
 
 Route of the rewired nets
 -------------------------
@@ -143,8 +144,8 @@ Project checks
   55.36% with all nine chains and 8,860 scan registers.
 * The equivalence of the routed netlist with the twice-patched RTL, with the
   synthesis stages of release 1.2 as pairing hints, ended undecided after
-  530 s (``INCONCLUSIVE (exit 2): no-proof``). Those stages name the four
-  registers ``$_SDFFE_PP0P_``, and the layout keeps their release 1.1 names.
-  Without hints the proof passed in 39 s (``EQUIVALENT (exit 0)``). The same
-  job on release 1.1, with its own hints, passed in 15 s. The release 1.2
-  job now runs without hints.
+  530 s (exit 2, which fails). Those stages name the four registers
+  ``$_SDFFE_PP0P_``, and the layout keeps their release 1.1 names. Without
+  hints the proof passed in 39 s (exit 0). The same job on release 1.1, with
+  its own hints, passed in 15 s. The release 1.2 job now runs without hints
+  (``tools/README.rst``, Equivalence).
