@@ -315,3 +315,70 @@ requirements and the routed design.
        rerouted.
      - Sign-off goals of ``fxe_eco1``: 0 moved, 0 resized, 219 of 300
        added, 5 of 20 removed, 249 of 500 nets rerouted (run r17).
+
+Release 1.2
+-----------
+
+The phase reset value of release 1.2 goes in as a metal-only ECO on the
+spare cells of release 1.1. The plan of that change was reviewed in one
+round against the requirements and the routed release 1.1 design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The synthesized register names carry the reset value:
+       ``u_ring.segment_q[7]$_SDFFE_PP1P_`` becomes ``...$_SDFFE_PP0P_``
+       with reset 0. The comparison of release 1.1 pairs registers by full
+       name, so it finds four registers added and four lost and stops, and
+       the signatures of the registers that read them change too.
+     - major
+     - Registers are paired by their RTL name, and the four keep their
+       release 1.1 names in the layout. Release 1.2 has a comparison of its
+       own, so that of release 1.1 stays as it is.
+     - The comparison report of release 1.2: 8,839 registers paired, four
+       changed, none added or lost (runs r19, r20). Release 1.1 still
+       rebuilds with the ``final.def`` digest of run r17.
+   * - P2
+     - The four registers stand within 5 um of each other near (62 to 67,
+       60 to 62) um, and only spare cluster 15 is within 12 um. The
+       active-low core reset at ``phase_q[7]`` is ``net918``, which runs on
+       M6 with an M7 jog. Tapping it strips and reroutes the net on M1 to
+       M5, so its M6 and M7 shapes and vias change and the ``[frozen]``
+       check from V5 up fails.
+     - major
+     - Only nets whose release 1.1 wires lie on M1 to M5 are tapped (here
+       ``net917``, the unbuffered source). The stage reports each tapped
+       net's top layer and stops on one that reaches M6.
+     - Patch and spare plan reports with each rewired net and its top
+       layer, and the ``[frozen]`` check of ``fxe_eco2`` with no exception
+       (runs r19, r20).
+   * - P3
+     - An AO22 is positive in every input. Wired to the old D net, the
+       register's reset and a tie, it gives ``old_D & rst`` or ``old_D``,
+       never ``old_D & !rst``. ``shadow_q[7]`` wired so with the ring reset
+       reads 0 whenever the ring is out of reset, and a programmed phase of
+       192 runs as 64.
+     - minor
+     - An AO22 takes the active-low reset, with B1 and B2 on the low tie.
+       The inverter and NOR2 take the active-high reset.
+     - Equivalence of the routed netlist with the twice-patched RTL (runs
+       r19, r20). A testbench case that programs phase 192 and checks the
+       results against the model.
+   * - P4
+     - Marking the used spares in ``eco/spare_cells.tsv`` breaks the
+       ``[[rebuilt]]`` item of release 1.1, which holds that list to what its
+       spare stage writes, so ``fxe_eco1`` fails in every ``make signoff``
+       and no run passes at all three levels.
+     - minor
+     - Release 1.2 writes its own spare list, ``eco/eco2_spare_cells.tsv``,
+       held to its build by ``signoff/fxe_eco2.toml``. The list of release
+       1.1 is left as it is.
+     - SIGNOFF PASS of ``fxe_eco1`` and ``fxe_eco2`` in one
+       ``make signoff`` (run r20).

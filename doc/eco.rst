@@ -368,3 +368,159 @@ hold buffers, against 3 for the functional change alone, and every spare SI
 then had at least 15 ps of hold slack on placement estimates. The router wired
 the 167 changed nets with no violation or antenna fault, and the scan trace
 and shift simulation pass on the final netlist.
+
+Release 1.2: phase reset value
+------------------------------
+
+Release 1.2 changes the reset value of the phase field from 128 to 0 as a
+metal-only ECO on the routed release 1.1 database. The frozen sources of
+releases 1.0 and 1.1 stay as they are, so make rebuilds both databases
+exactly, and the ECO reads ``build/eco1/pnr/final.odb``. The RTL, model and
+testbench changes are the patches ``eco/eco2_rtl.patch``,
+``eco/eco2_model.patch`` and ``eco/eco2_bench.patch``, which make applies
+after the three of release 1.1 to a copy in ``build/eco2/src``
+(``make eco2-sources``). The copy is synthesized with the frozen script
+(``build/eco2/synth/fxe.v``). The level has the design file
+``eco/fxe_eco2.json`` and the sign-off configuration
+``signoff/fxe_eco2.toml``. ``make eco2-gds`` runs the stages below in
+``build/eco2/pnr`` in under a minute on eight threads, the GDS included.
+
+.. figure:: images/fxe_eco2_change.png
+
+   The change: the four patched registers in red, the spares that serve
+   them in blue, and the wires of the 16 rewired nets by layer. Cluster 16
+   is at the top, cluster 15 at the bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Saves
+   * - netlist comparison
+     - ``flow/eco2/compare_netlists.py``
+     - ``functions.json``, ``reports/compare.rpt``
+   * - spare rewiring
+     - ``flow/eco2/patch.tcl``, ``flow/eco2/plan_spares.py``
+     - ``p1_patch``, ``spare_patch.tcl``, ``spare_cells.tsv``,
+       ``reports/spare_plan.rpt``, ``reports/p1_patch.rpt``
+   * - route on M2 to M5
+     - ``flow/eco2/route.tcl``
+     - ``p2_route``
+   * - final checks and timing
+     - ``flow/eco2/finish.tcl``
+     - ``final``, ``placement.def``, ``reports/eco2_changes.rpt``
+
+Netlist comparison
+~~~~~~~~~~~~~~~~~~
+
+The comparison of release 1.1 pairs registers by their full name, but
+synthesis appends a suffix that carries the reset value
+(``$_SDFFE_PP1P_`` becomes ``$_SDFFE_PP0P_``), so that script would find
+four registers added and four lost. Release 1.2 has its own comparison,
+which pairs registers by their RTL name, the instance name without that
+suffix. It reads the signature code of the release 1.1 script and leaves
+that script and its result as they are. The spare flops are set aside.
+
+For a register whose next state changed, the new next state must lie inside
+the old one, and the term that it drops, ``R = old_D & !new_D``, must be
+carried by a routed net, so that ``new_D = old_D & !R``. Every routed net
+with the signature of ``R`` or of its complement is listed, and the stage
+stops otherwise. The comparison of the release 1.1 layout with the release
+1.2 netlist finds 8,839 registers paired, none added or lost and four
+changed, as the plan expects:
+
+=========================== ========== =============================== ========================
+register                    clock      R, active high                  R, active low
+=========================== ========== =============================== ========================
+``u_ring.segment_q[7]``     clk_ring   ``_08715_``, ``net82``          ``_24479_``
+``u_ring.shadow_q[7]``      clk_ring   ``_08715_``, ``net82``          ``_24479_``
+``u_ring.pending_q[7]``     clk_core   ``_19335_``, ``net916``         ``_11403_``, ``net917``, ``net918``
+``u_dispatcher.phase_q[7]`` clk_core   ``_19335_``, ``net916``         ``_11403_``, ``net917``, ``net918``
+=========================== ========== =============================== ========================
+
+``R`` is the synchronized ring reset for the two ring registers and the
+core's stretched reset for the other two. Equal signatures are not a proof.
+The equivalence of the routed ECO netlist with the twice-patched RTL is
+what proves the patch.
+
+Spare rewiring
+~~~~~~~~~~~~~~
+
+The planner maps each patch onto free spares of release 1.1, that is spares
+whose inputs are all on their cluster's tie nets. There are two ways to
+build ``old_D & !R``: a spare inverter on ``old_D`` and a spare NOR2 with the
+active-high ``R``, or a spare AO22 with ``old_D`` and the active-low ``R`` on
+A1 and A2, B1 and B2 staying on the low tie. An AO22 is positive in every
+input, so it never takes the active-high reset. The planner takes pairs of a
+register and a way nearest first over all four registers, the cost of a way
+being the distance from the register to its farthest spare, and an AO22
+first on a tie. The reach is 40 um (Manhattan, between cell origins), and a
+register with no free spare of a kind that it needs within reach stops the
+stage with its name.
+
+A net whose pins change loses its wires and is routed again. The planner
+therefore taps only nets whose release 1.1 wires lie on M1 to M5, and of
+those the one with a pin nearest to the spare. ``net916`` and ``net918``
+run on M6 and M7 and are never taken. The patch stage reads each rewired
+net's wires from the database again and stops on one above M5.
+
+The stage moves pins only. The spares are dont_touch, so the mark is taken
+off for the move and put back after it. No cell is added, removed, moved,
+resized or turned, and fill stays. The rewired nets lose their wires and get
+global routes on M2 to M5. The stage writes the release 1.2 spare list,
+which marks each used spare with the register that it serves, to its build
+folder, and ``eco/eco2_spare_cells.tsv`` holds the same list. The list of
+release 1.1 stays as that release wrote it.
+
+Route
+~~~~~
+
+The rewired nets are held to M2 to M5 by the router's own layer setting
+(tools/, ``hook_net_layers``), with M1 for pin access, and routed in detail
+with the design's top layer. The guides alone did not keep them there, and
+with M5 as the router's top layer every net with wire above M5 would be
+routed again (run r19). The stage fails on any router or antenna violation,
+on a net left without wires and on a rewired net with wire above M5. The
+finish stage checks placement, supplies and constraints, compares every
+cell's master, place and orientation with release 1.1, fill included, and
+stops on any difference. It times the four registers with extracted wires
+before and after the change and stops below 20 ps of setup or 5 ps of hold.
+It writes a copy of its DEF without wires and fill for the floorplan check.
+
+Sign-off
+~~~~~~~~
+
+``signoff/fxe_eco2.toml`` includes the locked limits of the level, which
+are those of ``fxe``. Its ``[frozen]`` table compares the ECO layout with the
+release 1.1 ``final.def`` and keeps the base layers (every cell, fill
+included, with its master, place and orientation), pins, pin order, outline
+and clock tree, and the wires and vias on V5, M6, V6, M7, V7, M8, V8 and M9,
+with no exception. Its goals were set from the plan before the first ECO
+run: no cell added, removed, moved or resized, and at most 100 nets
+rerouted. The committed spare list of release 1.2 is held to the built one
+by ``[[rebuilt]]``. Equivalence and the RTL check compare with the
+twice-patched RTL and its netlist.
+
+Results
+~~~~~~~
+
+Run r20 gave SIGNOFF PASS on ``fxe_eco2`` with its ``[frozen]`` table and
+goals: 0 changes in each of the 13 frozen items, no cell added, removed,
+moved or resized, and 16 nets rerouted against the cap of 100.
+
+=========================== ===================== ======= ===================
+register                    spares                cluster tap net (top metal)
+=========================== ===================== ======= ===================
+``u_ring.segment_q[7]``     AO22                  15      ``_24479_`` (M5)
+``u_ring.shadow_q[7]``      INV, NOR2             15      ``net82`` (M4)
+``u_ring.pending_q[7]``     INV, NOR2             16      ``_19335_`` (M3)
+``u_dispatcher.phase_q[7]`` AO22                  16      ``net917`` (M4)
+=========================== ===================== ======= ===================
+
+The spare gates and their wires take 50 to 125 ps of setup slack at the four
+registers, which had 446 ps and more, and add as much hold margin (run r19).
+The path from ``shadow_q[7]`` to ``pending_q[7]``, the ring-to-core crossing
+with its 1 ns maximum delay, is now the worst setup path of the shift mode
+(+804.6 ps at SS). Every other worst path is that of release 1.1, and setup
+and hold stay at +29.7 and +7.2 ps.

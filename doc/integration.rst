@@ -3,12 +3,37 @@ Integration
 
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
 138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz.
-Release 1.1 is the current hand-off. Its views are built from the ECO layout
-(``build/eco1/pnr``), which is the routed release 1.0 database with the edge
-flag and a spare-cell field added. Figures below that name run r13, r14 or
-r15 belong to the release 1.0 layout (commit ``85b797d``), and those that
-name run r17 or r18 to the release 1.1 layout. ``make views
-VIEWS_LAYOUT=build/pnr`` still builds the views of release 1.0.
+Release 1.2 is the current hand-off. Its views are built from the layout of
+its metal-only ECO (``build/eco2/pnr``), which is the routed release 1.1
+database with four spare cells rewired. Release 1.1 (``build/eco1/pnr``) is
+the routed release 1.0 database with the edge flag and a spare-cell field
+added. Figures below that name run r13, r14 or r15 belong to the release 1.0
+layout (commit ``85b797d``), those that name run r17 or r18 to the release
+1.1 layout (commit ``bbabbfb``), and those that name run r20 or r21 to the
+release 1.2 layout. ``make views VIEWS_LAYOUT=build/eco1/pnr`` and ``make
+views VIEWS_LAYOUT=build/pnr`` still build the views of releases 1.1 and 1.0.
+
+Release 1.2 at the ports
+------------------------
+
+Nothing changes at the pins. The ports, pin shapes, outline, abstract,
+supply pins, scan chains and every cell of release 1.1 stay as they are,
+which the ``[frozen]`` table of the level holds (base layers, pins, pin
+order, outline, clock tree, and the masks from V5 up). Only the reset value
+of the phase field changes, from 128 to 0 (interface specification, section
+Fields):
+
+* A frame that starts before the host has programmed the ring runs at phase
+  0. Each result is then the output pixel's own position, found, not
+  disoccluded and with the edge flag clear, so the frame is shown
+  unextrapolated instead of warped by half a frame of default motion.
+* The segment shifted out of ``ring_out_data`` after a ring reset has bit 7
+  low. A host that reads the segment back to check the ring must expect the
+  new default.
+* A programmed ring behaves exactly as in release 1.1, and a core reset
+  still brings back the programmed values.
+* The four changed registers take one or two spare gates in front of their
+  D inputs. None of them is a port register, so no port arc changes.
 
 Release 1.1 at the ports
 ------------------------
@@ -206,7 +231,8 @@ Resets, gives the cycle counts. In short:
   its outputs carry on.
 * A ring reset alone (``rst_ring_n``) drops the ring outputs from the third
   ``clk_ring`` edge and returns the ring node to its defaults, which take
-  effect at the next frame start. The tile and result streams carry on.
+  effect at the next frame start. From release 1.2 the default phase is 0,
+  so that frame is unextrapolated. The tile and result streams carry on.
 
 The top may assert either reset at any time, asynchronously to both clocks.
 

@@ -291,6 +291,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r19_phase_reset_eco`_
 
+   * - r20
+     - 16241c5
+     - 5
+     - three levels, whole sign-off and project checks, release 1.2 figures recorded
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r20_phase_reset_signoff`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -309,3 +323,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r17_edge_flag_signoff: r17_edge_flag_signoff.rst
 .. _r18_release_1_1: r18_release_1_1.rst
 .. _r19_phase_reset_eco: r19_phase_reset_eco.rst
+.. _r20_phase_reset_signoff: r20_phase_reset_signoff.rst

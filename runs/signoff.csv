@@ -31,3 +31,19 @@ fxe_eco1,setup_slack_ns,0.029673
 fxe_eco1,synth_cells,32092
 fxe_eco1,timed_endpoints,37282
 fxe_eco1,wire_length_um,316063
+fxe_eco2,bench_cycles,111789
+fxe_eco2,bench_peak_pixels_per_cycle,1.6667
+fxe_eco2,bench_sustained_pixels_per_cycle,1.2567
+fxe_eco2,cell_area_um2,6285.93
+fxe_eco2,core_area_um2,24202.5
+fxe_eco2,die_area_um2,25580
+fxe_eco2,excepted_endpoints,204
+fxe_eco2,exceptions,14
+fxe_eco2,hold_slack_ns,0.007163
+fxe_eco2,max_delays_ns,1
+fxe_eco2,period_ns,1
+fxe_eco2,power_mw,74.659
+fxe_eco2,setup_slack_ns,0.029673
+fxe_eco2,synth_cells,32079
+fxe_eco2,timed_endpoints,37282
+fxe_eco2,wire_length_um,316268

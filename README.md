@@ -7,7 +7,9 @@ on it, flags disoccluded pixels and fills them from the farthest sample, and
 streams source coordinates to the color warp unit. It is one flat ASAP7 block,
 `fxe`, clocked at 1.0 GHz, with five search lanes and ten `fakeram_256x64`
 SRAMs. From release 1.1, bit 15 of each result is the edge flag, set when the
-clamp range and not the search gave the position.
+clamp range and not the search gave the position. From release 1.2 the phase
+field of the configuration ring resets to 0, so a frame run before the host
+programs the ring is shown unextrapolated.
 
 ![fxe, routed](doc/images/fxe_routed.png)
 
@@ -18,43 +20,50 @@ Release 1.0 gave **SIGNOFF PASS** inside the frozen outline with the release
 bars (run r15), and release 1.1 did too (run r18). Release 1.1 is an ECO on
 that routed database: five new flops, 19 gates, 27 delay buffers and a field
 of 168 spare cells, with no release 1.0 cell moved (picture in
-`doc/eco.rst`). Both levels, `fxe` (1.0) and `fxe_eco1` (1.1), give
-**SIGNOFF PASS** in one `make signoff`, and the project's own checks, the
-equivalence of each routed netlist with its RTL and the timing models' check
-against flat timing pass on the same layouts.
+`doc/eco.rst`). Release 1.2 is a metal-only ECO on the routed release 1.1
+database: six spare cells of that field rewired on M1 to M5, no cell added,
+removed, moved or resized, 16 nets rerouted. The three levels, `fxe` (1.0),
+`fxe_eco1` (1.1) and `fxe_eco2` (1.2), give **SIGNOFF PASS** in one `make
+signoff`, and the project's own checks, the equivalence of each routed
+netlist with its RTL and the timing models' check against flat timing pass
+on the same layouts.
 
 ## Targets
 
-Release 1.0 figures come from the release run r15 on commit `85b797d`, and
+Release 1.0 figures come from the release run r15 on commit `85b797d`,
 release 1.1 figures from the whole run r17 on commit `2fc2a15`, which the
-release run r18 on commit `bbabbfb` repeated exactly (both recorded in
+release run r18 on commit `bbabbfb` repeated exactly, and release 1.2 figures
+from the whole run r20 on commit `16241c5` (all recorded in
 `runs/signoff.csv`), the project's checks on those layouts, and the
 testbench.
 
-| target | limit | release 1.0 (r15) | release 1.1 (r17) |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps |
-| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
-| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps |
-| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 |
-| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check |
-| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 |
-| SLVT share | <= 35% of cells | 6.5% | 6.5% |
-| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) |
-| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 |
-| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% |
-| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) |
-| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) |
-| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 |
-| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL |
-| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 |
-| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 |
-| ECO: nets rerouted | at most 500 | | 249 |
+| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 |
+| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells |
+| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL |
+| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | |
+| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | |
+| ECO: nets rerouted | at most 500 | | 249 | |
+| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 |
+| ECO 1.2: nets rerouted | at most 100 | | | 16 |
+| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check |
 
 The power figure is an estimate, and it counts the SRAMs twice. Of the
 74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
@@ -64,10 +73,11 @@ sign-off configuration adds to every SRAM instance. The logic draws 16.4 mW:
 4.4 mW in the clock network, 9.0 mW in sequential cells and 3.0 mW in
 combinational cells. The IR drop check loads each SRAM with the same 5.8 mW,
 so the drop figures overstate the SRAMs' share as well. Release 1.1 adds
-0.05 mW of logic.
+0.05 mW of logic, and release 1.2 nothing that shows at 0.01 mW.
 
-The ECO targets are the goals of `signoff/fxe_eco1.toml`, set from the plan
-of the change before its first whole run (`doc/eco.rst`, Sign-off).
+The ECO targets are the goals of `signoff/fxe_eco1.toml` and
+`signoff/fxe_eco2.toml`, each set from the plan of its change before its
+first ECO run (`doc/eco.rst`, Sign-off).
 
 ## What is closed and what is open
 
@@ -80,7 +90,8 @@ Closed:
   then on an RTL change needs a reason from a report, a review or a failing
   test. The one change since, two constructs that left an x in the
   equivalence reference, is recorded in run r10. The edge flag of release
-  1.1 reaches the RTL only as a patch (`eco/rtl.patch`).
+  1.1 and the phase reset value of release 1.2 reach the RTL only as patches
+  (`eco/rtl.patch`, `eco/eco2_rtl.patch`).
 - Outline frozen at 56% of the routed design: core 180.36 x 134.19 um, die
   184.68 x 138.51 um, held by the locked die-area goal.
 - Self-checking testbench of twelve runs with sixteen tests, the throughput
@@ -122,15 +133,59 @@ Closed:
     (within 3.5 ps, r17); what changed at the ports is in the integration
     notes.
   - E1 to E5 of the review of the change in `doc/design_review.rst`.
+- Release 1.2, the phase reset value 0 as a metal-only ECO on the spare
+  cells of release 1.1:
+  - Interface specification and specification with the new reset value and
+    what a host sees after each reset; the model, its hand-worked tests, the
+    cases and the testbench as patches in `eco/` applied after release
+    1.1's. Four directed tests with covers: the reset-value frame after a
+    ring reset and a core reset with nothing programmed, the segment shifted
+    out after a ring reset bit by bit, the reset cases with the new default,
+    and a programmed phase of 192 against the model (`doc/verification.rst`).
+  - The ECO stages (`flow/eco2/`, `doc/eco.rst`): a comparison that pairs
+    registers by RTL name and finds the four changed registers and none
+    added or lost, each patch derived as old D and not an existing reset
+    net, mapped onto free spares nearest first, taps only on nets whose
+    wires lie on M1 to M5, the 16 rewired nets routed on M2 to M5. No cell is
+    added, removed, moved or resized, fill included.
+  - Releases 1.0 and 1.1 rebuild with the `final.def` digests of runs r15
+    and r17, and `fxe`, `fxe_eco1` and `fxe_eco2` give SIGNOFF PASS in one
+    run with the project's checks and the routed equivalences (r20).
+  - Release 1.2's own spare list (`eco/eco2_spare_cells.tsv`), each used
+    spare marked with its register, held by `[[rebuilt]]`. Free spares left:
+
+    | kind | free | band | channels | gap | lane regions |
+    |---|---|---|---|---|---|
+    | AO22 | 19 | 7 | 5 | 2 | 5 |
+    | INV | 19 | 7 | 5 | 2 | 5 |
+    | NOR2 | 19 | 7 | 5 | 2 | 5 |
+    | NAND2 | 21 | 9 | 5 | 2 | 5 |
+    | BUF | 21 | 9 | 5 | 2 | 5 |
+    | flop | 21 | 9 | 5 | 2 | 5 |
+
+    Clusters 15 and 16 in the band, next to the configuration registers,
+    each keep their flop, NAND2 and BUF.
+  - P1 to P4 of the review of the change in `doc/design_review.rst`.
 
 Open:
 
 - No timing model covers the shift mode, which the top times flat.
-- Mutants: two survivors of the ECO level's draw, and three of release 1.0's,
-  change no output at the ports (`doc/verification.rst`). The draw of the ECO
-  level put one mutant on the new lines (caught), and two other draws put
-  none there, so the edge-flag logic rests on 66 mutations applied by hand,
-  all caught by the `edge_flag` test, rather than on the sign-off's draw.
+- Release 1.2: the reset values of `pending_q[7]` and `phase_q[7]` cannot be
+  seen at the ports (the ring's answer overwrites the pending set before
+  `tile_tready` rises, and each frame start reloads the active phase), so
+  the testbench passes with either left at 128. Only the equivalence checks
+  hold them. The sign-off's bench runs stop the reset-value frame after tile
+  (1, 1); the whole 135 x 135-tile frame, with its last tile row, runs in
+  `make eco2-default-frame` (CI and `make signoff`), where rows 2 to 133 are
+  held to the phase-0 rule rather than to the model. No test resets the ring
+  in the middle of shifting a segment.
+- Mutants: two survivors of each ECO level's draw, and three of release
+  1.0's, change no output at the ports (`doc/verification.rst`). The draw of
+  the release 1.1 level put one mutant on the new lines (caught), and two
+  other draws put none there, so the edge-flag logic rests on 66 mutations
+  applied by hand, all caught by the `edge_flag` test, rather than on the
+  sign-off's draw. The draw of release 1.2 put no mutant on the changed
+  reset value, which rests on mutations applied by hand.
 - The five `w_edge_q` sites stand 0.9 to 4.1 um from their column's next
   slot, because the routed rows at the end of each W column are full and no
   1.0 cell may move (run r16). Each flop stands on its site.
@@ -190,21 +245,26 @@ through detailed placement (failing on an unconstrained endpoint, an
 unconnected supply or an illegal placement), the equivalence check of the
 placed netlist against the RTL, the early sign-off on the placed design (which
 fails on a constraint that matches nothing) and the floorplan and slice
-checks. For release 1.1 it then applies the patches, runs the patched model's
-tests, the ECO level's source groups and its early sign-off on its
-synthesized netlist. From a clean clone with an empty home folder, `.ci/run`
-took 9 minutes (eight jobs), and `make ci` on four jobs 14 minutes.
+checks. For release 1.1 and then release 1.2 it applies the patches, runs
+the patched model's tests, the ECO level's source groups and its early
+sign-off on its synthesized netlist, and for release 1.2 also the whole
+reset-value frame on the RTL (`make eco2-default-frame`). From a clean clone
+of commit `16241c5` with an empty home folder, `.ci/run` took 14 min 39 s
+(eight jobs), beside a whole sign-off run on the same machine.
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
-the GDS of both levels, runs the whole sign-off of `fxe` and of `fxe_eco1`,
-and after each the project's own checks and the equivalence of its routed
-netlist (28 minutes on eight cores in run r17, where the layouts were built).
-`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
-`SIGNOFF_ECO_FLAGS=--release` holds the ECO level to the release bars.
+the GDS of the three levels, runs the whole sign-off of `fxe`, `fxe_eco1`
+and `fxe_eco2`, and after each the project's own checks and the equivalence
+of its routed netlist (about 66 minutes on four jobs in run r20, where the
+layouts were built). `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`, and `SIGNOFF_ECO2_FLAGS=--release` holds the latest
+release to the release bars (`SIGNOFF_ECO_FLAGS` that of release 1.1).
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make route`, `make gds`, `make eco-sources`, `make eco-model`,
-`make eco-gds`, `make eco-checks`, `make views`, `make early`, `make checks`,
-`make floorplan-check`, `make picture` and `make eco-picture`. `build/` holds
+`make eco-gds`, `make eco-checks`, `make eco2-sources`, `make eco2-model`,
+`make eco2-gds`, `make eco2-checks`, `make eco2-default-frame`,
+`make views`, `make early`, `make checks`, `make floorplan-check`,
+`make picture`, `make eco-picture` and `make eco2-picture`. `build/` holds
 every result and can be a link to a cache folder.
 
 ## Layout of the repository
@@ -215,12 +275,12 @@ every result and can be a link to a cache folder.
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `eco/` | release 1.1: RTL, model and testbench patches, the ECO level's design file, the spare list |
+| `eco/` | releases 1.1 and 1.2: RTL, model and testbench patches, each ECO level's design file and spare list |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` the ECO stages |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages |
 | `checks/` | the project's own sign-off checks |
 | `scripts/` | floorplan, slice and bench scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configurations of both levels, locked limits and pending items |
+| `signoff/` | sign-off configurations of the three levels, locked limits and pending items |
 | `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification and review |
 | `runs/` | run table, records and the recorded sign-off figures |
