@@ -188,6 +188,29 @@ four-state check     pass
 floorplan check      pass, on ``e3_placement.def``
 ==================== ==============================================================
 
+On the release 1.2 ECO layout the same checks run with ``make eco2-checks``
+(part of ``make signoff``). No cell moved, so the slice sites are those of
+release 1.1. The floorplan check reads a copy of the final DEF without wires
+and fill (``placement.def``), because release 1.2 keeps the fill of release
+1.1. The equivalence of the routed netlist with the twice-patched RTL runs
+without synthesis hints (``tools/README.rst``, Equivalence), and the whole
+reset-value frame runs on the RTL (``make eco2-default-frame``). In run r20
+(commit ``16241c5``):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, the chains of release 1.1 (1,092 to 1,096 registers on
+                     ``clk_core``, 107 on ``clk_ring``)
+utilization          pass, 55.36%
+slice placement      pass, 95 groups
+routing layers       pass, 41,952 routed signal nets, nothing above M7
+four-state check     pass
+floorplan check      pass, on ``placement.def``, 55.36%
+equivalence          pass, against the twice-patched RTL
+whole default frame  pass, 27.9 s of simulation
+==================== ==============================================================
+
 Not covered here: scan capture and test coverage (there is no pattern
 generation) and timing in shift mode, which sign-off times.
 
