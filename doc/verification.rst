@@ -685,6 +685,59 @@ function with its reset, holds them. The routed ECO netlist passes sign-off's
 ``equiv`` and ``rtl`` checks and the project's equivalence job (runs r19 and
 r20).
 
+Further mutant draws
+~~~~~~~~~~~~~~~~~~~~
+
+Two further draws (``--seed 2`` and ``--seed 3``, into
+``build/signoff/eco2_mutants_seed2`` and ``_seed3``) met both bars, with 26
+and 30 of 30 mutants and 17 and 18 of 20 control mutants, and left nine
+survivors, all in logic that the release patches leave as they are. We
+worked each through the twice-patched RTL and the Sancerre-FXE interface
+specification, and two of them could be shown at the ports:
+
+* Slot 5 of the dispatcher's eye mirror taking entry 7 (seed 2, mutant 20)
+  shortens the tag ring to seven entries. A frame that starts short of
+  credits, after one of the other eye, then gets the old eye on its first
+  beat. The test ``eye_after_stall`` follows run 3a. It ends a one-tile frame
+  with its last 15 beats in the buffer and no credit left, and then takes one
+  beat every 8 cycles from the next frame, of the other eye, so that its
+  groups enter 8 cycles apart. It does this for both eye changes, and its
+  cover ``eye_after_stall`` counts the beats taken at that rate (128).
+* The ring reset no longer acting on ``in_update_q`` (seed 2, mutant 98)
+  passes an update taken on the second ring edge after the release to
+  ``ring_out_update``. The test ``ring_release_update`` follows run 5. After
+  three ring resets alone, it raises the update for the second edge, holds it
+  from the assertion through the second edge, and raises it for the second
+  and third edges, where exactly one pulse must come out. Its covers
+  ``ring_release_second_edge`` and ``ring_release_third_edge`` count 3 and 1.
+
+The other seven cannot be caught from the ports:
+
+* Bits 14 and 11 of the fill selector's ``over_y`` difference (seed 2,
+  mutants 4 and 26) change its sign only where the difference is 0, and there
+  the fill position and the frame limit agree. The difference lies between
+  -33,119 and 385 for every frame, and a loop over all 6,710,784 combinations
+  of height, tile row, window base and footprint row found no changed result.
+* Lane 3 without reset (seed 2, mutant 9) empties within 32 cycles, inside
+  the reset stretch. Only from an unknown start does it leave slots unknown,
+  which its own contract assertions then report.
+* The reset term of lane 3's ``a_valid_q`` stuck inactive (seed 2, mutant 97)
+  adds one SRAM read in the first reset cycle.
+* The inverted first stage of the toggle synchronizer (seed 2, mutant 107)
+  changes copies only inside the stretch, and the core uses only the toggle's
+  changes.
+* The inverted ``next_full_next`` (seed 3, mutant 101) still holds the right
+  value at the end of the drain, 18 cycles after the tile end that sets it.
+* The flush counter that keeps its count (seed 3, mutant 104) ends a later
+  abandon in one cycle when the packer is idle. Nothing is lost, and only the
+  new frame's reload starts up to two cycles earlier, which the
+  specification leaves free.
+
+With both tests the seed-2 draw catches 27 of 30 mutants and 18 of 20 control
+mutants. The seed-3 draw and the default draw are unchanged. The twelve runs
+now take 4.3 s one after another in Verilator, and both tests also pass in
+the four-state simulator, alone with ``+xcheck``.
+
 Gaps
 ~~~~
 

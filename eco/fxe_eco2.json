@@ -54,9 +54,9 @@
       "+test=workload +case=workload",
       "+test=stalls +case=random +seed=1",
       "+test=long_stalls +case=random +seed=2",
-      "+test=slow_reader,release_in_stall +case=random +seed=7",
+      "+test=slow_reader,release_in_stall,eye_after_stall +case=random +seed=7",
       "+test=core_reset,reset_in_answer,reset_defaults +case=reset +seed=3",
-      "+test=ring_reset,reset_segment,default_frame +case=reset +seed=4",
+      "+test=ring_reset,reset_segment,ring_release_update,default_frame +case=reset +seed=4",
       "+test=config,update_with_shift,update_at_frame_start,phase_192 +case=config",
       "+test=restart +case=restart +seed=5",
       "+test=edges,edge_flag +case=edges",
