@@ -185,7 +185,10 @@ Open:
   other draws put none there, so the edge-flag logic rests on 66 mutations
   applied by hand, all caught by the `edge_flag` test, rather than on the
   sign-off's draw. The draw of release 1.2 put no mutant on the changed
-  reset value, which rests on mutations applied by hand.
+  reset value, which rests on mutations applied by hand. Two further draws
+  of release 1.2 left nine survivors in logic of release 1.0: two now have
+  tests, and seven change no result at the ports (`doc/verification.rst`,
+  Further mutant draws).
 - The five `w_edge_q` sites stand 0.9 to 4.1 um from their column's next
   slot, because the routed rows at the end of each W column are full and no
   1.0 cell may move (run r16). Each flop stands on its site.
