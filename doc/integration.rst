@@ -366,6 +366,9 @@ SS.
 The views of release 1.1, from the ECO layout, pass the same check in the
 release run r18, with the largest differences +3.46 ps at SS, +2.98 ps at TT
 and +2.86 ps at FF, all at a tile input's setup.
+The views of release 1.2, from its ECO layout, pass it in the release run
+r21, with the largest differences +3.46 ps at SS and +2.97 ps at TT, at a
+tile input's setup, and +2.87 ps at FF, at a result output's hold.
 
 ``scripts/damage_model_arc.tcl`` writes a copy of a model with one arc moved,
 or moves it in place. With 50 ps added to ``clk_core`` to ``result_tvalid``

@@ -305,6 +305,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r20_phase_reset_signoff`_
 
+   * - r21
+     - 6a9fc9e
+     - 5
+     - release 1.2, three levels from a clean checkout, the ECO with the release bars, views
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r21_release_1_2`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -324,3 +338,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r18_release_1_1: r18_release_1_1.rst
 .. _r19_phase_reset_eco: r19_phase_reset_eco.rst
 .. _r20_phase_reset_signoff: r20_phase_reset_signoff.rst
+.. _r21_release_1_2: r21_release_1_2.rst

@@ -1,5 +1,5 @@
 r20: three levels signed off, the release 1.2 figures recorded
-=============================================================
+==============================================================
 
 The whole sign-off of the three levels and the project's checks on commit
 ``16241c5``, in the working tree whose ``build/`` held the stages of run

@@ -34,8 +34,8 @@ Release 1.0 figures come from the release run r15 on commit `85b797d`,
 release 1.1 figures from the whole run r17 on commit `2fc2a15`, which the
 release run r18 on commit `bbabbfb` repeated exactly, and release 1.2 figures
 from the whole run r20 on commit `16241c5` (all recorded in
-`runs/signoff.csv`), the project's checks on those layouts, and the
-testbench.
+`runs/signoff.csv`), which the release run r21 on commit `6a9fc9e`
+repeated, the project's checks on those layouts, and the testbench.
 
 | target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) |
 |---|---|---|---|---|
@@ -150,7 +150,11 @@ Closed:
     added, removed, moved or resized, fill included.
   - Releases 1.0 and 1.1 rebuild with the `final.def` digests of runs r15
     and r17, and `fxe`, `fxe_eco1` and `fxe_eco2` give SIGNOFF PASS in one
-    run with the project's checks and the routed equivalences (r20).
+    run with the project's checks and the routed equivalences (r20), and from
+    a clean checkout with the release bars on `fxe_eco2` (r21).
+  - Views from the release 1.2 layout with the model check passing at every
+    corner (within 3.5 ps, r21); nothing changes at the pins, and what a
+    host sees of the new reset value is in the integration notes.
   - Release 1.2's own spare list (`eco/eco2_spare_cells.tsv`), each used
     spare marked with its register, held by `[[rebuilt]]`. Free spares left:
 
@@ -227,6 +231,20 @@ layouts, both routed equivalences, the model check of the release 1.1 views
 (run r18). The hand-off views are those of `make views`
 (`doc/integration.rst`). Power and IR drop, and every SRAM path, rest on the
 abstract SRAM and are estimates.
+
+Release 1.2 is commit `6a9fc9e`. A clean clone rebuilt releases 1.0, 1.1
+and 1.2 with the `final.def` digests of runs r15, r17 and r20
+(`70618fd476a5c8b0...`, `2035dd39ef136594...`, `9c84f7f3941af704...`) and
+the same spare lists, and gave **SIGNOFF PASS** on `fxe` (29 checks),
+`fxe_eco1` (31) and `fxe_eco2` with the release bars (32 checks: lock,
+frozen with no exception, goals, rebuilt, the planted fault caught and the
+recorded figures held, nothing pending), the project's checks and the routed
+equivalence at each level, the model check of the release 1.2 views
+(largest difference 3.46 ps) and the manifest (run r21). The first part of
+that run was made on commit `984587e`, which differs from `6a9fc9e` only in
+two tests of the release 1.2 testbench and in documents, and `fxe_eco2` was
+signed off on `6a9fc9e` itself. `make views` gives the release 1.2 views,
+and `make views VIEWS_LAYOUT=build/eco1/pnr` those of release 1.1.
 
 ## Building and checking
 
