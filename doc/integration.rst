@@ -5,7 +5,7 @@ Integration
 138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz.
 Release 1.2 is the current hand-off. Its views are built from the layout of
 its metal-only ECO (``build/eco2/pnr``), which is the routed release 1.1
-database with four spare cells rewired. Release 1.1 (``build/eco1/pnr``) is
+database with six spare cells rewired. Release 1.1 (``build/eco1/pnr``) is
 the routed release 1.0 database with the edge flag and a spare-cell field
 added. Figures below that name run r13, r14 or r15 belong to the release 1.0
 layout (commit ``85b797d``), those that name run r17 or r18 to the release
