@@ -270,8 +270,8 @@ checks. For release 1.1 and then release 1.2 it applies the patches, runs
 the patched model's tests, the ECO level's source groups and its early
 sign-off on its synthesized netlist, and for release 1.2 also the whole
 reset-value frame on the RTL (`make eco2-default-frame`). From a clean clone
-of commit `16241c5` with an empty home folder, `.ci/run` took 14 min 39 s
-(eight jobs), beside a whole sign-off run on the same machine.
+of commit `6a9fc9e` with an empty home folder, `.ci/run` passed its 14 steps
+in 14 min 50 s (eight jobs).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of the three levels, runs the whole sign-off of `fxe`, `fxe_eco1`
