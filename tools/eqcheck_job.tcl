@@ -33,6 +33,57 @@ if {$stages ne "" && [file isdirectory $stages]} {
     file copy $stages $job_dir/in/stages
 }
 
+# REGISTER LADDER
+# The ladder of the synthesis stages names each RTL register's flop in the
+# synthesized netlist. A later netlist can keep an older name for the same
+# RTL register (a metal-only ECO keeps the instance whose reset suffix the new
+# synthesis changed), and an unguided search then depends on the thread
+# count and can end undecided. Each such row is renamed to the netlist's flop
+# of the same RTL register. The hints guide the search only, so the claim
+# stays the same.
+if {[file exists $job_dir/in/stages/ladder.txt]} {
+    set flops {}
+    foreach {- name} [regexp -all -inline -line {^\s*[A-Za-z_][A-Za-z0-9_]*\s+\\?(\S+)\s*\(} $text] {
+        dict set flops $name 1
+    }
+    set by_register {}
+    dict for {name -} $flops {
+        if {[regexp {^(.*)\$_[A-Z0-9_]+$} $name - register]} {
+            dict lappend by_register $register $name
+        }
+    }
+    set channel [open $job_dir/in/stages/ladder.txt]
+    set rows [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    set renamed 0
+    set unmatched {}
+    set output {}
+    foreach row $rows {
+        set fields [split $row "\t"]
+        if {[string index $row 0] ne "#" && [llength $fields] >= 3 && [lindex $fields 1] eq "kept" \
+                && ![dict exists $flops [lindex $fields 2]]} {
+            set partners [expr {[dict exists $by_register [lindex $fields 0]] ? [dict get $by_register [lindex $fields 0]] : {}}]
+            if {[llength $partners] == 1} {
+                lset fields 2 [lindex $partners 0]
+                set row [join $fields "\t"]
+                incr renamed
+            } else {
+                lappend unmatched [lindex $fields 0]
+            }
+        }
+        lappend output $row
+    }
+    file delete $job_dir/in/stages/ladder.txt
+    set channel [open $job_dir/in/stages/ladder.txt w]
+    puts $channel [join $output "\n"]
+    close $channel
+    puts "equivalence: ladder rows renamed to the netlist's flops: $renamed"
+    puts "equivalence: ladder rows with no flop of that register in the netlist: [llength $unmatched]"
+    foreach register [lrange $unmatched 0 9] {
+        puts "  $register"
+    }
+}
+
 # JOB
 set channel [open $libraries]
 set liberty [lmap path [split [string trim [read $channel]] "\n"] { string cat ' [file normalize $path] ' }]
