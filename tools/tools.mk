@@ -27,8 +27,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/fxe_func.sdc tools/synth.tcl design.j
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_REMOVED_PORTS ?=
-# The synthesis stages guide the pairing of registers. EQUIV_HINTS= leaves them
-# out where the netlist keeps register names that those stages do not have.
+# The synthesis stages guide the pairing of registers, with their ladder
+# renamed to the netlist's flops by tools/eqcheck_job.tcl. EQUIV_HINTS= runs
+# the search unguided, which can end undecided (run r22).
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 
 equiv: $(EQUIV_NETLIST)
