@@ -23,7 +23,7 @@ PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
 .PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks \
-	eco2-function eco2-default-frame eco2-early eco2-checks
+	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -149,16 +149,14 @@ eco-checks: eco-gds
 	  BENCH_DESIGN=eco/fxe_eco1.json BENCH_BUILD=build/eco1/bench || status=1; \
 	FLOORPLAN_DEF=$(ECO_BUILD)/e3_placement.def $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_BUILD)/logs/floorplan_check.log 2>&1 \
 	  || { tail -5 $(ECO_BUILD)/logs/floorplan_check.log; status=1; }; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_DIR=$(ECO_BUILD)/final_equiv \
-	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
 # The project's checks on the release 1.2 layout, as for release 1.1. No cell
 # moved, so the slice sites are those of release 1.1. The four patched
-# registers keep their release 1.1 names, which carry the old reset value,
-# and the synthesis stages of release 1.2 name them otherwise: with those
-# stages as hints the proof ended undecided after nine minutes, without them
-# it is proved in under a minute.
+# registers keep their release 1.1 flops, whose names carry the old reset
+# value, so the equivalence job pairs them with the release 1.2 stages by
+# RTL register name (run r22).
 eco2-checks: eco2-gds
 	@status=0; \
 	$(MAKE) --no-print-directory checks NETLIST=$(ECO2_BUILD)/final.v LAYOUT=$(ECO2_BUILD)/final.def LAYOUT_ROUTED=1 \
@@ -166,10 +164,19 @@ eco2-checks: eco2-gds
 	  BENCH_DESIGN=eco/fxe_eco2.json BENCH_BUILD=build/eco2/bench || status=1; \
 	FLOORPLAN_DEF=$(ECO2_BUILD)/placement.def $(OPENROAD) scripts/check_floorplan.tcl > $(ECO2_BUILD)/logs/floorplan_check.log 2>&1 \
 	  || { tail -5 $(ECO2_BUILD)/logs/floorplan_check.log; status=1; }; \
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_BUILD)/final.v EQUIV_DIR=$(ECO2_BUILD)/final_equiv \
-	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR) EQUIV_HINTS= || status=1; \
+	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	$(MAKE) --no-print-directory eco2-default-frame || status=1; \
 	exit $$status
+
+# Equivalence of the routed release 1.1 netlist with the patched RTL.
+eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_DIR=$(ECO_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# Equivalence of the routed release 1.2 netlist with the twice-patched RTL.
+eco2-equiv: $(ECO2_BUILD)/final.v $(ECO2_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO2_BUILD)/final.v EQUIV_DIR=$(ECO2_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_DIR=$(ECO2_SYNTH_DIR)
 
 # README PICTURE
 # The committed picture is generated here from the routed database of the
