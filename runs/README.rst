@@ -319,6 +319,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r21_release_1_2`_
 
+   * - r23
+     - 1dbd0aa
+     - 5
+     - release 1.2 layout analysed, power, hold buffers and area by class, no flow run
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r23_power_analysis`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -339,3 +353,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r19_phase_reset_eco: r19_phase_reset_eco.rst
 .. _r20_phase_reset_signoff: r20_phase_reset_signoff.rst
 .. _r21_release_1_2: r21_release_1_2.rst
+.. _r23_power_analysis: r23_power_analysis.rst
