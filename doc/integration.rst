@@ -80,8 +80,9 @@ release run r15, where ``make views-files`` had already built the views.
    * - ``fxe.lef``
      - abstract, class BLOCK
      - the router's abstract writer, with every used layer blocked over the die
-   * - ``fxe_SS.lib``, ``fxe_TT.lib``, ``fxe_FF.lib``
-     - timing models
+   * - ``fxe_SS.lib``, ``fxe_TT.lib``, ``fxe_FF.lib``, ``fxe_shift_SS.lib``,
+       ``fxe_shift_TT.lib``, ``fxe_shift_FF.lib``
+     - timing models of the ``func`` and ``shift`` modes
      - one session for each corner, with propagated clocks and the extracted wires
    * - ``fxe.v``
      - routed netlist
@@ -110,13 +111,10 @@ Notes on how they were made:
   ``set_driving_cell`` lines. A driver on the clock port would be counted into
   every arc of the model (about 25 ps), and at the top the ports are driven by
   real cells.
-* The models are for the functional mode, with ``scan_en`` held at 0. The
-  top times the shift mode flat, with ``fxe.v``, the SPEF of the corner and
-  ``fxe_shift.sdc`` read for the ``fxe`` instance (``scan_en`` held at 1,
-  ``clk_core`` at 10 ns, ``clk_ring`` at 20 ns, half of each period outside
-  the block for the scan ports). Chains 0 to 7 run on ``clk_core`` and chain
-  8 on ``clk_ring``, each on one clock from ``scan_in[k]`` to
-  ``scan_out[k]`` (project checks notes, Scan shift).
+* The models of each mode are written from that mode's SDC (section
+  Shift-mode timing model). Chains 0 to 7 run on ``clk_core`` and chain 8 on
+  ``clk_ring``, each on one clock from ``scan_in[k]`` to ``scan_out[k]``
+  (project checks notes, Scan shift).
 * The ASAP7 platform has a single set of extraction rules, so the three SPEF
   files are the same extraction under three names. Corner differences come
   from the cell libraries alone.
@@ -287,11 +285,10 @@ Checks on the views
 * At every one of the 145 outputs the FF model's late clock-to-output is
   shorter than the SS model's.
 * Each SPEF reads against ``fxe.v`` with every loaded driver annotated. The
-  49 drivers that it leaves out drive nothing.
+  drivers that it leaves out drive nothing (49 of them in release 1.0).
 
 ``make views`` also runs the model check of the next section before it
-writes the manifest. Not checked: the abstract against the GDS, and the
-views in the shift mode.
+writes the manifest. Not checked: the abstract against the GDS.
 
 Models against flat timing
 --------------------------
@@ -320,7 +317,7 @@ For the tile, result, ring and scan ports we compare:
 * for both clocks, the earliest and latest arrival at the block's clock sinks
   (registers and SRAMs) against the model's clock tree path.
 
-The resets and the shift mode are not compared. A session that does not run,
+The resets are not compared. A session that does not run,
 a group without a path and a port without a slack fail the check.
 
 Read with ``-path``, the 295 port nets keep their wire capacitance but lose
@@ -390,3 +387,66 @@ only, a LEF and no layout. This affects the views as follows:
   estimates.
 * The banks are empty cells in ``fxe.gds``. The top's DRC and LVS see their
   pins and blockages only.
+
+Shift-mode timing model
+-----------------------
+
+From release 2.0 the views also hold a model of the shift mode at each
+corner, ``fxe_shift_SS.lib``, ``fxe_shift_TT.lib`` and ``fxe_shift_FF.lib``.
+Each is written like a functional model, in a session of its own that loads
+the libraries of its corner alone, from ``fxe_shift.sdc`` without its
+``set_driving_cell`` lines (``scan_en`` held at 1, ``clk_core`` at 10 ns,
+``clk_ring`` at 20 ns), and its clock tree paths carry the same derates. The
+model stage stops if the period of ``clk_core`` in the SDC is not that of the
+mode it writes.
+
+Each mode has libraries of its own (``fxe_SS`` and ``fxe_shift_SS``, and so
+on), and both keep the cell name ``fxe``, since the top's netlist and the
+abstract name the instance's master ``fxe``. A top therefore times each mode
+in sessions of its own, as it does each corner, and links the same netlist in
+both. We read both SS models into one session of the open timer (OpenSTA
+3.1), with a scene for each mode that named its own library, and the library
+read last timed the instance in both scenes. Loading both modes at once is
+therefore not supported.
+
+On the release 1.2 layout the arcs of the shift models agree with those of
+the functional ones within 0.24 ps, and the minimum period within 0.01 ps.
+The scan mux is inside each ``SDFH`` flop, whose arcs do not depend on SE,
+and ``scan_en`` reaches only the test enables of the clock gates. The
+functional models also mark ``scan_out[1]`` as the same signal as
+``scan_out[6]``, which holds only while ``scan_en`` is 0, and the shift
+models leave that out. The model is still worth having at the top, because
+OpenSTA passes no clock edge through a gate whose test enable is held at 1.
+Timed flat in shift mode, ``scan_in[0]``, ``[1]``, ``[5]`` and ``[7]``, whose
+chains start behind a gate, had no path at all in OpenSTA, while the model
+carries their setup and hold arcs as the place and route tool times them.
+
+``make model-check`` now runs both modes. The shift sessions run both clocks
+at their shift periods and hold ``scan_en`` at 1. Each port budget is the
+same share of its clock's period as in the functional mode (4000 ps on the
+tile stream, 4500 ps on the result stream, 5000 ps on the core scan ports and
+10000 ps on the ring and ring scan ports), as in ``fxe_shift.sdc``. The
+tolerance stays at 5 ps, because the hold uncertainty is 10 ps in both modes.
+Every line of the report names its mode and corner.
+
+On the views of the release 1.2 layout the check passes in both modes, with
+the same largest differences in both:
+
+====== ============ ============ ======================
+corner func         shift        where
+====== ============ ============ ======================
+SS     +3.46 ps     +3.46 ps     tile input setup
+TT     +2.97 ps     +2.97 ps     tile input setup
+FF     +2.87 ps     +2.87 ps     result output hold
+====== ============ ============ ======================
+
+The functional fault still fails the check (50 ps on ``clk_core`` to
+``result_tvalid`` in ``fxe_SS.lib``, -54.69 ps at ``result_tvalid``). With
+8 ps added to the hold arc of ``scan_in[0]`` in ``fxe_shift_FF.lib`` alone,
+only the shift FF row of scan input hold fails (-10.23 ps at ``scan_in[0]``),
+which shows that each mode is judged on its own models.
+
+Because the arcs of the two modes agree, the check cannot tell a shift model
+written from the functional SDC, which is why the model stage checks the
+period. The read-back checks each of the six models for the cell ``fxe`` and
+the 295 signal pins of the abstract.

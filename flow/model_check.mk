@@ -14,12 +14,15 @@ model_check_report = $(MODEL_DIR)/work/model_check.rpt
 model-check:
 	@mkdir -p $(model_check_dir)
 	@rm -f $(model_check_dir)/*.txt $(model_check_report)
-	@for corner in SS TT FF; do \
-	  for view in model flat nominal; do \
-	    VIEWS_DIR=$(VIEWS_DIR) MODEL_DIR=$(MODEL_DIR) MODEL_CORNER=$$corner MODEL_VIEW=$$view \
-	      MODEL_FIGURES=$(model_check_dir)/$${corner}_$$view.txt \
-	      $(pnr_command) flow/fxe/model_timing.tcl > $(model_check_dir)/$${corner}_$$view.log 2>&1 \
-	      || { echo "$$corner $$view session failed:"; tail -5 $(model_check_dir)/$${corner}_$$view.log; }; \
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    for view in model flat nominal; do \
+	      name=$${mode}_$${corner}_$$view; \
+	      VIEWS_DIR=$(VIEWS_DIR) MODEL_DIR=$(MODEL_DIR) MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_VIEW=$$view \
+	        MODEL_FIGURES=$(model_check_dir)/$$name.txt \
+	        $(pnr_command) flow/fxe/model_timing.tcl > $(model_check_dir)/$$name.log 2>&1 \
+	        || { echo "$$mode $$corner $$view session failed:"; tail -5 $(model_check_dir)/$$name.log; }; \
+	    done; \
 	  done; \
 	done
 	MODEL_CHECK_DIR=$(model_check_dir) MODEL_CHECK_REPORT=$(model_check_report) MODEL_DIR=$(MODEL_DIR) \

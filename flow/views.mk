@@ -11,7 +11,9 @@ export VIEWS_DIR
 
 views_work := $(VIEWS_DIR)/work
 views_physical := $(addprefix $(VIEWS_DIR)/,fxe.lef fxe.v fxe.sdc fxe_shift.sdc $(foreach corner,$(VIEW_CORNERS),fxe_$(corner).spef))
-views_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_$(corner).lib)
+views_func_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_$(corner).lib)
+views_shift_models := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/fxe_shift_$(corner).lib)
+views_models := $(views_func_models) $(views_shift_models)
 views_all := $(views_physical) $(views_models) $(VIEWS_DIR)/fxe.gds $(VIEWS_DIR)/fxe_slice.rpt
 
 .PHONY: views views-files views-check
@@ -25,6 +27,15 @@ views-files: $(views_all) $(views_work)/views_check.rpt
 
 views-check: $(views_work)/views_check.rpt
 
+# LAYOUT
+# The views of one folder come from one layout. The record is rewritten, and
+# so made newer, only when VIEWS_LAYOUT names another layout, which may be
+# older than the views in the folder.
+$(views_work)/layout.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(VIEWS_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ABSTRACT, NETLIST, PARASITICS AND SDC
 # The views' SDCs are those of the two modes without their driving cells.
 $(views_work)/fxe_views.sdc: $(PNR_SDC)
@@ -37,7 +48,7 @@ $(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
+$(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/layout.txt $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
     flow/fxe/views.tcl $(pnr_common)
 	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_SDC=$(views_work)/fxe_views.sdc VIEW_SHIFT_SDC=$(views_work)/fxe_views_shift.sdc \
 	  $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
@@ -45,7 +56,7 @@ $(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/fxe_views.sdc $(vie
 
 # SLICE PLACEMENT
 # The report of the routed database, which the top receives with the views.
-$(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_sites.tsv scripts/report_slice.tcl $(pnr_common)
+$(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_sites.tsv $(views_work)/layout.txt scripts/report_slice.tcl $(pnr_common)
 	@mkdir -p $(views_work)
 	PNR_BUILD=$(VIEWS_LAYOUT) SLICE_DATABASE=$(VIEWS_LAYOUT)/final.odb SLICE_SITES=$(VIEWS_LAYOUT)/slice_sites.tsv SLICE_REPORT=$@.new \
 	  $(pnr_command) scripts/report_slice.tcl > $(views_work)/slice.log 2>&1 \
@@ -65,24 +76,37 @@ $(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(
 	cat $@
 
 # TIMING MODELS
+# One model for each mode and corner, each from the SDC of its mode.
 
-$(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
-	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc $(pnr_command) flow/fxe/timing_model.tcl \
-	  > $(views_work)/timing_model_$*.log 2>&1 || { tail -30 $(views_work)/timing_model_$*.log; exit 1; }
+$(views_func_models): $(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc \
+    flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
+	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc \
+	  $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_func_$*.log 2>&1 \
+	  || { tail -30 $(views_work)/timing_model_func_$*.log; exit 1; }
+
+$(views_shift_models): $(VIEWS_DIR)/fxe_shift_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views_shift.sdc \
+    flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
+	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views_shift.sdc \
+	  $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_shift_$*.log 2>&1 \
+	  || { tail -30 $(views_work)/timing_model_shift_$*.log; exit 1; }
 
 # GDS
 # A copy, so that the hand-off stays with the other views when the layout is rebuilt.
-$(VIEWS_DIR)/fxe.gds: $(VIEWS_LAYOUT)/final.gds
+$(VIEWS_DIR)/fxe.gds: $(VIEWS_LAYOUT)/final.gds $(views_work)/layout.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
 # CHECKS
 # The abstract and the parasitics are read back by the place and route tool,
-# and the timing models by the open timer, which is what the top reads them with.
+# and the timing models by the open timer, which is what the top reads them
+# with. Each mode's models are read in a session of their own, since both
+# name the cell fxe.
 $(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/models_check.tcl
 	$(pnr_command) flow/fxe/views_check.tcl > $(views_work)/views_check.log 2>&1 \
 	  || { tail -30 $(views_work)/views_check.log; exit 1; }
-	$(STA) flow/fxe/models_check.tcl > $(views_work)/models_check.log 2>&1 \
-	  || { tail -30 $(views_work)/models_check.log; exit 1; }
-	cat $(views_work)/views_check.txt $(views_work)/models_check.txt > $@
+	for mode in func shift; do \
+	  MODELS_MODE=$$mode $(STA) flow/fxe/models_check.tcl > $(views_work)/models_check_$$mode.log 2>&1 \
+	    || { tail -30 $(views_work)/models_check_$$mode.log; exit 1; }; \
+	done
+	cat $(views_work)/views_check.txt $(views_work)/models_check_func.txt $(views_work)/models_check_shift.txt > $@
 	cat $@

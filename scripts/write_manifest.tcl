@@ -39,18 +39,21 @@ set state [expr {$changed eq "" ? "clean" : "with uncommitted changes"}]
 
 # VIEWS
 set views {
-  fxe.gds        layout          -   -     {SRAM cells fakeram_256x64 are empty: the kit has no SRAM layout, and the top merges it}
-  fxe.lef        abstract        -   -     {class BLOCK, M1 to M8 obstructed, VDD and VSS as M9 pins}
-  fxe.v          netlist         -   -     {routed, taps and fill left out}
-  fxe_SS.spef    parasitics      SS  -     {one extraction, the platform has a single set of rules}
-  fxe_TT.spef    parasitics      TT  -     {same extraction}
-  fxe_FF.spef    parasitics      FF  -     {same extraction}
-  fxe.sdc        constraints     -   func  {port budgets against their reference pins, no driving cells}
-  fxe_shift.sdc  constraints     -   shift {port budgets against their reference pins, no driving cells}
-  fxe_SS.lib     timing          SS  func  {scan_en held at 0}
-  fxe_TT.lib     timing          TT  func  {scan_en held at 0}
-  fxe_FF.lib     timing          FF  func  {scan_en held at 0}
-  fxe_slice.rpt  {slice placement} -   -   {per register group, from the routed database}
+  fxe.gds          layout            -   -     {SRAM cells fakeram_256x64 are empty: the kit has no SRAM layout, and the top merges it}
+  fxe.lef          abstract          -   -     {class BLOCK, M1 to M8 obstructed, VDD and VSS as M9 pins}
+  fxe.v            netlist           -   -     {routed, taps and fill left out}
+  fxe_SS.spef      parasitics        SS  -     {one extraction, the platform has a single set of rules}
+  fxe_TT.spef      parasitics        TT  -     {same extraction}
+  fxe_FF.spef      parasitics        FF  -     {same extraction}
+  fxe.sdc          constraints       -   func  {port budgets against their reference pins, no driving cells}
+  fxe_shift.sdc    constraints       -   shift {port budgets against their reference pins, no driving cells}
+  fxe_SS.lib       timing            SS  func  {library fxe_SS, cell fxe, scan_en held at 0}
+  fxe_TT.lib       timing            TT  func  {library fxe_TT, cell fxe, scan_en held at 0}
+  fxe_FF.lib       timing            FF  func  {library fxe_FF, cell fxe, scan_en held at 0}
+  fxe_shift_SS.lib timing            SS  shift {library fxe_shift_SS, cell fxe, scan_en held at 1}
+  fxe_shift_TT.lib timing            TT  shift {library fxe_shift_TT, cell fxe, scan_en held at 1}
+  fxe_shift_FF.lib timing            FF  shift {library fxe_shift_FF, cell fxe, scan_en held at 1}
+  fxe_slice.rpt    {slice placement} -   -     {per register group, from the routed database}
 }
 
 set figures [dict get $report figures]
@@ -67,8 +70,8 @@ puts [format "            setup %+.1f ps at SS, hold %+.1f ps at FF, power %.1f 
   [dict get $figures power_mw]]
 puts "layout      $pnr_build/final.def [string range [sha256 $pnr_build/final.def] 0 15]"
 puts ""
-puts [format "%-14s %-16s %-6s %-6s %-16s %s" file kind corner mode sha256 note]
+puts [format "%-16s %-16s %-6s %-6s %-16s %s" file kind corner mode sha256 note]
 foreach {name kind corner mode note} $views {
-  puts [format "%-14s %-16s %-6s %-6s %-16s %s" $name $kind $corner $mode \
+  puts [format "%-16s %-16s %-6s %-6s %-16s %s" $name $kind $corner $mode \
     [string range [sha256 $views_dir/$name] 0 15] $note]
 }

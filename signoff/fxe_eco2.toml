@@ -72,7 +72,7 @@ build = "tclsh scripts/damage_model_arc.tcl build/views/fxe_SS.lib"
 command = "make model-check"
 says = "model check: FAIL"
 release = true
-needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib", "build/views/fxe_FF.lib", "build/views/fxe_SS.spef", "build/views/fxe_TT.spef", "build/views/fxe_FF.spef"]
+needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib", "build/views/fxe_FF.lib", "build/views/fxe_shift_SS.lib", "build/views/fxe_shift_TT.lib", "build/views/fxe_shift_FF.lib", "build/views/fxe_SS.spef", "build/views/fxe_TT.spef", "build/views/fxe_FF.spef"]
 
 # FROZEN RELEASE 1.1 LAYOUT
 # A metal-only change: every release 1.1 cell, fill included, keeps its

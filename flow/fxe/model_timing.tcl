@@ -3,6 +3,7 @@ source [file dirname [info script]]/setup.tcl
 set views_dir $::env(VIEWS_DIR)
 set model_dir $::env(MODEL_DIR)
 set corner_name $::env(MODEL_CORNER)
+set mode_name $::env(MODEL_MODE)
 set view $::env(MODEL_VIEW)
 set figures_file $::env(MODEL_FIGURES)
 set work_dir [file dirname $figures_file]
@@ -11,13 +12,18 @@ file delete $figures_file
 if {$view ni {model flat nominal}} {
   error "MODEL_VIEW is $view, not model, flat or nominal"
 }
+switch $mode_name {
+  func { set model_file $model_dir/fxe_$corner_name.lib }
+  shift { set model_file $model_dir/fxe_shift_$corner_name.lib }
+  default { error "MODEL_MODE is $mode_name, not func or shift" }
+}
 
 # LIBRARIES
 # One corner a session, as the models were written. The model session reads
 # the buffer library too, for the drivers of the top's ports.
 if {$view eq "model"} {
   read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner_name}_nldm_*.lib.gz]] 0]
-  read_liberty $model_dir/fxe_$corner_name.lib
+  read_liberty $model_file
 } else {
   foreach vt $vt_flavors {
     set vt_name [dict get $vt_names $vt]
@@ -45,7 +51,7 @@ if {[llength $declarations] == 0} {
   error "$views_dir/fxe.v: no port declarations"
 }
 set names [lmap declaration $declarations {lindex $declaration 2}]
-set top_file $work_dir/model_top_${corner_name}_$view.v
+set top_file $work_dir/model_top_${mode_name}_${corner_name}_$view.v
 set stream [open $top_file w]
 puts $stream "module model_top ([join $names {, }]);"
 foreach declaration $declarations {
@@ -136,8 +142,11 @@ if {$view ne "model"} {
 }
 
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+# In shift mode the core clock runs at 10 ns, and the ring clock keeps its 20 ns.
+set core_period [expr {$mode_name eq "shift" ? 10000 : 1000}]
+set ring_period 20000
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 400 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_ring}]
@@ -167,7 +176,7 @@ if {$view eq "model"} {
 }
 
 # MODE
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [expr {$mode_name eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -177,17 +186,20 @@ set_load 4 [get_ports {ring_out_data ring_out_shift ring_out_update}]
 set_load 4 [get_ports {scan_out[*]}]
 
 # PORT BUDGETS
-# Each budget counts from the edge at the top's clock port, since the top has
-# no tree here. The slacks are therefore not the sign-off's port slacks.
+# Each budget is the outside share of its clock's period, in both modes. It
+# counts from the edge at the top's clock port, since the top has no tree
+# here. The slacks are therefore not the sign-off's port slacks.
+set periods [dict create clk_core $core_period clk_ring $ring_period]
 set groups {
-  tile   clk_core 400   {tile_tvalid tile_tdata[*] tile_tlast tile_tuser[*]} {tile_tready}
-  result clk_core 450   {result_tready} {result_tvalid result_tdata[*] result_tlast result_tuser[*]}
-  ring   clk_ring 10000 {ring_in_data ring_in_shift ring_in_update} {ring_out_data ring_out_shift ring_out_update}
-  scan   clk_core 500   {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-                        {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-  scan   clk_ring 10000 {scan_in[8]} {scan_out[8]}
+  tile   clk_core 0.40 {tile_tvalid tile_tdata[*] tile_tlast tile_tuser[*]} {tile_tready}
+  result clk_core 0.45 {result_tready} {result_tvalid result_tdata[*] result_tlast result_tuser[*]}
+  ring   clk_ring 0.50 {ring_in_data ring_in_shift ring_in_update} {ring_out_data ring_out_shift ring_out_update}
+  scan   clk_core 0.50 {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+                       {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+  scan   clk_ring 0.50 {scan_in[8]} {scan_out[8]}
 }
-foreach {group clock budget inputs outputs} $groups {
+foreach {group clock share inputs outputs} $groups {
+  set budget [expr {$share * [dict get $periods $clock]}]
   set_input_delay -clock $clock -max $budget [get_ports $inputs]
   set_input_delay -clock $clock -min 0 [get_ports $inputs]
   set_output_delay -clock $clock -max $budget [get_ports $outputs]
@@ -209,7 +221,7 @@ proc worst_path {side args} {
 }
 
 set group_ports {}
-foreach {group clock budget inputs outputs} $groups {
+foreach {group clock share inputs outputs} $groups {
   dict lappend group_ports $group,input {*}$inputs
   dict lappend group_ports $group,output {*}$outputs
 }

@@ -1,7 +1,13 @@
 set views_dir $::env(VIEWS_DIR)
 set work_dir $views_dir/work
-set report_file $work_dir/models_check.txt
+set mode_name $::env(MODELS_MODE)
+set report_file $work_dir/models_check_$mode_name.txt
 set corners {SS TT FF}
+switch $mode_name {
+  func { set prefix fxe }
+  shift { set prefix fxe_shift }
+  default { error "MODELS_MODE is $mode_name, not func or shift" }
+}
 set failures {}
 set lines {}
 
@@ -30,14 +36,16 @@ set ports [lsort $ports]
 lappend lines "netlist: [llength $ports] ports"
 
 # LIBERTY PINS
+# Only the models of one mode are read here, since both modes name the cell fxe.
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views_dir/fxe_$corner.lib
+  read_liberty -corner $corner $views_dir/${prefix}_$corner.lib
 }
 foreach corner $corners {
-  set cell [get_lib_cells -quiet fxe_$corner/fxe]
+  set library ${prefix}_$corner
+  set cell [get_lib_cells -quiet $library/fxe]
   if {[llength $cell] == 0} {
-    lappend failures "fxe_$corner.lib: no cell fxe in library fxe_$corner"
+    lappend failures "$library.lib: no cell fxe in library $library"
     continue
   }
   set pins {}
@@ -56,13 +64,13 @@ foreach corner $corners {
     }
   }
   if {[llength $missing] > 0} {
-    lappend failures "fxe_$corner.lib: no pin for [llength $missing] ports: [lrange $missing 0 9]"
+    lappend failures "$library.lib: no pin for [llength $missing] ports: [lrange $missing 0 9]"
   }
   if {[lsort $clocks] ne {clk_core clk_ring}} {
-    lappend failures "fxe_$corner.lib: clock pins are {$clocks}, expected clk_core and clk_ring"
+    lappend failures "$library.lib: clock pins are {$clocks}, expected clk_core and clk_ring"
   }
   set buses [expr {[llength $pins] - [llength $ports] + [llength $missing]}]
-  lappend lines "fxe_$corner.lib: [llength $pins] pins ([expr {[llength $ports] - [llength $missing]}] ports and $buses buses), clock pins [join [lsort $clocks] {, }]"
+  lappend lines "$library.lib: [llength $pins] pins ([expr {[llength $ports] - [llength $missing]}] ports and $buses buses), clock pins [join [lsort $clocks] {, }]"
 }
 
 # CLOCK TO OUTPUT
@@ -70,7 +78,7 @@ foreach corner $corners {
 # table. The clocks are propagated, because with ideal clocks the timer takes
 # the model's clock tree path off every arc. Each output's arrival is then the
 # whole clock-to-output delay from the clock pin.
-set wrapper $work_dir/models_top.v
+set wrapper $work_dir/models_top_$mode_name.v
 set stream [open $wrapper w]
 puts $stream "module models_top ([join [lmap line $declarations {lindex [regsub {;$} $line {}] end}] {, }]);"
 foreach line $declarations {
@@ -82,7 +90,7 @@ close $stream
 read_verilog $wrapper
 link_design models_top
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period [expr {$mode_name eq "shift" ? 10000 : 1000}] [get_ports clk_core]
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]
 set_propagated_clock [all_clocks]
 set_load 10 [get_ports result_*]
@@ -118,12 +126,12 @@ dict for {port clock} $output_clocks {
     lappend slower $port
   }
 }
-lappend lines "clock to output: $timed outputs timed, [llength $slower] no faster at FF than at SS"
+lappend lines "$mode_name clock to output: $timed outputs timed, [llength $slower] no faster at FF than at SS"
 if {$timed == 0} {
-  lappend failures "clock to output: no output is timed"
+  lappend failures "$mode_name clock to output: no output is timed"
 }
 if {[llength $slower] > 0} {
-  lappend failures "clock to output: FF not below SS at [lrange $slower 0 9]"
+  lappend failures "$mode_name clock to output: FF not below SS at [lrange $slower 0 9]"
 }
 
 foreach {clock port} {clk_core result_tvalid clk_core tile_tready clk_ring ring_out_data} {
@@ -131,14 +139,14 @@ foreach {clock port} {clk_core result_tvalid clk_core tile_tready clk_ring ring_
   foreach corner $corners {
     lappend values [format "%s %.1f/%.1f ps" $corner [arrival $port $corner max] [arrival $port $corner min]]
   }
-  lappend lines "arc $clock to $port (late/early, [expr {[string match result_* $port] ? 10 : 4}] fF): [join $values {, }]"
+  lappend lines "$mode_name arc $clock to $port (late/early, [expr {[string match result_* $port] ? 10 : 4}] fF): [join $values {, }]"
 }
 
 # REPORT
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
-lappend lines [expr {[llength $failures] == 0 ? "models: all three pass" : "models: [llength $failures] failures"}]
+lappend lines [expr {[llength $failures] == 0 ? "$mode_name models: all three pass" : "$mode_name models: [llength $failures] failures"}]
 set stream [open $report_file w]
 puts $stream [join $lines "\n"]
 close $stream

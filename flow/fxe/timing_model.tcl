@@ -22,8 +22,28 @@ read_spef $views_dir/fxe_$corner_name.spef
 # its delay to every arc of the model, and the top brings its own.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-set model_file $views_dir/fxe_$corner_name.lib
-write_timing_model -library_name fxe_$corner_name -cell_name $top_module $model_file
+
+# MODEL NAMES
+# Each mode has a library of its own, and both keep the cell name fxe, which
+# the top's netlist and the abstract give the instance. A top therefore times
+# each mode in a session of its own, as it does each corner. Read into one
+# session, the library read last takes the instance in every scene.
+set mode_name $::env(VIEW_MODE)
+switch $mode_name {
+  func { set library_name fxe_$corner_name; set core_period 1000 }
+  shift { set library_name fxe_shift_$corner_name; set core_period 10000 }
+  default { error "VIEW_MODE is $mode_name, not func or shift" }
+}
+
+# The port arcs of the two modes come out alike, so the model check cannot
+# tell a model written from the other mode's SDC. The core clock's period
+# tells the SDCs apart.
+set sdc_period [get_property [get_clocks clk_core] period]
+if {$sdc_period != $core_period} {
+  error "$::env(VIEW_SDC): clk_core has a period of [format %g $sdc_period] ps, not the $core_period ps of the $mode_name mode"
+}
+set model_file $views_dir/$library_name.lib
+write_timing_model -library_name $library_name -cell_name $top_module $model_file
 
 # TREE PATH DERATES
 # The model writer puts the SDC's derates into the check arcs but leaves the

@@ -133,11 +133,34 @@ if {"M9" in $blocked} {
   lappend failures "fxe.lef: M9 is blocked over the supply pins"
 }
 
+# TIMING MODELS AGAINST THE ABSTRACT
+# The top binds the abstract and the model of either mode to the instance by
+# the cell name, so each model must carry that name and the abstract's pins.
+foreach mode_name {func shift} prefix {fxe fxe_shift} {
+  foreach corner_name {SS TT FF} {
+    set library ${prefix}_$corner_name
+    read_liberty $views_dir/$library.lib
+    set cell [get_lib_cells -quiet $library/$top_module]
+    if {[llength $cell] == 0} {
+      lappend failures "$library.lib: no cell $top_module in library $library"
+      continue
+    }
+    set model_pins [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
+    set missing [lmap name $pin_names {expr {$name in $model_pins ? [continue] : $name}}]
+    set buses [lsort -unique [lmap name $pin_names {regsub {\[\d+\]$} $name {}}]]
+    set extra [lmap name $model_pins {expr {$name in $pin_names || $name in $buses ? [continue] : $name}}]
+    if {[llength $missing] > 0 || [llength $extra] > 0} {
+      lappend failures "$library.lib: abstract pins without a model pin {$missing}, model pins without an abstract pin {$extra}"
+    }
+  }
+  lappend lines "${prefix}_SS.lib, ${prefix}_TT.lib, ${prefix}_FF.lib ($mode_name): cell $top_module checked against the [llength $pin_names] signal pins of the abstract"
+}
+
 # REPORT
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }
-lappend lines [expr {[llength $failures] == 0 ? "views: abstract, netlist and parasitics pass" : "views: [llength $failures] failures"}]
+lappend lines [expr {[llength $failures] == 0 ? "views: abstract, netlist, parasitics and model pins pass" : "views: [llength $failures] failures"}]
 set stream [open $report_file w]
 puts $stream [join $lines "\n"]
 close $stream
