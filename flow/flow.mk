@@ -91,7 +91,17 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PNR_BUILD)/final.gds: $(PNR_BUILD)/final.odb flow/fxe/gds.py
+# As the stages, the merge runs again only when the content of an input
+# changes, so that a fresh checkout keeps the GDS that sign-off judged.
+define file_digest
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PNR_BUILD)/gds.digest: $(PNR_BUILD)/final.def flow/fxe/gds.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(file_digest)
+$(PNR_BUILD)/final.gds: $(PNR_BUILD)/gds.digest
 	GDS_DEF=$(PNR_BUILD)/final.def GDS_FILE=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	  GDS_ALLOW_EMPTY=fakeram_ klayout -zz -r flow/fxe/gds.py > $(PNR_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(PNR_BUILD)/logs/final_gds.log; exit 1; }

@@ -69,7 +69,9 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.digest
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
 
 # GDS AND PICTURE
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/fxe/gds.py
+$(ECO_BUILD)/gds.digest: $(ECO_BUILD)/final.def flow/fxe/gds.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(file_digest)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.digest
 	GDS_DEF=$(ECO_BUILD)/final.def GDS_FILE=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	  GDS_ALLOW_EMPTY=fakeram_ klayout -zz -r flow/fxe/gds.py > $(ECO_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/logs/final_gds.log; exit 1; }

@@ -52,7 +52,9 @@ $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/final.digest
 $(ECO2_BUILD)/final.def $(ECO2_BUILD)/final.v: $(ECO2_BUILD)/final.odb ;
 
 # GDS AND PICTURE
-$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/final.odb flow/fxe/gds.py
+$(ECO2_BUILD)/gds.digest: $(ECO2_BUILD)/final.def flow/fxe/gds.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(file_digest)
+$(ECO2_BUILD)/final.gds: $(ECO2_BUILD)/gds.digest
 	GDS_DEF=$(ECO2_BUILD)/final.def GDS_FILE=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	  GDS_ALLOW_EMPTY=fakeram_ klayout -zz -r flow/fxe/gds.py > $(ECO2_BUILD)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(ECO2_BUILD)/logs/final_gds.log; exit 1; }
