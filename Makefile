@@ -7,6 +7,7 @@ JOBS ?= 4
 
 include eco/eco.mk
 include eco/eco2.mk
+include eco/lp.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
@@ -19,6 +20,7 @@ include checks/checks.mk
 SIGNOFF_CONFIG := signoff/fxe.toml
 SIGNOFF_ECO_CONFIG := signoff/fxe_eco1.toml
 SIGNOFF_ECO2_CONFIG := signoff/fxe_eco2.toml
+SIGNOFF_LP_CONFIG := signoff/fxe_lp.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 

@@ -753,3 +753,167 @@ Gaps
   sources.
 * Gate-level runs, among them ``phase_192`` on the routed ECO netlist (finding
   P3), are left to sign-off and were not run here.
+
+Release 2.0: clock gates
+------------------------
+
+Release 2.0 keeps the function of release 1.2 and gates the clocks of two
+register groups that load seldom (Sancerre-FXE architecture, section Release
+2.0). The RTL change is ``eco/lp_rtl.patch``, which make applies after the
+release 1.2 patches to a copy under ``build/lp/src`` (``make lp-sources``).
+The model, the cases and the testbench are those of release 1.2 and are not
+patched again. The locked bench reads its cases from
+``build/eco2/src/tests/cases``, so make builds the release 1.2 copy first, and
+``make lp-model`` checks that the copy's own generator writes the same cases
+(83 model tests pass, and the two case folders are identical). The run list is
+the ``bench`` entry of ``eco/fxe_lp.json``, the twelve runs of release 1.2.
+
+Gates
+~~~~~
+
+=================================== ========== ====================== ===========================================
+registers                           flops      gate                   enable
+=================================== ========== ====================== ===========================================
+``u_packer.g_entry[0..13].body_q``  14 x 131   ``u_gate_entry``, one  the entry's write strobe, for the first or
+(beat buffer)                                  per entry              the second beat of the cycle
+``u_dispatcher.g_constants[0..4]``  5 x 120    ``u_gate_consts``,     ``consts_load``
+(phase, clamp bounds, threshold,               one per lane
+origins, frame limits)
+=================================== ========== ====================== ===========================================
+
+* The gated registers lose their hold muxes. A beat-buffer entry keeps its
+  select between the two beats that can arrive in one cycle at five lanes.
+* The test enable of each new gate is ``scan_en``, which the dispatcher now
+  takes as an input.
+* ``flush_q`` and ``col_offset_q``, the valid bits, the counters and every
+  register with a reset stay on the free-running clock.
+* Each beat-buffer entry is now a register of its own generate block, so its
+  netlist name is ``u_packer.g_entry[N].body_q`` where release 1.2 has
+  ``u_packer.body_q[N]``.
+
+Assertions
+~~~~~~~~~~
+
+The bench cannot reach inside the design, so the new gates are checked by
+concurrent assertions at the end of the packer and the dispatcher, written as
+those of the search lane. Each is disabled until a known reset has been
+applied, and a gated clock may also rise while ``scan_en`` is high. They use
+existing signals and ``$past`` only. They run in every run of the bench, in
+Verilator (the sign-off bench) and in the four-state simulator.
+
+=============================== ========= ============================================ ===========================================
+assertion                       instances holds                                        fault (``eco/lp_faults/NAME.patch``)
+=============================== ========= ============================================ ===========================================
+``body_clocked_on_write``       14        an entry's gated clock rises only in a cycle ``body_every_cycle``: the entry gate's
+                                          in which that entry is written               enable tied high
+``body_holds_written_beat``     14        a written entry holds the beat that was      ``body_first_beat_only``: the second beat
+                                          selected for it in that cycle                of a cycle does not open the gate
+``head_loads_held_beat``        1         the head register's data clock rises only    ``head_when_free``: the head data gate
+                                          while the beat buffer holds a beat or one    enabled whenever the head is free
+                                          arrives
+``constants_load_when_empty``   5         the constant copies are clocked only while   ``constants_on_stale``: the gate enabled
+                                          the lanes are empty                          by ``consts_stale_q`` alone
+``constants_load_on_request``   5         the copies are clocked only on               ``constants_without_stale``: the gate
+                                          ``consts_load``                              enabled when the lanes are empty and the
+                                                                                       settle count has run out
+``constants_hold_loaded_set``   5         after ``consts_load`` all ten copies equal   ``constants_late``: the enable registered,
+                                          their sources of that cycle                  one cycle late
+=============================== ========= ============================================ ===========================================
+
+``make lp-assertions`` applies each fault to its own copy under
+``build/lp/faults/NAME`` and runs run 2 (``+test=stalls +case=random
++seed=1``) in the four-state simulator. It passes only when every broken copy
+fails with its own assertion's name in the log and the unbroken copy passes
+the same run. It passed:
+
+=========================== =================== ================ ===========================
+fault                       first failure of    failures of it   bench at the ports
+                            its assertion (ns)  in the run
+=========================== =================== ================ ===========================
+``body_every_cycle``        229.5               24,196           fails at 1,958.5 ns
+``body_first_beat_only``    1,953.5             1                fails at 1,954.5 ns
+``head_when_free``          229.5               6,535            passes
+``constants_on_stale``      2,071.5             55               fails at 2,082.5 ns
+``constants_without_stale`` 229.5               23,280           passes
+``constants_late``          1,590.5             140              passes
+=========================== =================== ================ ===========================
+
+Three of the faults change no port in run 2, so only their assertions catch
+them. ``constants_on_stale`` and ``constants_late`` also fire
+``constants_load_on_request``. The target was also seen to fail when a fault
+was paired with another fault's assertion (``head_when_free`` with
+``constants_load_when_empty``).
+
+We built the ``constants_late`` copy in Verilator with the options of
+``bench/bench.mk`` as well. Its run 2 stopped at the first failure,
+``constants_load_on_request`` of lane 0 at 1,591 ns, so the assertions are
+live where sign-off runs the bench. The other five faults were not run in
+Verilator.
+
+Synthesis ignores the assertions. A synthesis of the copy with the synthesis
+script of releases 1.0 to 1.2, into ``build/lp/faults/synth`` as a check and
+not as the layout's netlist, gives 8,839 registers, as the release 1.2 netlist
+does, and 96 clock gates against 77.
+
+Results
+~~~~~~~
+
+We ran the function checks of the release 2.0 level on the copy with ``make
+lp-function``, which runs::
+
+    signoff run signoff/fxe_lp.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/lp_function
+
+================= ======================= ================================= =================================
+check             bar                     release 1.2 (``eco2_function``)   release 2.0 (``lp_function``)
+================= ======================= ================================= =================================
+lock, design      twelve runs at most     pass                              pass
+bench             twelve runs, 40 s       all pass, 2.8 s of simulation     all pass, 4.3 s of simulation
+coverage, lines   90%                     99.4% (643 of 647)                99.4% (639 of 643)
+coverage,         90%                     99.3% (291 of 293)                99.3% (288 of 290)
+branches
+mutants           26 of 30                30 of 30                          30 of 30 (26 caught, 4 hung)
+control mutants   14 of 20                18 of 20, one more proved         18 of 20, one more proved
+                                          equivalent and replaced           equivalent and replaced
+throughput        1.0 and 1.33            1.2567 sustained, 1.6667 peak     1.2567 sustained, 1.6667 peak
+================= ======================= ================================= =================================
+
+The bench's time is sign-off's figure and follows the machine's load. The
+workload run alone took 0.9 to 1.2 s on one core in both bench builds. The
+lines and branches not reached are those of release 1.1, which the patch
+moves down by eight lines (dispatcher lines 614 to 615 and 635 to 636 of the
+copy). The draw placed two mutants on gated registers (bit 7 of lane 1's
+``lo_y_q`` stuck at 1, bit 41 of ``g_entry[8].body_q`` stuck at 0), and both
+were caught. It placed none on the new enables. The two survivors are those
+of release 1.2 (section Mutants), in logic that the patch leaves as it is:
+the core reset of the dispatcher's ``pixel_q`` stuck inactive, and
+``ins_eye_q`` loading on cycles without an insertion.
+
+Two further draws (``--seed 2`` and ``--seed 3``, into
+``build/signoff/lp_mutants_seed2`` and ``_seed3``) give 27 and 30 of 30
+mutants and 18 and 18 of 20 control mutants, as release 1.2 does with its
+two later tests. They put five mutants on the new enables, all in the beat
+buffer's write strobes (``entry_first[11]`` stuck at 0, the two-beat term of
+``entry_second`` stuck at 0, its pointer term stuck at 0 and inverted, and
+``entry_second[13]`` stuck at 1), and the bench caught all five. Their seven
+survivors are the seven of release 1.2 that no test at the ports can catch
+(section Further mutant draws), so no survivor lies in the new logic.
+
+The twelve runs and the four-state check also pass in the four-state
+simulator, and runs 10 and 11 at three and four lanes (``make
+bench-four-state bench-xcheck bench-lanes BENCH_DESIGN=eco/fxe_lp.json
+BENCH_BUILD=build/lp/faults/bench``).
+
+Gaps
+~~~~
+
+* Sign-off draws its mutants from the RTL without assertions, so a mutant of
+  a gate enable that changes no port survives or is proved equivalent,
+  whatever the assertions say. Three of the six faults above are of that
+  kind.
+* The netlists carry no assertions, so the gates are held there by
+  equivalence with the release 2.0 RTL alone.
+* The locked bench holds ``scan_en`` low, so no assertion runs while the new
+  gates are open for scan. Shift through them is left to the scan shift
+  simulation of the layout.
+* The faults run with run 2 only.
