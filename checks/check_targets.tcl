@@ -72,10 +72,46 @@ set square_micron [expr {double([$block getDefUnits]) * [$block getDefUnits]}]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
-  [format "%.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2), target %.1f%% within %.1f point" \
-    $utilization [expr {$cell_area / $square_micron}] [expr {$tap_area / $square_micron}] \
-    [expr {$macro_area / $square_micron}] [expr {$core_area / $square_micron}] $utilization_target $utilization_margin]
+set utilization_detail [format "%.2f%% (cells %.0f, taps %.0f, macros %.0f um2 over a core of %.0f um2)" \
+  $utilization [expr {$cell_area / $square_micron}] [expr {$tap_area / $square_micron}] \
+  [expr {$macro_area / $square_micron}] [expr {$core_area / $square_micron}]]
+if {[info exists ::env(TARGET_OUTLINE)] && $::env(TARGET_OUTLINE) ne ""} {
+  # A later layout inside a frozen outline is held to that layout's die and
+  # core, and its utilization falls with its cell area, so it is reported.
+  set reference $::env(TARGET_OUTLINE)
+  set channel [open $reference]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $text - reference_units] ||
+      ![regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text - die_x0 die_y0 die_x1 die_y1]} {
+    error "no units or die area in $reference"
+  }
+  set scale [expr {double([$block getDefUnits]) / $reference_units}]
+  set row_boxes {}
+  foreach {- x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;} $text] {
+    lappend row_boxes [list $x $y [expr {$x + $count * $step}]]
+  }
+  if {[llength $row_boxes] == 0} {
+    error "no rows in $reference"
+  }
+  set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_x0 [tcl::mathfunc::min {*}[lmap box $row_boxes { lindex $box 0 }]]
+  set core_y0 [tcl::mathfunc::min {*}[lmap box $row_boxes { lindex $box 1 }]]
+  set core_x1 [tcl::mathfunc::max {*}[lmap box $row_boxes { lindex $box 2 }]]
+  set core_y1 [expr {[tcl::mathfunc::max {*}[lmap box $row_boxes { lindex $box 1 }]] + $site_height / $scale}]
+  set die [$block getDieArea]
+  set expected_die [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] { expr {round($value * $scale)} }]
+  set expected_core [lmap value [list $core_x0 $core_y0 $core_x1 $core_y1] { expr {round($value * $scale)} }]
+  set actual_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set actual_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  result outline [expr {$actual_die eq $expected_die && $actual_core eq $expected_core}] \
+    "die [lmap value $actual_die { microns $value }] and core [lmap value $actual_core { microns $value }] um,\
+ $reference has die [lmap value $expected_die { microns $value }] and core [lmap value $expected_core { microns $value }]"
+  puts [format "INFO %-16s %s, not held to %.1f%%" utilization $utilization_detail $utilization_target]
+} else {
+  result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
+    [format "%s, target %.1f%% within %.1f point" $utilization_detail $utilization_target $utilization_margin]
+}
 
 # ASPECT RATIO
 set width [microns [$core dx]]

@@ -60,14 +60,17 @@ checks-scan: $(CHECKS_CELLS) checks/trace_scan_chains.tcl checks/scan_shift_tb.s
 # Set LAYOUT_ROUTED=1 for a routed layout, which must then carry signal wires.
 CHECKS_TARGETS := $(CHECKS_BUILD)/targets
 CHECKS_SLICE_SITES ?= build/pnr/slice_sites.tsv
+# CHECKS_OUTLINE names the DEF of an earlier layout whose die and core this
+# one must keep. Utilization is then reported rather than held to 56%.
+CHECKS_OUTLINE ?=
 
 checks-targets: checks/check_targets.tcl scripts/report_slice.tcl
 	@test -f $(LAYOUT) || { echo "FAIL layout: no file $(LAYOUT)"; exit 1; }
 	@mkdir -p $(CHECKS_TARGETS)
 	@status=0; \
-	TARGET_LAYOUT=$(LAYOUT) TARGET_ROUTED=$(LAYOUT_ROUTED) LANES=$(LANES) \
+	TARGET_LAYOUT=$(LAYOUT) TARGET_ROUTED=$(LAYOUT_ROUTED) TARGET_OUTLINE=$(CHECKS_OUTLINE) LANES=$(LANES) \
 		$(checks_pnr) checks/check_targets.tcl > $(CHECKS_TARGETS)/targets.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL) ' $(CHECKS_TARGETS)/targets.log; \
+	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_TARGETS)/targets.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(CHECKS_TARGETS)/targets.log; then \
 		echo "FAIL targets: the check stopped, see $(CHECKS_TARGETS)/targets.log"; \
 		grep -m 3 -E 'ERROR|Error' $(CHECKS_TARGETS)/targets.log; \
