@@ -11,8 +11,8 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(
 
 $(ECO_SRC)/inputs.digest: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.digest
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests

@@ -8,8 +8,8 @@ ECO2_RTL_FILES := $(subst $(ECO_SRC)/,$(ECO2_SRC)/,$(ECO_RTL_FILES))
 
 $(ECO2_SRC)/inputs.digest: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO2_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO2_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.digest
 	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_SRC)/tests

@@ -12,8 +12,8 @@ LP_BENCH_FILES := $(LP_SRC)/tb/fakeram_256x64.v $(LP_SRC)/tb/fxe_tb.sv
 
 $(LP_SRC)/inputs.digest: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(LP_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(LP_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(LP_SRC)/applied: $(LP_SRC)/inputs.digest | $(ECO2_SRC)/applied
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/model $(LP_SRC)/tb $(LP_SRC)/tests
