@@ -382,3 +382,91 @@ round against the requirements and the routed release 1.1 design.
        1.1 is left as it is.
      - SIGNOFF PASS of ``fxe_eco1`` and ``fxe_eco2`` in one
        ``make signoff`` (run r20).
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the release 1.2 function with clock gates on
+the beat buffer and the constant copies, aimed at 14.0 mW of logic power and
+6,000 um2 of cells. Its plan was reviewed in one round against the
+requirements, the whole plan, the release 1.2 design and the per-instance
+power of the release 1.0 layout on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Q1
+     - The layout keeps release 1.2's core of 24,202.5 um2. With the taps
+       (89 um2), the ten SRAMs (7,022.4 um2) and cells at the area goal,
+       utilization is about 54%, and the layout target check passes only
+       55.0 to 57.0%. Any cell area under about 6,200 um2 fails a check that
+       ``make signoff`` runs at every level.
+     - major
+     - The outline is release 1.2's, held by ``[frozen]`` and the die-area
+       goal. For ``fxe_lp`` the target check holds the die and core to those
+       of the routed release 1.2 database and reports utilization. The 56%
+       set the outline at RTL freeze and is not applied again.
+     - The layout target check with ``CHECKS_OUTLINE`` (``make lp-checks``),
+       seen to fail on a die 0.68 um narrower; the ``[frozen]`` check of
+       ``fxe_lp``.
+   * - Q2
+     - Setting the flow's hold margins to the sign-off's fails port hold,
+       because the flow reads the long nets behind the port buffers up to
+       14 ps kinder than sign-off (run r07), so ``tile_tdata`` to
+       ``u_loader.staged_data_q`` ends near -14 ps at FF. The port paths
+       keep 733 of the 2,965 hold buffers, so halving the count is out of
+       reach as planned.
+     - major
+     - The flow keeps the 25 ps port hold uncertainty. Hold buffers are
+       counted by cause, port paths aside. The target, 1,900 outside the
+       port paths in the routed database, was set from a trial placement,
+       clock tree and routed round of the gated RTL before closure.
+     - Runs r23 (release 1.2 by cause) and r24 (the target), and the hold
+       buffer count of ``make lp-checks``, which fails above the target.
+   * - Q3
+     - The two power goals bound the same thing twice. The SRAMs add a fixed
+       58.22 mW, so a layout at 14.0 mW of logic gives 72.22 mW and fails a
+       block power goal of 72.2 mW.
+     - minor
+     - One goal, ``logic_power_mw`` at most 14.0 mW. The block's power
+       follows and is reported.
+     - The ``goals`` check of ``fxe_lp``.
+   * - Q4
+     - The constant copies were counted as 655 flops loaded at a tile or
+       frame start. They are 630, of which ``flush_q`` and ``col_offset_q``
+       (30) have a reset and load often. A gate on ``tile_end`` loads the
+       other 600 before the clamp range moves, so a whole tile is one tile
+       off. A gate on the column offset's condition loads them 18 cycles
+       after the last insert while a pixel stays 24 cycles, so pixels 250 to
+       255 take the next tile's range.
+     - minor
+     - One gate per lane for the 600 flops, enabled by ``consts_load``.
+       ``flush_q`` and ``col_offset_q`` stay on the free-running clock.
+     - The locked testbench on the release 2.0 RTL, which checks every
+       tile's last pixels against the model, and the assertion
+       ``constants_load_when_empty`` (verification notes, Release 2.0:
+       clock gates).
+   * - Q5
+     - Checks of the new gates in a bench file beside the locked testbench
+       cannot run: the bench may not reach inside the design, its runs
+       repeat on the synthesized and routed netlists where the gated
+       registers lose their RTL names, and an extra bench does not count at
+       a release.
+     - minor
+     - The checks are assertions in the release 2.0 RTL, which the locked
+       testbench runs on the RTL.
+     - ``make lp-assertions``: each of the six assertions fires on its own
+       broken enable and the unbroken copy passes (verification notes,
+       Release 2.0: clock gates).
+
+Checked and found sound in the same round: gating the beat buffer and the
+constant copies with enables that the RTL already has behaves as the hold
+muxes do through result stalls, abandoned frames, a reset of either domain
+and scan shift, and logic power after the two gated groups was estimated
+near 12.7 mW from the release 1.0 report.
