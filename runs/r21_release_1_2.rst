@@ -85,6 +85,12 @@ resized, 16 nets rerouted and no change from V5 up.
 After each level the project's checks passed: the scan shift through all
 nine chains, the layout targets and the slice report (95 groups), the
 four-state check and the equivalence of each routed netlist with its RTL.
+The release 1.2 equivalence ran here without pairing hints and proved in
+39 s. A later clean clone on another machine ended that job undecided on the
+same inputs, and run r22 found that the unguided search proves only at four
+threads or more on this machine. This run therefore showed one proof of an
+unreliable job, not a dependable one. From run r22 the job runs with the
+release 1.2 stages as hints, renamed to the netlist's flops.
 The floorplan check passed on both ECO placements, and the whole reset-value
 frame passed on the release 1.2 RTL (28.4 s of simulation).
 

@@ -151,7 +151,14 @@ Closed:
   - Releases 1.0 and 1.1 rebuild with the `final.def` digests of runs r15
     and r17, and `fxe`, `fxe_eco1` and `fxe_eco2` give SIGNOFF PASS in one
     run with the project's checks and the routed equivalences (r20), and from
-    a clean checkout with the release bars on `fxe_eco2` (r21).
+    a clean checkout with the release bars on `fxe_eco2` (r21, and again in
+    r22).
+  - The routed equivalence of release 1.2 runs with the release 1.2
+    synthesis stages as pairing hints, their register ladder renamed to the
+    routed netlist's flops of the same RTL registers. Without hints the
+    search had proved in r20 and r21 but ended undecided from another clean
+    checkout; here it proves only at four threads or more. With the hints it
+    proved from clean checkouts at two, four and eight threads (run r22).
   - Views from the release 1.2 layout with the model check passing at every
     corner (within 3.5 ps, r21); nothing changes at the pins, and what a
     host sees of the new reset value is in the integration notes.
@@ -240,7 +247,10 @@ the same spare lists, and gave **SIGNOFF PASS** on `fxe` (29 checks),
 frozen with no exception, goals, rebuilt, the planted fault caught and the
 recorded figures held, nothing pending), the project's checks and the routed
 equivalence at each level, the model check of the release 1.2 views
-(largest difference 3.46 ps) and the manifest (run r21). The first part of
+(largest difference 3.46 ps) and the manifest (run r21). The release 1.2
+equivalence of that run searched without hints, and such a search later
+ended undecided from another clean checkout. With hints it proved there and
+at every level in a second whole run from a clean checkout (run r22). The first part of
 that run was made on commit `984587e`, which differs from `6a9fc9e` only in
 two tests of the release 1.2 testbench and in documents, and `fxe_eco2` was
 signed off on `6a9fc9e` itself. `make views` gives the release 1.2 views,
