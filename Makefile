@@ -9,9 +9,11 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/lp.mk
 include tools/tools.mk
+include tools/lp.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
+include flow/lp/lp.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
@@ -24,8 +26,9 @@ SIGNOFF_LP_CONFIG := signoff/fxe_lp.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
-.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci eco-function eco-early eco-checks \
-	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv
+.PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci ci-group lp-early eco-function eco-early eco-checks \
+	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv \
+	lp-checks lp-hold-buffers lp-equiv
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -67,6 +70,10 @@ eco2-function: eco2-sources
 eco2-early: eco2-synth
 	signoff run $(SIGNOFF_ECO2_CONFIG) --early $(ECO2_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/eco2_early
 
+# Early sign-off of release 2.0 on its synthesized netlist.
+lp-early: lp-synth
+	signoff run $(SIGNOFF_LP_CONFIG) --early $(LP_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/lp_early
+
 # The whole default frame, 135 x 135 tiles from the reset values, takes 33 s
 # of simulation, more than the sign-off bench allows for all its runs, so it
 # runs here on the release 1.2 RTL. The sign-off runs stop after tile (1, 1).
@@ -97,38 +104,54 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PNR_BUILD)/equiv EQUIV_REMOVED_PORTS=scan_out
 
 # CONTINUOUS INTEGRATION
-# Every step runs, and the last line counts the steps that passed and failed.
+# Once the patched source copies are made, the steps of releases 1.0 to 1.2
+# and those of release 2.0 run as two groups side by side. Every step runs,
+# and each group's last line counts the steps that passed and failed.
 CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
 	eco2-model eco2-function eco2-default-frame eco2-early
+CI_LP_STEPS := lp-model lp-assertions lp-function lp-synth lp-early
+CI_LOGS := build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources
+	@mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > $(CI_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LP_STEPS)" > $(CI_LOGS)/release_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log; \
+	exit $$status
+
+ci-group:
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_GROUP); do \
+	  echo "=== $$step ($$(( $$(date +%s) - start )) s)"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s: $(CI_GROUP)"; \
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS of the three
-# levels, the release 1.0 block, its release 1.1 ECO and the release 1.2 ECO
-# on that, runs the whole sign-off of each and then the project's own checks
-# on each routed design. Every part runs, and the target fails if any part
-# failed.
+# Rebuilds every stage whose inputs changed up to the GDS of the four
+# levels, the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on
+# that and the new release 2.0 layout, runs the whole sign-off of each and
+# then the project's own checks on each routed design. Every part runs, and
+# the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
 SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
 SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
+SIGNOFF_LP_OUT := build/signoff/fxe_lp
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_ECO2_FLAGS=--release holds the latest release to the release bars.
+# SIGNOFF_LP_FLAGS=--release holds the latest release to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
-signoff: gds eco-gds eco2-gds
+signoff: gds eco-gds eco2-gds lp-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
@@ -138,6 +161,8 @@ signoff: gds eco-gds eco2-gds
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(JOBS) $(SIGNOFF_ECO2_FLAGS) --out $(SIGNOFF_ECO2_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	signoff run $(SIGNOFF_LP_CONFIG) -j $(JOBS) $(SIGNOFF_LP_FLAGS) --out $(SIGNOFF_LP_OUT) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO layout: scan shift, layout targets with
@@ -169,6 +194,39 @@ eco2-checks: eco2-gds
 	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	$(MAKE) --no-print-directory eco2-default-frame || status=1; \
 	exit $$status
+
+# The project's checks on the release 2.0 layout: scan shift, the layout
+# targets with the die and core held to release 1.2's and utilization
+# reported, the slice report with release 2.0's sites, the floorplan check,
+# the four-state check of the release 2.0 sources, hold buffers by cause and
+# the equivalence of the routed netlist with the release 2.0 RTL.
+LP_CHECKS := build/lp/checks
+# Hold buffers outside port paths, the target set from the trial placement
+# and clock tree of the gated RTL (run r24).
+LP_HOLD_TARGET ?= 1900
+
+lp-checks: lp-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(LP_BUILD)/final.v LAYOUT=$(LP_BUILD)/final.def LAYOUT_ROUTED=1 \
+	  CHECKS_BUILD=$(LP_CHECKS) CHECKS_SLICE_SITES=$(LP_BUILD)/slice_sites.tsv CHECKS_OUTLINE=$(ECO2_BUILD)/final.def \
+	  BENCH_DESIGN=eco/fxe_lp.json BENCH_BUILD=build/lp/bench || status=1; \
+	FLOORPLAN_DEF=$(LP_BUILD)/5_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(LP_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(LP_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory lp-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory lp-equiv || status=1; \
+	exit $$status
+
+lp-hold-buffers: $(LP_BUILD)/final.def scripts/report_hold_buffers.tcl
+	@mkdir -p $(LP_CHECKS)
+	HOLD_DESIGN=$(LP_BUILD)/final.def HOLD_REPORT=$(LP_CHECKS)/hold_buffers.rpt HOLD_MAX_OUTSIDE_PORTS=$(LP_HOLD_TARGET) \
+	  $(OPENROAD) scripts/report_hold_buffers.tcl > $(LP_CHECKS)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(LP_CHECKS)/hold_buffers.log; exit 1; }
+	grep -E '^(PASS|FAIL|cause|total)' $(LP_CHECKS)/hold_buffers.log || tail -12 $(LP_CHECKS)/hold_buffers.rpt
+
+# Equivalence of the routed release 2.0 netlist with the release 2.0 RTL.
+lp-equiv: $(LP_BUILD)/final.v $(LP_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_BUILD)/final.v EQUIV_DIR=$(LP_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(LP_RTL_FILES)" SYNTH_DIR=$(LP_SYNTH_DIR)
 
 # Equivalence of the routed release 1.1 netlist with the patched RTL.
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v

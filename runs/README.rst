@@ -319,6 +319,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,992
      - `r21_release_1_2`_
 
+   * - r22
+     - 26f41a3
+     - 5
+     - release 1.2 routed equivalence with the stages as hints, three levels from a clean checkout
+     - +29
+     - 0
+     - +7
+     - 0
+     - 0
+     - 39,128
+     - 6,286
+     - 2,992
+     - `r22_equivalence_hints`_
    * - r23
      - 1dbd0aa
      - 5
@@ -332,6 +345,34 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,286
      - 2,992
      - `r23_power_analysis`_
+
+   * - r24
+     - 1dbd0aa+
+     - 5
+     - release 2.0 trial placements and clock trees, one routed trial
+     - +34 (flow)
+     - 0
+     - +9 (flow)
+     - not read
+     - 0
+     - 35,772
+     - 5,984
+     - 2,770
+     - `r24_lp_trial`_
+
+   * - r25
+     - 1dbd0aa+
+     - 5
+     - release 2.0 closed and recovered, sign-off groups of the layout with --only
+     - +27
+     - 0
+     - +6
+     - 0
+     - 0
+     - 35,656
+     - 5,965
+     - 2,542
+     - `r25_lp_closure`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -353,4 +394,7 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r19_phase_reset_eco: r19_phase_reset_eco.rst
 .. _r20_phase_reset_signoff: r20_phase_reset_signoff.rst
 .. _r21_release_1_2: r21_release_1_2.rst
+.. _r22_equivalence_hints: r22_equivalence_hints.rst
 .. _r23_power_analysis: r23_power_analysis.rst
+.. _r24_lp_trial: r24_lp_trial.rst
+.. _r25_lp_closure: r25_lp_closure.rst
