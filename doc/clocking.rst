@@ -270,3 +270,81 @@ write clock gate, one of the earliest sinks. The bank clock pins lie 53 ps
 (FF) to 92 ps (SS) ahead of their launching registers on average, by design.
 On the first routed layout (r06, before the outline was frozen) the mean
 arrivals were 257, 191 and 154 ps and the port skew 17.5 ps.
+
+Release 2.0
+-----------
+
+Release 2.0 adds 19 clock gates (one per beat-buffer entry of the packer,
+one per lane for the dispatcher's constant copies), 96 in all, and its clock
+stage (``flow/lp/clock.tcl``) differs from release 1.0's in three steps.
+
+- Gated subtrees. After the tree the stage measures each gate's mean
+  register arrival at SS against the registers of its own unit that are not
+  behind it. A subtree more than 10 ps late gets a stronger gate (``ICGx2``
+  to ``ICGx5``) and its gate moves up the tree, and one more than 10 ps
+  early gets a ``BUFx2`` in front of its gate, which is taken out again if
+  it leaves the subtree further off. This runs before the bank clock lead.
+  Every gate stands at the root of its subtree, two to five buffers below
+  the clock pin, so the 139 buffers behind the beat-buffer gates draw
+  0.030 mW (run r25).
+- Bank clock trim. The lead of a bank over its earliest read register moves
+  10 to 30 ps with each step of the release 1.0 lead, so a bank over the
+  100 ps read limit now gets a weaker clock buffer (``BUFx12`` down to
+  ``BUFx3``, 3 to 10 ps a step), and where the 45 ps write lead at FF stops
+  that, its lane's read gate is made stronger. On extracted wires the two
+  banks that stood over the limit in release 1.0 lead by 99.6 ps (lane 2
+  bank 0) and 87.6 ps (lane 0 bank 0), and no hold buffer stands at a read
+  register.
+- Margins and recovery. Routing keeps 5 ps of hold margin on global routes,
+  as the routed round does (8 ps in release 1.0), and the port paths keep
+  their 25 ps hold uncertainty. After the routed round a recovery stage
+  (``flow/lp/recover.tcl``) downsizes cells and swaps SLVT for LVT on paths
+  with more than 20 ps of setup slack at SS, with hold at FF kept. It
+  resized 1,012 cells, swapped 521 SLVT cells to LVT and saved 24.9 um2.
+
+The tree keeps release 1.0's slew aim. A tree sized to 65 ps at SS with 32
+pins a leaf saved 56 buffers but raised the skew, took the hold buffers
+outside the port paths from 1,654 to 2,231 and pushed five banks past their
+bounds (run r25), so it was not kept.
+
+The clock network draws 3.48 mW on the workload at TT, against 4.41 mW in
+release 1.2 (run r25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Buffers
+     - mW
+   * - Free-running ``clk_core``
+     - 141
+     - 1.268
+   * - Lane read registers (``u_gate_rd``)
+     - 63
+     - 0.360
+   * - Lane ``i2`` stage
+     - 62
+     - 0.311
+   * - Lane ``i3`` stage
+     - 32
+     - 0.257
+   * - Lane ``a`` stage
+     - 36
+     - 0.198
+   * - Other lane stages (seven gates each)
+     - 161
+     - 0.632
+   * - Packer beat-buffer entries (14 gates)
+     - 139
+     - 0.030
+   * - Packer head, loader and dispatcher copies
+     - 192
+     - 0.069
+   * - Free-running ``clk_ring``
+     - 9
+     - 0.004
+
+Open in release 2.0: lane 1 bank 0 leads its read registers by 103.9 ps on
+extracted wires, 3.9 ps over the limit (96.5 ps on placement estimates), with
+no hold buffer at its read registers, and four banks lead their launching
+registers at FF by 38.3 to 43.5 ps, under the 45 ps aim.

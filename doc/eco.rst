@@ -273,7 +273,9 @@ tile:
      - 2
 
 That gives 21 clusters of 8 cells, 168 cells and 18.4 um2 in all, about 0.4%
-of the placed cells. We chose the 30 um pitch so that every channel and
+of the placed cells. Release 2.0, a new layout, places the same field on the
+same targets before global placement, with its list in
+``flow/lp/spare_cells.tsv`` (floorplan notes, Release 2.0). We chose the 30 um pitch so that every channel and
 region gets its own cluster and every point of the rows has a spare of each
 kind within about 40 um, a wire short enough to need no repeater. A 25 um
 pitch would give each channel two clusters, but the band and the south gap

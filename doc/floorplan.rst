@@ -508,3 +508,37 @@ top edge, where there are no rows, and the legalizer moves them about 44 um
 down to the band. A placement blockage over the two gaps was tried, and
 global placement did not take it into account (same moves), so it was not
 kept.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the gated RTL inside the outline of release
+1.2 (``flow/lp/``). The stages that it shares with release 1.0 (power grid,
+scan registers, slice placement, routing) run the release 1.0 scripts on its
+own build folder, and its own stages differ as follows.
+
+- The floorplan reads the die from the routed release 1.2 DEF, the core from
+  the extent of its rows, and the 295 signal pins with their layers, shapes
+  and places, and stops if the die or core that it builds differs. The 56%
+  that set the outline at RTL freeze is not applied again, so utilization
+  falls with the cell area (54.0% routed, run r25).
+- The five ``w_edge_q`` registers of release 1.1 stand in their lanes' W
+  columns, placed by the slice script like every other W-stage register.
+- The spare field of release 1.1 (21 clusters of eight cells on the same
+  targets, in every channel, lane region and the middle band) is placed
+  before global placement, each cell on the free site nearest its target,
+  and held there. The placement stage writes its list, which
+  ``flow/lp/spare_cells.tsv`` holds.
+- The legalizer's long moves were taken at their cause (run r24). The 144
+  nets of the write broadcast that reach the channel registers of two or
+  more lanes are held from the placer's own repair, and after global
+  placement each lane gets one ``BUFx2`` for each such net on the band side
+  of its mouth, named for that lane so that the repair buffers behind it
+  join the lane too. The dispatcher's per-lane copies (``g_constants[N]``)
+  and any register outside the lanes whose loads all lie in one lane join
+  that lane before global placement. Cells moved over 10 um fell from 138
+  to 12, of which one is a repeater of global placement at the top of lane
+  1's channel (55.7 um) and eleven are cells of 10 to 13 um inside the lane
+  fences.
+- The lane regions now hold 128 registers and five gates a lane of the
+  dispatcher and fill to 71 to 72% of their rows (65 to 66% before).
