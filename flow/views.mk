@@ -3,9 +3,10 @@
 # session of their own for each corner.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-# Release 1.2 hands off its ECO layout. VIEWS_LAYOUT=$(ECO_BUILD) gives the
-# views of release 1.1, and VIEWS_LAYOUT=$(PNR_BUILD) those of release 1.0.
-VIEWS_LAYOUT ?= $(ECO2_BUILD)
+# Release 2.0 hands off its new layout. VIEWS_LAYOUT=$(ECO2_BUILD) gives the
+# views of release 1.2, $(ECO_BUILD) those of release 1.1 and $(PNR_BUILD)
+# those of release 1.0.
+VIEWS_LAYOUT ?= $(LP_BUILD)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 
@@ -67,7 +68,7 @@ $(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_site
 # Names the commit, the passing sign-off run of this layout and every view.
 # It is written after the models have been checked against flat timing, and
 # stops unless the sign-off report passed on this very DEF and GDS.
-SIGNOFF_REPORT ?= build/signoff/fxe_eco2/report.json
+SIGNOFF_REPORT ?= build/signoff/fxe_lp/report.json
 SIGNOFF_RUN ?=
 $(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
 	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(VIEWS_LAYOUT) > $@.new \
