@@ -47,3 +47,20 @@ fxe_eco2,setup_slack_ns,0.029673
 fxe_eco2,synth_cells,32079
 fxe_eco2,timed_endpoints,37282
 fxe_eco2,wire_length_um,316268
+fxe_lp,bench_cycles,111789
+fxe_lp,bench_peak_pixels_per_cycle,1.6667
+fxe_lp,bench_sustained_pixels_per_cycle,1.2567
+fxe_lp,cell_area_um2,5965.13
+fxe_lp,core_area_um2,24202.5
+fxe_lp,die_area_um2,25580
+fxe_lp,excepted_endpoints,204
+fxe_lp,exceptions,14
+fxe_lp,hold_slack_ns,0.006056
+fxe_lp,logic_power_mw,12.4777
+fxe_lp,max_delays_ns,1
+fxe_lp,period_ns,1
+fxe_lp,power_mw,70.6964
+fxe_lp,setup_slack_ns,0.027362
+fxe_lp,synth_cells,28921
+fxe_lp,timed_endpoints,37180
+fxe_lp,wire_length_um,313711
