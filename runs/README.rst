@@ -361,7 +361,7 @@ added, counted in the routed netlist, or at the stage reached.
      - `r24_lp_trial`_
 
    * - r25
-     - 1dbd0aa+
+     - d8d24c2
      - 5
      - release 2.0 closed and recovered, sign-off groups of the layout with --only
      - +27
@@ -373,6 +373,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 5,965
      - 2,542
      - `r25_lp_closure`_
+
+   * - r26
+     - d8d24c2
+     - 5
+     - release 2.0, whole sign-off of fxe_lp (SIGNOFF PASS), project checks, views and model check
+     - +27
+     - 0
+     - +6
+     - 0
+     - 0
+     - 35,656
+     - 5,965
+     - 2,542
+     - `r26_lp_signoff`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -398,3 +412,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r23_power_analysis: r23_power_analysis.rst
 .. _r24_lp_trial: r24_lp_trial.rst
 .. _r25_lp_closure: r25_lp_closure.rst
+.. _r26_lp_signoff: r26_lp_signoff.rst

@@ -7,6 +7,8 @@ out by ``make lp-gds`` with the placement, clock tree and hold target of run
 r24, plus the two changes below that came out of closure. The run was made
 in the working tree on top of commit ``1dbd0aa``, takes about three minutes
 on four threads, and gives the same database byte for byte when repeated.
+The flow as committed in ``d8d24c2`` rebuilt nothing of it
+(``final.def`` sha256 ``29b4ed3ecd56e3f0...``).
 The sign-off groups ``slack``, ``electrical``, ``clocks``, ``placement``,
 ``power``, ``frozen``, ``rebuilt``, ``routing``, ``ir``, ``drc``, ``lvs``,
 ``grid``, ``macros``, ``parasitics``, ``corners``, ``sdc``, ``constrained``
