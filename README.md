@@ -9,7 +9,11 @@ streams source coordinates to the color warp unit. It is one flat ASAP7 block,
 SRAMs. From release 1.1, bit 15 of each result is the edge flag, set when the
 clamp range and not the search gave the position. From release 1.2 the phase
 field of the configuration ring resets to 0, so a frame run before the host
-programs the ring is shown unextrapolated.
+programs the ring is shown unextrapolated. Release 2.0 is a new layout of
+the release 1.2 function, with the pins and outline of release 1.2 and clock
+gates on the packer's beat buffer and the dispatcher's constant copies, and
+draws 12.48 mW of logic power on 5,965 um2 of cells, against 16.44 mW and
+6,286 um2.
 
 ![fxe, routed](doc/images/fxe_routed.png)
 
@@ -22,11 +26,12 @@ that routed database: five new flops, 19 gates, 27 delay buffers and a field
 of 168 spare cells, with no release 1.0 cell moved (picture in
 `doc/eco.rst`). Release 1.2 is a metal-only ECO on the routed release 1.1
 database: six spare cells of that field rewired on M1 to M5, no cell added,
-removed, moved or resized, 16 nets rerouted. The three levels, `fxe` (1.0),
-`fxe_eco1` (1.1) and `fxe_eco2` (1.2), give **SIGNOFF PASS** in one `make
-signoff`, and the project's own checks, the equivalence of each routed
-netlist with its RTL and the timing models' check against flat timing pass
-on the same layouts.
+removed, moved or resized, 16 nets rerouted. Release 2.0 is laid out anew
+from synthesis inside the release 1.2 outline (the picture above). The four
+levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2` (1.2) and `fxe_lp` (2.0),
+give **SIGNOFF PASS** in one `make signoff`, and the project's own checks,
+the equivalence of each routed netlist with its RTL and the timing models'
+check against flat timing pass on the same layouts.
 
 ## Targets
 
@@ -35,35 +40,39 @@ release 1.1 figures from the whole run r17 on commit `2fc2a15`, which the
 release run r18 on commit `bbabbfb` repeated exactly, and release 1.2 figures
 from the whole run r20 on commit `16241c5` (all recorded in
 `runs/signoff.csv`), which the release run r21 on commit `6a9fc9e`
-repeated, the project's checks on those layouts, and the testbench.
+repeated, and release 2.0 figures from the whole run r26 on commit
+`d8d24c2`, the project's checks on those layouts, and the testbench.
 
-| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps |
-| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) |
-| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps |
-| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 |
-| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check |
-| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 |
-| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% |
-| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) |
-| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only |
-| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% |
-| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) |
-| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells |
-| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 |
-| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL |
-| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | |
-| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | |
-| ECO: nets rerouted | at most 500 | | 249 | |
-| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 |
-| ECO 1.2: nets rerouted | at most 100 | | | 16 |
-| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check |
+| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps | +27.4 ps (shift +846.7 ps) |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +6.1 ps (SS +24.6 ps, TT +13.0 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps | 18.7 ps |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 34.5 ps (latency 285 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 | 1.257 |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 | 1.667 |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed | 54.0% routed, reported (review Q1) |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 | 1.344 |
+| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% | 4.3% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) | 0.98% (estimate) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only | M2 to M7, 0 and 0 |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved | held, 95 groups, `w_edge_q` in its W column |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains | 9 chains shift, spare flops in them |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells | 35,656 placed (2,542 hold buffers, 1,654 outside port paths), 28,921 synthesized |
+| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 70.7 mW (estimate): SRAMs 58.2, logic 12.48 (clock 3.48, sequential 6.18, combinational 2.82) |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL | proved against the gated RTL |
+| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | | |
+| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | | |
+| ECO: nets rerouted | at most 500 | | 249 | | |
+| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 | |
+| ECO 1.2: nets rerouted | at most 100 | | | 16 | |
+| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check | |
+| 2.0: logic power at TT on the workload | at most 14.0 mW | | | 16.44 mW | 12.48 mW |
+| 2.0: standard-cell area, spares included | at most 6,000 um2 | | | 6,286 um2 | 5,965.1 um2 |
+| 2.0: pins, pin order, die and core | those of release 1.2 | | | | held by the frozen check |
 
 The power figure is an estimate, and it counts the SRAMs twice. Of the
 74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
@@ -73,11 +82,14 @@ sign-off configuration adds to every SRAM instance. The logic draws 16.4 mW:
 4.4 mW in the clock network, 9.0 mW in sequential cells and 3.0 mW in
 combinational cells. The IR drop check loads each SRAM with the same 5.8 mW,
 so the drop figures overstate the SRAMs' share as well. Release 1.1 adds
-0.05 mW of logic, and release 1.2 nothing that shows at 0.01 mW.
+0.05 mW of logic, and release 1.2 nothing that shows at 0.01 mW. Release 2.0
+draws 12.48 mW of logic, so the block's 70.7 mW follows the logic with the
+same SRAM share (run r26).
 
 The ECO targets are the goals of `signoff/fxe_eco1.toml` and
 `signoff/fxe_eco2.toml`, each set from the plan of its change before its
-first ECO run (`doc/eco.rst`, Sign-off).
+first ECO run (`doc/eco.rst`, Sign-off). The release 2.0 goals are those of
+the locked `signoff/fxe_lp.limits.toml`.
 
 ## What is closed and what is open
 
@@ -177,10 +189,43 @@ Closed:
     Clusters 15 and 16 in the band, next to the configuration registers,
     each keep their flop, NAND2 and BUF.
   - P1 to P4 of the review of the change in `doc/design_review.rst`.
+- Release 2.0, power and area recovery as a new layout of the release 1.2
+  function:
+  - Run r23 breaks release 1.2 down by class, unit, register group and
+    clock gate, hold buffers by cause and area by class, with the saving
+    expected of each change, before the first layout run
+    (`scripts/power_breakdown.py`, `scripts/report_hold_buffers.tcl`).
+  - The release 2.0 RTL is release 1.2's with `eco/lp_rtl.patch`: one clock
+    gate per beat-buffer entry, enabled by its write strobe, and one per lane
+    for the 600 constant copies, enabled by `consts_load`. Six assertions in
+    the RTL check the new gates, and `make lp-assertions` shows each firing
+    on its own broken enable. The locked testbench passes its twelve runs on
+    it, with coverage 99.4% and 99.3% and mutants 30 of 30 and 18 of 20.
+  - Synthesis at high effort with a script of its own, and a layout flow of
+    its own (`flow/lp/`): the outline and pins read from release 1.2, the
+    spare field placed from the start (list in `flow/lp/spare_cells.tsv`),
+    the write broadcast buffered at the channel mouths (cells moved over
+    10 um by the legalizer from 138 to 12), each gated subtree balanced
+    against its neighbours, a bank clock trim that brings the two banks of
+    run r12 within the read limit, 5 ps of hold margin on global routes, and
+    a recovery stage after the routed round (runs r24, r25).
+  - Hold buffers outside the port paths: target 1,900 set from the trial
+    placement, tree and routed round before closure (run r24), 1,654 routed,
+    none at the SRAM read registers; `make lp-checks` fails above the
+    target.
+  - `fxe_lp` gives **SIGNOFF PASS** with both goals met (12.48 mW, 5,965.1
+    um2), its `[frozen]` table holding the pins, pin order and outline of
+    release 1.2, and the project's checks pass on the layout, the layout
+    target check holding the die and core to release 1.2's (run r26).
+  - Views from the release 2.0 layout, now with timing models of the shift
+    mode at SS, TT and FF, and the model check passing in both modes at
+    every corner (within 2.53 ps, run r26). Releases 1.0 to 1.2 keep their
+    views through `VIEWS_LAYOUT`.
+  - Q1 to Q5 of the review of the release 2.0 plan in
+    `doc/design_review.rst`.
 
 Open:
 
-- No timing model covers the shift mode, which the top times flat.
 - Release 1.2: the reset values of `pending_q[7]` and `phase_q[7]` cannot be
   seen at the ports (the ring's answer overwrites the pending set before
   `tile_tready` rises, and each frame start reloads the active phase), so
@@ -200,17 +245,30 @@ Open:
   of release 1.2 left nine survivors in logic of release 1.0: two now have
   tests, and seven change no result at the ports (`doc/verification.rst`,
   Further mutant draws).
-- The five `w_edge_q` sites stand 0.9 to 4.1 um from their column's next
-  slot, because the routed rows at the end of each W column are full and no
-  1.0 cell may move (run r16). Each flop stands on its site.
+- Release 1.1 and 1.2 layouts: the five `w_edge_q` sites stand 0.9 to
+  4.1 um from their column's next slot, because the routed rows at the end
+  of each W column are full and no 1.0 cell may move (run r16). Each flop
+  stands on its site. Release 2.0 places them in their columns.
 - Power and IR drop rest on the abstract SRAM, and the SRAM has only a typical
   timing view, so every figure that touches it is an estimate.
-- Two banks stay more than the 100 ps read limit ahead of their read
-  registers at SS, which costs 115 hold buffers there (run r12).
-- The legalizer after global placement still moves 138 cells by more than
-  10 um, at most 44.5 um. The largest are mostly repeaters of the write
-  broadcast that global placement sets where there are no rows along the
-  north edge (floorplan notes, Legalization).
+- Releases 1.0 to 1.2: two banks stay more than the 100 ps read limit ahead
+  of their read registers at SS, which costs 115 hold buffers there (run
+  r12), and the legalizer after global placement moves 138 cells by more
+  than 10 um, at most 44.5 um (floorplan notes, Legalization).
+- Release 2.0: lane 1 bank 0 leads its read registers by 103.9 ps at SS on
+  extracted wires, 3.9 ps over the limit (96.5 ps on placement estimates),
+  with no hold buffer at its read registers, and four banks lead their
+  launching registers at FF by 38.3 to 43.5 ps, under the 45 ps aim (run
+  r25). Twelve cells still move more than 10 um in legalization, one
+  placer repeater by 55.7 um. The port paths take 888 hold buffers (726 in
+  release 1.2), since their count follows the port registers' skew, which
+  the plan leaves as it was. A clock tree sized for the slew limit alone
+  was tried and not kept (run r25).
+- Release 2.0: the locked testbench keeps `scan_en` at 0, so the gate
+  assertions never run with the gates open for scan, and on the netlists
+  the gates are held by the equivalence checks alone. Three of the six
+  broken enables change no port in the assertion run, so only their
+  assertions catch them.
 - From a random two-state start the lanes' contract assertions can fire
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -279,21 +337,30 @@ fails on a constraint that matches nothing) and the floorplan and slice
 checks. For release 1.1 and then release 1.2 it applies the patches, runs
 the patched model's tests, the ECO level's source groups and its early
 sign-off on its synthesized netlist, and for release 1.2 also the whole
-reset-value frame on the RTL (`make eco2-default-frame`). From a clean clone
-of commit `6a9fc9e` with an empty home folder, `.ci/run` passed its 14 steps
-in 14 min 50 s (eight jobs).
+reset-value frame on the RTL (`make eco2-default-frame`). Beside these, as a
+second group, it builds the release 2.0 sources and runs their model tests,
+the gate assertions against their broken enables (`make lp-assertions`), the
+level's source groups, its synthesis and its early sign-off on the
+synthesized netlist. From a clean clone of commit `6a9fc9e` with an empty home folder, the
+steps of releases 1.0 to 1.2 alone passed in 14 min 50 s (eight jobs).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
-the GDS of the three levels, runs the whole sign-off of `fxe`, `fxe_eco1`
-and `fxe_eco2`, and after each the project's own checks and the equivalence
-of its routed netlist (about 66 minutes on four jobs in run r20, where the
-layouts were built). `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`, and `SIGNOFF_ECO2_FLAGS=--release` holds the latest
-release to the release bars (`SIGNOFF_ECO_FLAGS` that of release 1.1).
+the GDS of the four levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
+`fxe_eco2` and `fxe_lp`, and after each the project's own checks and the
+equivalence of its routed netlist (about 80 minutes for the first three on four jobs beside other work in run
+r22, and 26 minutes for `fxe_lp` in run r26). `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
+`SIGNOFF_LP_FLAGS=--release` holds the latest release to the release bars
+(`SIGNOFF_ECO2_FLAGS` that of release 1.2). The release 2.0 project checks
+(`make lp-checks`), the routed equivalence of each ECO level (`make
+eco-equiv`, `make eco2-equiv`) and the whole reset-value frame run in
+`make signoff` only.
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make route`, `make gds`, `make eco-sources`, `make eco-model`,
 `make eco-gds`, `make eco-checks`, `make eco2-sources`, `make eco2-model`,
 `make eco2-gds`, `make eco2-checks`, `make eco2-default-frame`,
+`make lp-sources`, `make lp-synth`, `make lp-gds`, `make lp-checks`,
+`make lp-equiv`,
 `make views`, `make early`, `make checks`, `make floorplan-check`,
 `make picture`, `make eco-picture` and `make eco2-picture`. `build/` holds
 every result and can be a link to a cache folder.
@@ -301,17 +368,17 @@ every result and can be a link to a cache folder.
 ## Layout of the repository
 
 | folder | contents |
-|---|---|
+|---|---|--|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `eco/` | releases 1.1 and 1.2: RTL, model and testbench patches, each ECO level's design file and spare list |
+| `eco/` | releases 1.1, 1.2 and 2.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the release 2.0 gate faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/` the release 2.0 layout |
 | `checks/` | the project's own sign-off checks |
-| `scripts/` | floorplan, slice and bench scripts |
+| `scripts/` | floorplan, slice, bench, power breakdown and hold buffer scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configurations of the three levels, locked limits and pending items |
+| `signoff/` | sign-off configurations of the four levels, locked limits and pending items |
 | `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification and review |
 | `runs/` | run table, records and the recorded sign-off figures |
