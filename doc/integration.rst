@@ -3,15 +3,46 @@ Integration
 
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
 138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz.
-Release 1.2 is the current hand-off. Its views are built from the layout of
-its metal-only ECO (``build/eco2/pnr``), which is the routed release 1.1
-database with six spare cells rewired. Release 1.1 (``build/eco1/pnr``) is
-the routed release 1.0 database with the edge flag and a spare-cell field
-added. Figures below that name run r13, r14 or r15 belong to the release 1.0
-layout (commit ``85b797d``), those that name run r17 or r18 to the release
-1.1 layout (commit ``bbabbfb``), and those that name run r20 or r21 to the
-release 1.2 layout. ``make views VIEWS_LAYOUT=build/eco1/pnr`` and ``make
-views VIEWS_LAYOUT=build/pnr`` still build the views of releases 1.1 and 1.0.
+Release 2.0 is the current hand-off. Its views are built from a new layout
+of the release 1.2 function (``build/lp/pnr``), laid out from synthesis inside
+the outline and pins of release 1.2. Release 1.2 (``build/eco2/pnr``) is the
+routed release 1.1 database with six spare cells rewired, and release 1.1
+(``build/eco1/pnr``) the routed release 1.0 database with the edge flag and
+a spare-cell field added. Figures below that name run r13, r14 or r15 belong
+to the release 1.0 layout (commit ``85b797d``), those that name run r17 or
+r18 to the release 1.1 layout (commit ``bbabbfb``), those that name run r20
+or r21 to the release 1.2 layout, and those that name run r26 or r27 to the
+release 2.0 layout. ``make views VIEWS_LAYOUT=build/eco2/pnr``,
+``build/eco1/pnr`` or ``build/pnr`` still builds the views of releases 1.2,
+1.1 and 1.0.
+
+Release 2.0 at the ports
+------------------------
+
+Nothing changes at the pins. The ports, pin shapes and layers, pin order,
+die and core are those of release 1.2, which the ``[frozen]`` table of
+``fxe_lp`` holds, and the function is that of release 1.2. Everything inside
+the outline is new, on every layer:
+
+* The abstract keeps release 1.2's pins and outline, and its blockages cover
+  the new layout. The GDS, netlist and SPEF are all new, and the top must
+  take all of them from release 2.0 together.
+* The timing models change in their figures only (run r26): the clock
+  latency at SS is 285 ps (284 ps), the port registers stand within 18.7 ps
+  of the mean arrival (14.6 ps), and the largest difference of a model from
+  flat timing is 2.53 ps. The views now include the shift-mode models
+  (section Shift-mode timing model).
+* Logic power on the workload at TT falls from 16.44 to 12.48 mW, and the
+  block's estimate from 74.7 to 70.7 mW with the same SRAM share. Static IR
+  drop stays at 0.98% (estimate).
+* The scan chains are restitched on the new placement: chains 0 to 6 hold
+  1,094 registers and chain 7 holds 1,095 on ``clk_core``, and chain 8 holds
+  107 on ``clk_ring``. Each chain's polarity follows from its length, since
+  every scan flop inverts, and the top's pattern tools must take the chains
+  from the release 2.0 netlist. The spare field of release 1.1 is placed
+  again, on the same targets.
+* 19 more clock gates sit in the block (96 in all), each gating a register
+  group inside it. No port register is behind a new gate.
 
 Release 1.2 at the ports
 ------------------------
