@@ -164,7 +164,9 @@ and the RTL matches it bit for bit. In release 1.1 the model and the RTL
 are those of release 1.0 with the edge-flag patches in ``eco/``, which make
 applies to a copy of the sources. Release 1.2 applies the phase patches of
 ``eco/`` after those, and changes only the phase's reset value from 128 to 0
-(section Resets).
+(section Resets). Release 2.0 applies a clock gate patch after those, which
+changes no behaviour at the ports and keeps the release 1.2 model and cases
+(sections Pixel dispatcher and Output packer).
 
 Window memory
 -------------
@@ -299,6 +301,11 @@ and keeps the output credits.
 * At the end of a frame the dispatcher also waits until every slot and fill
   selector is empty, so that the next frame can take a new active
   configuration.
+* Each lane reads its own copy of the active constants (phase, clamp range,
+  threshold, origin and frame limits), which loads on ``consts_load`` once
+  the lanes are empty after a tile or frame start. From release 2.0 each
+  lane's copies are clocked through a clock gate enabled by
+  ``consts_load``, because they load in under 1% of cycles.
 
 At four lanes a tile of 256 pixels is inserted in 8 rounds of 8 groups, so
 the last group goes in 175 cycles after the first. With the 18-cycle read
@@ -344,6 +351,12 @@ whose head register drives the result ports. A beat that is offered
 tags the groups with start of frame, end of tile and eye, and the packer
 places the tags on the beat that holds the group's first result (start of
 frame, eye) or last result (end of tile).
+
+From release 2.0 each buffer entry is clocked through a clock gate enabled
+by its own write strobe, and keeps its select between the two beats that can
+arrive in one cycle at five lanes. An entry is written in about 2.5% of
+cycles on the workload, so the gate saves its clock power and its hold
+mux.
 
 Tile loader
 ~~~~~~~~~~~
