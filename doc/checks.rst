@@ -123,6 +123,15 @@ segment added to one net:
 
 The unchanged placed DEF with ``LAYOUT_ROUTED=1`` fails ``routing_layers``.
 
+A later layout inside the frozen outline (release 2.0) sets
+``CHECKS_OUTLINE`` to the DEF whose die and core it must keep. The line
+``utilization`` is then replaced by ``outline``, which compares the die
+area and the extent of the rows with that DEF, and utilization is reported
+on an ``INFO`` line, since it falls with the cell area. It was seen to fail
+on a copy of the release 1.2 DEF whose die was 0.68 um narrower::
+
+    FAIL outline          die 0.0 0.0 184.68 138.51 and core 2.16 2.16 182.52 136.35 um, /tmp/bad_outline.def has die 0.0 0.0 184.0 138.51 and core 2.16 2.16 182.52 136.35
+
 Four-state check
 ----------------
 
@@ -210,6 +219,39 @@ floorplan check      pass, on ``placement.def``, 55.36%
 equivalence          pass, against the twice-patched RTL
 whole default frame  pass, 27.9 s of simulation
 ==================== ==============================================================
+
+On the release 2.0 layout the same checks run with ``make lp-checks``
+(part of ``make signoff``), with the slice sites that the release 2.0 slice
+stage wrote, the die and core held to the routed release 1.2 DEF, the
+four-state check on the release 2.0 sources, the floorplan check on the
+placed DEF, the hold buffers by cause (``scripts/report_hold_buffers.tcl``),
+which fails above the target of run r24 (1,900 outside the port paths) or
+on a buffer it cannot trace, and the equivalence of the routed netlist with
+the release 2.0 RTL. In run r26 (commit ``d8d24c2``):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 7 chains of 1,094 and one of 1,095 registers on
+                     ``clk_core``, 107 on ``clk_ring``
+outline              pass, die and core of release 1.2; utilization 54.03%
+                     (5,965 + 89 + 7,022 um2 over 24,203 um2) reported
+aspect ratio         pass, 1.344
+SLVT share           pass, 4.3% (1,518 of 35,656 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 38,543 routed signal nets, nothing above M7
+SRAM count           pass, 10 for five lanes
+slice placement      pass, 95 groups
+four-state check     pass
+floorplan check      pass, on ``5_place.def``
+hold buffers         pass, 2,542 traced, 1,654 outside the port paths
+equivalence          pass, against the release 2.0 RTL
+==================== ==============================================================
+
+The hold buffer count was seen to fail on release 1.2 with a bound of
+2,000 (2,266 outside the port paths) and on a copy of its DEF with one
+port's driver cut from its net (four buffers that could not be traced),
+run r23.
 
 Not covered here: scan capture and test coverage (there is no pattern
 generation) and timing in shift mode, which sign-off times.
