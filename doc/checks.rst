@@ -202,9 +202,10 @@ On the release 1.2 ECO layout the same checks run with ``make eco2-checks``
 release 1.1. The floorplan check reads a copy of the final DEF without wires
 and fill (``placement.def``), because release 1.2 keeps the fill of release
 1.1. The equivalence of the routed netlist with the twice-patched RTL runs
-without synthesis hints (``tools/README.rst``, Equivalence), and the whole
-reset-value frame runs on the RTL (``make eco2-default-frame``). In run r20
-(commit ``16241c5``):
+with the release 1.2 synthesis stages as hints, their register ladder renamed
+to the netlist's flops (run r22, ``tools/README.rst``, Equivalence), and the
+whole reset-value frame runs on the RTL (``make eco2-default-frame``). In run
+r20 (commit ``16241c5``, where the equivalence still ran without hints):
 
 ==================== ==============================================================
 check                result
