@@ -41,8 +41,10 @@ help:
 	@echo "make early       early sign-off on the placed design"
 	@echo "make eco-gds     the release 1.1 ECO on the routed release 1.0 database, to its GDS"
 	@echo "make eco2-gds    the release 1.2 metal-only ECO on the routed release 1.1 database, to its GDS"
-	@echo "make signoff     the three routed levels, their whole sign-off runs and the project checks"
-	@echo "make views       hand-off views for the SoC top: LEF, Liberty, netlist, SPEF, SDC, GDS"
+	@echo "make lp-gds      the release 2.0 layout of the gated RTL, to its GDS"
+	@echo "make lp-checks   the project checks on the release 2.0 layout"
+	@echo "make signoff     the four routed levels, their whole sign-off runs and the project checks"
+	@echo "make views       hand-off views for the SoC top from the release 2.0 layout: LEF, Liberty, netlist, SPEF, SDC, GDS"
 
 # REFERENCE MODEL
 model:
