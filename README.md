@@ -341,8 +341,10 @@ reset-value frame on the RTL (`make eco2-default-frame`). Beside these, as a
 second group, it builds the release 2.0 sources and runs their model tests,
 the gate assertions against their broken enables (`make lp-assertions`), the
 level's source groups, its synthesis and its early sign-off on the
-synthesized netlist. From a clean clone of commit `6a9fc9e` with an empty home folder, the
-steps of releases 1.0 to 1.2 alone passed in 14 min 50 s (eight jobs).
+synthesized netlist. From a clean clone of commit `0e88964` with an empty
+home folder, `.ci/run` passed all 19 steps in 18 min 0 s on eight jobs,
+beside a whole `make signoff` of another clone: 17 min 28 s for the group of
+releases 1.0 to 1.2 and 5 min 47 s for that of release 2.0 (run r27).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of the four levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
