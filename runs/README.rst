@@ -388,6 +388,20 @@ added, counted in the routed netlist, or at the stage reached.
      - 2,542
      - `r26_lp_signoff`_
 
+   * - r27
+     - 0e88964
+     - 5
+     - release 2.0, four levels from a clean checkout, fxe_lp with the release bars, views, CI
+     - +27
+     - 0
+     - +6
+     - 0
+     - 0
+     - 35,656
+     - 5,965
+     - 2,542
+     - `r27_release_2_0`_
+
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
 .. _r04_clock_tree: r04_clock_tree.rst
@@ -413,3 +427,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r24_lp_trial: r24_lp_trial.rst
 .. _r25_lp_closure: r25_lp_closure.rst
 .. _r26_lp_signoff: r26_lp_signoff.rst
+.. _r27_release_2_0: r27_release_2_0.rst

@@ -41,7 +41,8 @@ release run r18 on commit `bbabbfb` repeated exactly, and release 1.2 figures
 from the whole run r20 on commit `16241c5` (all recorded in
 `runs/signoff.csv`), which the release run r21 on commit `6a9fc9e`
 repeated, and release 2.0 figures from the whole run r26 on commit
-`d8d24c2`, the project's checks on those layouts, and the testbench.
+`d8d24c2`, which the release run r27 on commit `0e88964` repeated, the
+project's checks on those layouts, and the testbench.
 
 | target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) |
 |---|---|---|---|---|---|
@@ -311,8 +312,22 @@ ended undecided from another clean checkout. With hints it proved there and
 at every level in a second whole run from a clean checkout (run r22). The first part of
 that run was made on commit `984587e`, which differs from `6a9fc9e` only in
 two tests of the release 1.2 testbench and in documents, and `fxe_eco2` was
-signed off on `6a9fc9e` itself. `make views` gives the release 1.2 views,
-and `make views VIEWS_LAYOUT=build/eco1/pnr` those of release 1.1.
+signed off on `6a9fc9e` itself. `make views VIEWS_LAYOUT=build/eco2/pnr`
+gives the release 1.2 views, and `make views VIEWS_LAYOUT=build/eco1/pnr`
+those of release 1.1.
+
+Release 2.0 is commit `0e88964`. A clean clone of it rebuilt releases 1.0,
+1.1 and 1.2 with the `final.def` digests of runs r15, r17 and r20 and
+release 2.0 with that of runs r25 and r26 (`29b4ed3ecd56e3f0...`), and `make
+signoff SIGNOFF_LP_FLAGS=--release` gave **SIGNOFF PASS** on `fxe` (29
+checks), `fxe_eco1` (31), `fxe_eco2` (31) and `fxe_lp` with the release bars
+(32 checks: lock, frozen with no exception, goals, rebuilt, both planted
+faults caught and the recorded figures held, nothing pending), with the
+project's checks and the routed equivalence at each level, the release 1.2
+one included, in 104 minutes on four jobs. The model check of the release
+2.0 views passed in both modes at every corner (largest difference 2.53 ps)
+and the manifest was written (run r27). `make views` gives the release 2.0
+views.
 
 ## Building and checking
 
