@@ -217,7 +217,8 @@ Closed:
   - `fxe_lp` gives **SIGNOFF PASS** with both goals met (12.48 mW, 5,965.1
     um2), its `[frozen]` table holding the pins, pin order and outline of
     release 1.2, and the project's checks pass on the layout, the layout
-    target check holding the die and core to release 1.2's (run r26).
+    target check holding the die and core to release 1.2's (run r26), and
+    again from a clean checkout with the release bars (run r27).
   - Views from the release 2.0 layout, now with timing models of the shift
     mode at SS, TT and FF, and the model check passing in both modes at
     every corner (within 2.53 ps, run r26). Releases 1.0 to 1.2 keep their
@@ -364,8 +365,8 @@ releases 1.0 to 1.2 and 5 min 47 s for that of release 2.0 (run r27).
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of the four levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
 `fxe_eco2` and `fxe_lp`, and after each the project's own checks and the
-equivalence of its routed netlist (about 80 minutes for the first three on four jobs beside other work in run
-r22, and 26 minutes for `fxe_lp` in run r26). `make signoff
+equivalence of its routed netlist (104 minutes on four jobs from a clean
+checkout in run r27, where the layouts were built). `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
 `SIGNOFF_LP_FLAGS=--release` holds the latest release to the release bars
 (`SIGNOFF_ECO2_FLAGS` that of release 1.2). The release 2.0 project checks
