@@ -1,5 +1,12 @@
 # CLOCKS
-set core_period 1000
+# The functional core period is 1000 ps. The 1.2 GHz grade sets
+# ::fxe_core_period to 833 before this file is read; every other release
+# reads it unset.
+if {[info exists ::fxe_core_period]} {
+    set core_period $::fxe_core_period
+} else {
+    set core_period 1000
+}
 set ring_period 20000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
