@@ -8,12 +8,15 @@ JOBS ?= 4
 include eco/eco.mk
 include eco/eco2.mk
 include eco/lp.mk
+include eco/hs.mk
 include tools/tools.mk
 include tools/lp.mk
+include tools/hs.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
 include flow/lp/lp.mk
+include flow/hs/hs.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
@@ -23,12 +26,13 @@ SIGNOFF_CONFIG := signoff/fxe.toml
 SIGNOFF_ECO_CONFIG := signoff/fxe_eco1.toml
 SIGNOFF_ECO2_CONFIG := signoff/fxe_eco2.toml
 SIGNOFF_LP_CONFIG := signoff/fxe_lp.toml
+SIGNOFF_HS_CONFIG := signoff/fxe_hs.toml
 PLACED_DEF := $(PNR_BUILD)/5_place.def
 PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
 .PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci ci-group lp-early eco-function eco-early eco-checks \
 	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv \
-	lp-checks lp-hold-buffers lp-equiv
+	lp-checks lp-hold-buffers lp-equiv hs-early hs-checks hs-hold-buffers hs-port-skew hs-equiv
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -43,8 +47,10 @@ help:
 	@echo "make eco2-gds    the release 1.2 metal-only ECO on the routed release 1.1 database, to its GDS"
 	@echo "make lp-gds      the release 2.0 layout of the gated RTL, to its GDS"
 	@echo "make lp-checks   the project checks on the release 2.0 layout"
-	@echo "make signoff     the four routed levels, their whole sign-off runs and the project checks"
-	@echo "make views       hand-off views for the SoC top from the release 2.0 layout: LEF, Liberty, netlist, SPEF, SDC, GDS"
+	@echo "make hs-gds      the release 3.0 layout of the 1.2 GHz grade, to its GDS"
+	@echo "make hs-checks   the project checks on the release 3.0 layout"
+	@echo "make signoff     the five routed levels, their whole sign-off runs and the project checks"
+	@echo "make views       hand-off views for the SoC top from the release 3.0 layout: LEF, Liberty, netlist, SPEF, SDC, GDS"
 
 # REFERENCE MODEL
 model:
@@ -76,6 +82,10 @@ eco2-early: eco2-synth
 lp-early: lp-synth
 	signoff run $(SIGNOFF_LP_CONFIG) --early $(LP_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/lp_early
 
+# Early sign-off of release 3.0 on its synthesized netlist.
+hs-early: hs-synth
+	signoff run $(SIGNOFF_HS_CONFIG) --early $(HS_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/hs_early
+
 # The whole default frame, 135 x 135 tiles from the reset values, takes 33 s
 # of simulation, more than the sign-off bench allows for all its runs, so it
 # runs here on the release 1.2 RTL. The sign-off runs stop after tile (1, 1).
@@ -106,22 +116,26 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PNR_BUILD)/equiv EQUIV_REMOVED_PORTS=scan_out
 
 # CONTINUOUS INTEGRATION
-# Once the patched source copies are made, the steps of releases 1.0 to 1.2
-# and those of release 2.0 run as two groups side by side. Every step runs,
-# and each group's last line counts the steps that passed and failed.
+# Once the patched source copies are made, the steps of releases 1.0 to 1.2,
+# those of release 2.0 and those of release 3.0 run as three groups side by
+# side. Every step runs, and each group's last line counts the steps that
+# passed and failed.
 CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
 	eco2-model eco2-function eco2-default-frame eco2-early
 CI_LP_STEPS := lp-model lp-assertions lp-function lp-synth lp-early
+CI_HS_STEPS := hs-model hs-assertions hs-function hs-synth hs-early
 CI_LOGS := build/ci
 
 ci:
-	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources
+	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > $(CI_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LP_STEPS)" > $(CI_LOGS)/release_2.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_HS_STEPS)" > $(CI_LOGS)/release_3.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log; \
+	wait $$third || status=1; \
+	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log; \
 	exit $$status
 
 ci-group:
@@ -135,25 +149,27 @@ ci-group:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS of the four
+# Rebuilds every stage whose inputs changed up to the GDS of the five
 # levels, the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on
-# that and the new release 2.0 layout, runs the whole sign-off of each and
-# then the project's own checks on each routed design. Every part runs, and
-# the target fails if any part failed.
+# that and the new layouts of releases 2.0 and 3.0, runs the whole sign-off
+# of each and then the project's own checks on each routed design. Every
+# part runs, and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
 SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
 SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
 SIGNOFF_LP_OUT := build/signoff/fxe_lp
+SIGNOFF_HS_OUT := build/signoff/fxe_hs
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_LP_FLAGS=--release holds the latest release to the release bars.
+# SIGNOFF_HS_FLAGS=--release holds the latest release to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_HS_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
-signoff: gds eco-gds eco2-gds lp-gds
+signoff: gds eco-gds eco2-gds lp-gds hs-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
@@ -165,6 +181,8 @@ signoff: gds eco-gds eco2-gds lp-gds
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	signoff run $(SIGNOFF_LP_CONFIG) -j $(JOBS) $(SIGNOFF_LP_FLAGS) --out $(SIGNOFF_LP_OUT) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
+	signoff run $(SIGNOFF_HS_CONFIG) -j $(JOBS) $(SIGNOFF_HS_FLAGS) --out $(SIGNOFF_HS_OUT) || status=1; \
+	$(MAKE) --no-print-directory hs-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO layout: scan shift, layout targets with
@@ -229,6 +247,50 @@ lp-hold-buffers: $(LP_BUILD)/final.def scripts/report_hold_buffers.tcl
 lp-equiv: $(LP_BUILD)/final.v $(LP_SYNTH_DIR)/fxe.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LP_BUILD)/final.v EQUIV_DIR=$(LP_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(LP_RTL_FILES)" SYNTH_DIR=$(LP_SYNTH_DIR)
+
+# The project's checks on the release 3.0 layout: those of release 2.0 on
+# the release 3.0 sources and layout, and the clock arrival of the port
+# registers against their mean at each corner.
+HS_CHECKS := build/hs/checks
+# Hold buffers outside port paths, held to release 2.0's target.
+HS_HOLD_TARGET ?= 1900
+
+hs-checks: hs-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(HS_BUILD)/final.v LAYOUT=$(HS_BUILD)/final.def LAYOUT_ROUTED=1 \
+	  CHECKS_BUILD=$(HS_CHECKS) CHECKS_SLICE_SITES=$(HS_BUILD)/slice_sites.tsv CHECKS_OUTLINE=$(ECO2_BUILD)/final.def \
+	  BENCH_DESIGN=eco/fxe_hs.json BENCH_BUILD=build/hs/bench || status=1; \
+	FLOORPLAN_DEF=$(HS_BUILD)/5_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(HS_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(HS_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory hs-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory hs-port-skew || status=1; \
+	$(MAKE) --no-print-directory hs-equiv || status=1; \
+	exit $$status
+
+hs-hold-buffers: $(HS_BUILD)/final.def scripts/report_hold_buffers.tcl
+	@mkdir -p $(HS_CHECKS)
+	HOLD_DESIGN=$(HS_BUILD)/final.def HOLD_REPORT=$(HS_CHECKS)/hold_buffers.rpt HOLD_MAX_OUTSIDE_PORTS=$(HS_HOLD_TARGET) \
+	  $(OPENROAD) scripts/report_hold_buffers.tcl > $(HS_CHECKS)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(HS_CHECKS)/hold_buffers.log; exit 1; }
+	grep -E '^(PASS|FAIL|cause|total)' $(HS_CHECKS)/hold_buffers.log || tail -12 $(HS_CHECKS)/hold_buffers.rpt
+
+# Port registers within 30 ps of their mean clock arrival at SS, TT and FF,
+# on the routed database's own extraction.
+HS_PORT_SKEW_LIMIT ?= 30.0
+
+hs-port-skew: $(HS_BUILD)/final.odb scripts/report_port_skew.tcl
+	@mkdir -p $(HS_CHECKS)
+	@status=0; for corner in SS TT FF; do \
+	  SKEW_CORNER=$$corner SKEW_LIMIT=$(HS_PORT_SKEW_LIMIT) SKEW_REPORT=$(HS_CHECKS)/port_skew_$$corner.rpt \
+	    $(hs_env) $(pnr_command) scripts/report_port_skew.tcl > $(HS_CHECKS)/port_skew_$$corner.log 2>&1 \
+	    || { tail -5 $(HS_CHECKS)/port_skew_$$corner.log; status=1; }; \
+	  grep -E '^(PASS|FAIL)' $(HS_CHECKS)/port_skew_$$corner.log || status=1; \
+	done; exit $$status
+
+# Equivalence of the routed release 3.0 netlist with the release 3.0 RTL.
+hs-equiv: $(HS_BUILD)/final.v $(HS_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HS_BUILD)/final.v EQUIV_DIR=$(HS_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(HS_RTL_FILES)" SYNTH_DIR=$(HS_SYNTH_DIR)
 
 # Equivalence of the routed release 1.1 netlist with the patched RTL.
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v

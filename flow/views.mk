@@ -3,10 +3,13 @@
 # session of their own for each corner.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-# Release 2.0 hands off its new layout. VIEWS_LAYOUT=$(ECO2_BUILD) gives the
-# views of release 1.2, $(ECO_BUILD) those of release 1.1 and $(PNR_BUILD)
-# those of release 1.0.
-VIEWS_LAYOUT ?= $(LP_BUILD)
+# Release 3.0 hands off its new layout. VIEWS_LAYOUT=$(LP_BUILD) gives the
+# views of release 2.0, $(ECO2_BUILD) those of release 1.2, $(ECO_BUILD)
+# those of release 1.1 and $(PNR_BUILD) those of release 1.0.
+VIEWS_LAYOUT ?= $(HS_BUILD)
+# The core period of the layout's grade in ps, set ahead of the functional
+# SDC; empty for the 1.0 GHz releases, whose SDC keeps 1000 ps.
+VIEWS_CORE_PERIOD ?= $(if $(filter $(HS_BUILD),$(VIEWS_LAYOUT)),833,)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 
@@ -34,14 +37,15 @@ views-check: $(views_work)/views_check.rpt
 # older than the views in the folder.
 $(views_work)/layout.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(VIEWS_LAYOUT) > $@.new
+	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ABSTRACT, NETLIST, PARASITICS AND SDC
 # The views' SDCs are those of the two modes without their driving cells.
-$(views_work)/fxe_views.sdc: $(PNR_SDC)
+$(views_work)/fxe_views.sdc: $(PNR_SDC) $(views_work)/layout.txt
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	{ $(if $(VIEWS_CORE_PERIOD),echo 'set ::fxe_core_period $(VIEWS_CORE_PERIOD)';) \
+	  grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
 	! grep -q set_driving_cell $@
 
 $(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
@@ -68,7 +72,7 @@ $(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_site
 # Names the commit, the passing sign-off run of this layout and every view.
 # It is written after the models have been checked against flat timing, and
 # stops unless the sign-off report passed on this very DEF and GDS.
-SIGNOFF_REPORT ?= build/signoff/fxe_lp/report.json
+SIGNOFF_REPORT ?= build/signoff/fxe_hs/report.json
 SIGNOFF_RUN ?=
 $(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(SIGNOFF_REPORT) scripts/write_manifest.tcl FORCE
 	SIGNOFF_RUN=$(SIGNOFF_RUN) tclsh scripts/write_manifest.tcl $(VIEWS_DIR) $(SIGNOFF_REPORT) $(VIEWS_LAYOUT) > $@.new \
