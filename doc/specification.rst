@@ -166,7 +166,11 @@ applies to a copy of the sources. Release 1.2 applies the phase patches of
 ``eco/`` after those, and changes only the phase's reset value from 128 to 0
 (section Resets). Release 2.0 applies a clock gate patch after those, which
 changes no behaviour at the ports and keeps the release 1.2 model and cases
-(sections Pixel dispatcher and Output packer).
+(sections Pixel dispatcher and Output packer). Release 3.0, the 1.2 GHz grade, applies a patch of
+its own after the clock gate patch. It keeps the results, the model and the
+cases of release 1.2, moves the loop's arithmetic between stages, and adds
+one cycle to the result latency (sections Search lane, Fill selector and
+Output credits).
 
 Window memory
 -------------
@@ -255,6 +259,29 @@ position lay outside the clamp range on either axis (``w_edge_q``), and a
 slot that leaves on trip 3 passes this bit to the fill selector with the
 rest.
 
+From release 3.0 the same sum is formed in other stages, so that each
+stage fits the 0.833 ns period. Stages A, R and W are unchanged.
+
+===== ==================================================================
+stage work in release 3.0
+===== ==================================================================
+I1    sample differences around bank 0's left sample, with no bank swap,
+      and the farthest-sample compares side by side
+I2    the two row values, each one product of fx and one add, with the
+      rounding 512 folded in
+I3    times v, the weight of bank 1 (the bottom row, or the top row for
+      an odd row)
+P1    one tree for ``256 t + 127 - v phase`` from the radix-4 digits of
+      the negated phase, resolved up to bit 9
+P2    the upper words and the low carry give the new position, each bound
+      test is the sign of a sum of its own beside it, clamp
+===== ==================================================================
+
+The lane no longer registers the phase ahead of P1. It keeps the radix-4
+digits of the negated phase instead, loaded from the dispatcher's copy with
+every slot that enters P1. The phase only changes while the lanes are empty,
+so the digits always hold the current phase.
+
 A read and a write never meet on a bank, so the word that an SRAM returns
 during a write is never used.
 
@@ -279,6 +306,15 @@ disocclusion flag and the result word, which it registers. It therefore adds
 one cycle between the lane exit and the packer. From release 1.1 it writes
 the lane's edge bit into bit 15 of the result when the pixel is not
 disoccluded. The packer passes bit 15 on like every other result bit.
+
+From release 3.0 the fill selector has two register stages. The first
+holds the residual compares, which test the exit position against bounds
+formed from the previous position and the threshold alone, the fill
+position and its frame-limit bit, and the exit position as it came. The
+second forms the search result and selects the result word. The dispatcher
+passes the origin in samples, the frame size in tiles and the threshold
+saturated at 1023, which a residual never exceeds. A result therefore
+reaches the packer two cycles after the lane exit.
 
 Pixel dispatcher
 ~~~~~~~~~~~~~~~~
@@ -340,6 +376,15 @@ groups is 40 results, 10 beats, which leave in 10 cycles of the 24 that a
 round takes. When the warp unit stalls, insertion stops
 and every pixel in flight still has room.
 
+From release 3.0 the fill selector's second stage makes the loop one cycle
+longer. A group inserted in cycle ``T`` is on the port in ``T+27``, its
+credit pulse is registered into ``T+28``, and it is counted for the
+insertion in ``T+29``. The credits grow to ``12 L + 4`` results and the
+buffer to ``3 L`` beats besides the head register, so that the 13th group of
+each tile still waits only one cycle (540 times on the workload, as in
+release 2.0). At the end of a frame the dispatcher also waits for both fill
+stages to empty.
+
 Output packer
 ~~~~~~~~~~~~~
 
@@ -358,6 +403,17 @@ arrive in one cycle at five lanes. An entry is written in about 2.5% of
 cycles on the workload, so the gate saves its clock power and its hold
 mux.
 
+From release 3.0 ``result_tready`` and the abandon only select between two
+next states that the packer has already formed, one for a head load and one
+for none, in front of each register and of the head gate's enable. The count
+is decoded into registers of their own (not empty, room for one beat, room
+for two) loaded from the same next states, and the read and write pointers
+are one-hot, so no decode of a register lies behind the port. ``result_tvalid``,
+``result_tlast``, ``result_tuser`` and ``result_tdata`` come from flops that
+drive only their pins. The entry gates open on a group's arrival for the free
+entries it may fill, so their enables come from registers. None of this
+changes the protocol at the port.
+
 Tile loader
 ~~~~~~~~~~~
 
@@ -367,6 +423,11 @@ bank writers, one per bank, each of which takes one staged beat and writes
 its four words in four cycles. Every lane's SRAMs get the same writes through
 per-lane broadcast registers beside the SRAM pins. The staging, writer and
 carry registers are clock gated.
+
+From release 3.0 the decode of a frame's first beat, the writers' ready and
+busy flags and a copy of the row bits for the carry gates are registered
+from next-state values, so the word and carry gates take their enables from
+registers and no cycle is added.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
