@@ -242,20 +242,32 @@ proc next_scan_input {net} {
   return NULL
 }
 
+# Buffers and inverters that timing repair put between the last register
+# and the port are followed on every branch. Whether the chain shifts the
+# right value is left to the scan shift check.
 proc reaches_port {net name} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    foreach port [$net getBTerms] {
-      if {[$port getName] eq $name} {
-        return 1
+  set front [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach port [$net getBTerms] {
+        if {[$port getName] eq $name} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([regexp $::buffer_pattern $master] || [regexp {^INVx} $master])} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp $::buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    set net $next
+    set front $next
   }
   return 0
 }
