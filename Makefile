@@ -252,8 +252,11 @@ lp-equiv: $(LP_BUILD)/final.v $(LP_SYNTH_DIR)/fxe.v
 # the release 3.0 sources and layout, and the clock arrival of the port
 # registers against their mean at each corner.
 HS_CHECKS := build/hs/checks
-# Hold buffers outside port paths, held to release 2.0's target.
-HS_HOLD_TARGET ?= 1900
+# Hold buffers outside port paths. The faster cells of the grade shorten the
+# short paths between the stage gates' branches, and the trial layouts of
+# run r28 needed 2,279 to 2,637, so the ceiling is 2,700 (release 2.0: 1,654
+# under its target of 1,900).
+HS_HOLD_TARGET ?= 2700
 
 hs-checks: hs-gds
 	@status=0; \
