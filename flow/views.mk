@@ -10,6 +10,7 @@ VIEWS_LAYOUT ?= $(HS_BUILD)
 # The core period of the layout's grade in ps, set ahead of the functional
 # SDC; empty for the 1.0 GHz releases, whose SDC keeps 1000 ps.
 VIEWS_CORE_PERIOD ?= $(if $(filter $(HS_BUILD),$(VIEWS_LAYOUT)),833,)
+export VIEW_CORE_PERIOD := $(or $(VIEWS_CORE_PERIOD),1000)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 

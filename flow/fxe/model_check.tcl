@@ -67,7 +67,8 @@ lappend lines "Models against flat timing of the netlist at a top"
 lappend lines "models $model_dir, netlist and parasitics $views_dir, commit $commit"
 lappend lines "difference = model - flat, in ps, with a tolerance of $tolerance ps on the group's worst slack and at every port"
 lappend lines "slacks count from the edge at the top's clock port, so they are not the sign-off's port slacks"
-lappend lines "func: fxe_CORNER.lib, clk_core at 1000 ps, scan_en 0; shift: fxe_shift_CORNER.lib, clk_core at 10000 ps, scan_en 1"
+set func_period [expr {[info exists ::env(VIEW_CORE_PERIOD)] ? $::env(VIEW_CORE_PERIOD) : 1000}]
+lappend lines "func: fxe_CORNER.lib, clk_core at $func_period ps, scan_en 0; shift: fxe_shift_CORNER.lib, clk_core at 10000 ps, scan_en 1"
 lappend lines "nominal: the netlist without the block's derates, not judged"
 lappend lines "not compared: the resets, which the block bounds by a maximum delay, and scan_en, held constant in each mode"
 set largest_lines {}

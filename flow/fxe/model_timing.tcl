@@ -142,8 +142,13 @@ if {$view ne "model"} {
 }
 
 # CLOCKS
-# In shift mode the core clock runs at 10 ns, and the ring clock keeps its 20 ns.
-set core_period [expr {$mode_name eq "shift" ? 10000 : 1000}]
+# In shift mode the core clock runs at 10 ns, and the ring clock keeps its 20
+# ns. The functional period is that of the layout's grade (VIEW_CORE_PERIOD),
+# while the port budgets below stay the shares of 1000 ps, since the
+# reader's and the channel's delays do not shrink with the grade.
+set func_period [expr {[info exists ::env(VIEW_CORE_PERIOD)] ? $::env(VIEW_CORE_PERIOD) : 1000}]
+set core_period [expr {$mode_name eq "shift" ? 10000 : $func_period}]
+set budget_period [expr {$mode_name eq "shift" ? 10000 : 1000}]
 set ring_period 20000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
@@ -189,7 +194,7 @@ set_load 4 [get_ports {scan_out[*]}]
 # Each budget is the outside share of its clock's period, in both modes. It
 # counts from the edge at the top's clock port, since the top has no tree
 # here. The slacks are therefore not the sign-off's port slacks.
-set periods [dict create clk_core $core_period clk_ring $ring_period]
+set periods [dict create clk_core $budget_period clk_ring $ring_period]
 set groups {
   tile   clk_core 0.40 {tile_tvalid tile_tdata[*] tile_tlast tile_tuser[*]} {tile_tready}
   result clk_core 0.45 {result_tready} {result_tvalid result_tdata[*] result_tlast result_tuser[*]}

@@ -90,7 +90,8 @@ close $stream
 read_verilog $wrapper
 link_design models_top
 
-create_clock -name clk_core -period [expr {$mode_name eq "shift" ? 10000 : 1000}] [get_ports clk_core]
+set func_period [expr {[info exists ::env(VIEW_CORE_PERIOD)] ? $::env(VIEW_CORE_PERIOD) : 1000}]
+create_clock -name clk_core -period [expr {$mode_name eq "shift" ? 10000 : $func_period}] [get_ports clk_core]
 create_clock -name clk_ring -period 20000 [get_ports clk_ring]
 set_propagated_clock [all_clocks]
 set_load 10 [get_ports result_*]

@@ -29,8 +29,10 @@ read_sdc $::env(VIEW_SDC)
 # each mode in a session of its own, as it does each corner. Read into one
 # session, the library read last takes the instance in every scene.
 set mode_name $::env(VIEW_MODE)
+# VIEW_CORE_PERIOD is the functional core period of the layout's grade (ps).
+set func_period [expr {[info exists ::env(VIEW_CORE_PERIOD)] ? $::env(VIEW_CORE_PERIOD) : 1000}]
 switch $mode_name {
-  func { set library_name fxe_$corner_name; set core_period 1000 }
+  func { set library_name fxe_$corner_name; set core_period $func_period }
   shift { set library_name fxe_shift_$corner_name; set core_period 10000 }
   default { error "VIEW_MODE is $mode_name, not func or shift" }
 }
