@@ -307,8 +307,8 @@ eco2-equiv: $(ECO2_BUILD)/final.v $(ECO2_SYNTH_DIR)/fxe.v
 
 # README PICTURE
 # The committed picture is generated here from the routed database of the
-# latest release, the new layout of release 2.0.
-doc/images/fxe_routed.png: $(LP_BUILD)/reports/final.png
+# latest release, the new layout of release 3.0.
+doc/images/fxe_routed.png: $(HS_BUILD)/reports/final.png
 	mkdir -p $(@D)
 	convert $< -resize 720x -colors 64 $@
 

@@ -249,6 +249,49 @@ hold buffers         pass, 2,542 traced, 1,654 outside the port paths
 equivalence          pass, against the release 2.0 RTL
 ==================== ==============================================================
 
+On the release 3.0 layout ``make hs-checks`` (part of ``make signoff``) runs
+the checks of release 2.0 on the release 3.0 sources and layout, with the
+hold buffer ceiling of 2,700 outside the port paths (the trials of run r28
+needed 2,279 to 2,637), and one more check. ``make hs-port-skew``
+(``scripts/report_port_skew.tcl``) traces the registers behind every data
+port, inputs forward and outputs backward through logic, leaving out
+clocks, resets, scan ports and clock gates, and compares each one's early
+and late clock arrival with the mean over all registers of its clock, on the
+routed database with its own extraction, at SS, TT and FF. It fails where
+any arrival is more than 30 ps off, which meets the sign-off's clock check at
+0.833 ns whether that takes 5% of the period or 30 ps. It passed release 2.0
+at 30 ps (8.9 ps at SS) and failed it at 5 ps (228 arrivals over).
+
+The floorplan check now follows inverters as well as buffers from a chain's
+last register to its scan-out port, because the placement repair of release
+3.0 put an inverter pair there on three chains. It still fails when the port
+is cut from the chain (a copy of the release 3.0 placement with the port's
+driver taken off its net).
+
+Results on the release 3.0 layout (run r29):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 9 chains: 1,144 or 1,145 registers on each of 8
+                     ``clk_core`` chains, 107 on ``clk_ring``
+outline              pass, die and core of release 1.2; utilization 55.16%
+                     (6,238 + 89 + 7,022 um2 over 24,203 um2) reported
+aspect ratio         pass, 1.344
+SLVT share           pass, 4.8% (1,787 of 37,332 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 40,372 routed signal nets, nothing above M7
+SRAM count           pass, 10 for five lanes
+slice placement      pass, 95 groups
+four-state check     pass
+floorplan check      pass, on ``5_place.def``
+hold buffers         pass, 3,564 traced, 2,637 outside the port paths
+port register skew   pass, 275 port registers on ``clk_core`` within 20.7 ps (SS),
+                     15.2 ps (TT) and 12.2 ps (FF) of the mean, 6 on ``clk_ring``
+                     within 1 ps
+equivalence          pass, against the release 3.0 RTL
+==================== ==============================================================
+
 The hold buffer count was seen to fail on release 1.2 with a bound of
 2,000 (2,266 outside the port paths) and on a copy of its DEF with one
 port's driver cut from its net (four buffers that could not be traced),

@@ -348,3 +348,32 @@ Open in release 2.0: lane 1 bank 0 leads its read registers by 103.9 ps on
 extracted wires, 3.9 ps over the limit (96.5 ps on placement estimates), with
 no hold buffer at its read registers, and four banks lead their launching
 registers at FF by 38.3 to 43.5 ps, under the 45 ps aim.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_core`` at 0.833 ns in the functional mode, and its
+clock stage (``flow/hs/clock.tcl``) is release 2.0's. It has 108 clock
+gates, twelve more than release 2.0: one per lane for each of the two fill
+selector stages, one for the packer's added beat entry and one for the
+packer's held results, which were on hold muxes.
+
+The bank clock trim keeps the 100 ps read limit at SS and the 45 ps write
+lead at FF on placement estimates. On the recovered database
+(``scripts/report_bank_clock.tcl`` on ``9_recover``, run r29) the banks lead
+their read registers at SS by 77.4 to 103.1 ps and their launching registers
+at FF by 41.9 to 51.0 ps:
+
+* lane 4 bank 1 leads by 103.1 ps and lane 4 bank 0 by 100.4 ps at SS, over
+  the limit (on the tree's estimates both stood at or under it, so the trim
+  left them);
+* lane 0 bank 0 leads its launching registers at FF by 41.9 ps, under the
+  aim (45.5 ps at the tree);
+* the other seven banks are inside both bounds, against six in release 2.0.
+
+Each bank sits between the two bounds with 5 ps or less to spare on
+estimates, and extraction moves it by a few ps (lane 0 bank 0: 45.5 to
+41.9 ps at FF), so a trim with
+more margin on one bound would push the bank over the other. The R stage
+keeps 443 ps of setup slack at 0.833 ns, and the hold buffer report finds no
+hold buffer at a read register (14 at the SRAM inputs).

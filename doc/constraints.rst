@@ -146,3 +146,29 @@ judge slack, the reference pins of the port budgets or the skew of the port
 registers. Those are judged only by the full sign-off run on the routed
 database. Scan chains are not stitched in the synthesized netlist, so the
 scan ports drive or are driven by nothing there yet.
+
+Release 3.0
+-----------
+
+The 1.2 GHz grade runs ``clk_core`` at 833 ps in ``func``. The functional SDC
+takes the period from the Tcl variable ``::fxe_core_period`` and uses 1000 ps
+when it is unset, so releases 1.0 to 2.0 read the same file and rebuild
+with their ``final.def`` digests. The release 3.0 synthesis script, flow
+setup (``flow/hs/setup.tcl``), sign-off level (``vars`` of its ``func``
+mode) and views set it to 833. Everything else stays: the tile and result
+budgets of 400 and 450 ps, since the reader's and the channel's delays do
+not shrink with the core clock, 50% of the period on the core scan ports,
+the ring clock and the shift mode, and the 1000 ps bounds on the resets and
+the two crossings.
+
+Inside the block this leaves less for the ports at 833 ps:
+
+* a tile input has 833 - 400 - 30 = 403 ps to its staging register, and
+  ``tile_tready`` as much from its flop;
+* ``result_tready`` has 833 - 450 - 30 = 353 ps, which the packer spends on
+  one select in front of each register and of the head gate's enable;
+* each result output has 353 ps from its flop to the pin, which drives only
+  the pin.
+
+The configuration copy two core cycles after the toggle takes 1,666 ps,
+which the 1000 ps bound from the ring to the core still fits.

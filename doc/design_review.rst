@@ -470,3 +470,92 @@ constant copies with enables that the RTL already has behaves as the hold
 muxes do through result stalls, abandoned frames, a reset of either domain
 and scan shift, and logic power after the two gated groups was estimated
 near 12.7 mW from the release 1.0 report.
+
+Release 3.0
+-----------
+
+Release 3.0 is the release 2.0 function closed at 1.2 GHz (0.833 ns) on
+``clk_core`` in the functional mode, as a new layout inside the pins and
+outline of release 1.2. Its plan was reviewed in one round against the
+requirements, the whole plan, the limits of ``fxe_hs`` and the release 2.0
+design with its timing at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - A stage has 803 ps at 0.833 ns after uncertainty. I1, P1, I3, P2 and
+       I2 needed 951, 947, 945, 917 and 916 ps in release 2.0, W 495 ps and
+       A 710 ps against the early bank clock, and R cannot take logic, so
+       even a perfect rebalance leaves the loop about 260 ps short.
+     - major
+     - A trial synthesis and placement of the rebalanced RTL at 0.833 ns,
+       with SLVT allowed, gives each stage's worst path, the added flops and
+       the SLVT share before the first layout. Synthesis at the grade's
+       period recovered 110 to 150 ps a stage on its own (the 260 ps were
+       counted from release 2.0's netlist, sized for 1.0 ns). The lean
+       rebalance was kept, 30 flops a lane, and a full one with 138 flops a
+       lane was dropped for area and power.
+     - Run r28 (four trials stage by stage); setup at SS in the sign-off of
+       ``fxe_hs`` (run r29).
+   * - H2
+     - ``result_tvalid`` and ``result_tuser`` come straight from the
+       packer's head flops with +166.4 ps at 1.0 ns, so -0.3 ps at 0.833 ns.
+       A two-head scheme would put a 2:1 mux in front of all 131 outputs
+       and could send a beat of an abandoned frame.
+     - major
+     - The packer forms its next state for both values of
+       ``result_tready``, which only selects in front of each register and
+       the head gate's enable. The head keeps one beat on the port.
+       ``result_tvalid``, ``result_tlast``, ``result_tuser`` and
+       ``result_tdata`` come from flops that drive only their pins.
+     - Output and ``result_tready`` paths at SS in the sign-off of
+       ``fxe_hs``; the locked testbench's stall, abandon and restart runs on
+       the release 3.0 RTL.
+   * - H3
+     - A cycle more on the loader's ``first_q`` or the packer's count and
+       read-pointer decodes abandons the frame just started, loads a stale
+       entry or sends the previous one again.
+     - major
+     - Each decode is a register loaded from next-state values: the
+       loader's first-beat flag with the beat count, the packer's not-empty
+       and room flags with the count, and one-hot read and write pointers.
+       No cycle is added.
+     - The locked testbench's restart, stall and workload runs on the
+       release 3.0 RTL; the assertions ``decodes_follow_count``,
+       ``pointers_one_hot`` and ``first_beat_decode``; equivalence of the
+       routed netlist with the release 3.0 RTL.
+   * - H4
+     - The credit loop is 28 cycles with 12 credits a lane, so at five lanes
+       the 13th group of a tile already waits. A register stage on the
+       result path makes the loop 29 cycles, and a slot that misses its W
+       pass waits 8 cycles more.
+     - minor
+     - The fill selector takes its second stage, and the credits grow to
+       ``12 L + 4`` and the buffer to ``3 L`` beats besides the head, so the
+       13th group still waits one cycle, 540 times on the workload as in
+       release 2.0.
+     - The workload's ``FIGURE`` lines (1.2567 sustained and 1.6667 peak
+       pixels per cycle, as in release 2.0) and the throughput goals in the
+       sign-off of ``fxe_hs``.
+   * - H5
+     - The sign-off's clock check holds port registers to 5% of the period
+       or 30 ps of the mean arrival, so 45 ps meets the plan's 50 ps and
+       fails at 0.833 ns.
+     - minor
+     - Port registers stay within 30 ps of the mean clock arrival.
+     - The ``clocks`` group of ``fxe_hs`` and ``make hs-port-skew``, which
+       compares each port register's early and late arrival with the mean
+       over all registers of its clock at SS, TT and FF (release 3.0:
+       20.7 ps at SS, 15.2 ps at TT, 12.2 ps at FF).
+
+Not checked in that round: output margins on ``result_tdata``, hold at FF,
+IR drop at 1.2 GHz, coverage and mutants of the new logic, the tile-stream
+ports, and the lane area of carry-save words. The sign-off of ``fxe_hs``
+covers each of them now except the lane area, which run r28 measured.

@@ -542,3 +542,34 @@ own build folder, and its own stages differ as follows.
   fences.
 - The lane regions now hold 128 registers and five gates a lane of the
   dispatcher and fill to 71 to 72% of their rows (65 to 66% before).
+
+Release 3.0
+-----------
+
+Release 3.0 lays out the release 3.0 netlist at 0.833 ns with the stages of
+release 2.0 (``flow/hs/``): the same outline and pins read from release
+1.2, the same fences, slice columns and spare field (list in
+``flow/hs/spare_cells.tsv``), and the same write broadcast buffers at the
+channel mouths. The slice script's patterns take the registers that the new
+stage boundaries make (``i2_slope``, ``p1_phase``, ``p2_low`` and the rest),
+and the slice report holds 95 groups. Two steps differ.
+
+- The placement stage repairs setup after legalization, with a margin of
+  10 ps, and legalizes again. At 0.833 ns the loop's cones are sized there
+  already, so the tree starts from legal cells close to timing. The second
+  legalization moved one cell by more than 10 um (21.9 um).
+- Reports of the worst slack by loop stage after placement, the tree,
+  global route, detailed route and recovery (``reports/*_stage_slack.rpt``,
+  ``scripts/report_stage_slack.tcl``).
+
+Utilization of the release 1.2 core is 55.16% routed (6,238 um2 of cells,
+89 of taps and 7,022 of SRAMs over 24,203 um2).
+
+Open in release 3.0: 29 cells move more than 10 um in the first
+legalization (12 in release 2.0), at most 51.7 um. Sixteen are inverters and
+buffers that timing-driven global placement and the repair after it add at
+0.833 ns (``rebuffer*``, ``load_slew*``), and two more are a scan enable
+tree buffer and an inverter. Each was placed on a bank or inside a lane
+fence while its loads leave the lane, so it joins no lane group and the
+legalizer moves it out. The other eleven are gates of 10 to 12 um inside
+the fences of lanes 0, 2 and 3.

@@ -2,19 +2,59 @@ Integration
 ===========
 
 ``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
-138.51 um, clocked by ``clk_core`` at 1.0 GHz and ``clk_ring`` at 50 MHz.
-Release 2.0 is the current hand-off. Its views are built from a new layout
-of the release 1.2 function (``build/lp/pnr``), laid out from synthesis inside
-the outline and pins of release 1.2. Release 1.2 (``build/eco2/pnr``) is the
+138.51 um, clocked by ``clk_core`` at 1.2 GHz (release 3.0) or 1.0 GHz
+(releases 1.0 to 2.0) and ``clk_ring`` at 50 MHz. Release 3.0 is the current
+hand-off. Its views are built from a new layout of the release 2.0 function
+at 0.833 ns (``build/hs/pnr``), inside the outline and pins of release 1.2.
+Release 2.0 (``build/lp/pnr``) is a new layout of the release 1.2 function,
+laid out from synthesis inside the outline and pins of release 1.2. Release 1.2 (``build/eco2/pnr``) is the
 routed release 1.1 database with six spare cells rewired, and release 1.1
 (``build/eco1/pnr``) the routed release 1.0 database with the edge flag and
 a spare-cell field added. Figures below that name run r13, r14 or r15 belong
 to the release 1.0 layout (commit ``85b797d``), those that name run r17 or
 r18 to the release 1.1 layout (commit ``bbabbfb``), those that name run r20
-or r21 to the release 1.2 layout, and those that name run r26 or r27 to the
-release 2.0 layout. ``make views VIEWS_LAYOUT=build/eco2/pnr``,
-``build/eco1/pnr`` or ``build/pnr`` still builds the views of releases 1.2,
-1.1 and 1.0.
+or r21 to the release 1.2 layout, those that name run r26 or r27 to the
+release 2.0 layout, and those that name run r29 or r30 to the release 3.0
+layout. ``make views VIEWS_LAYOUT=build/lp/pnr``, ``build/eco2/pnr``,
+``build/eco1/pnr`` or ``build/pnr`` still builds the views of releases 2.0,
+1.2, 1.1 and 1.0, with the 1000 ps functional period.
+
+Release 3.0 at the ports
+------------------------
+
+Release 3.0 is the 1.2 GHz grade: ``clk_core`` runs at 0.833 ns in the
+functional mode, and the ring clock and both shift periods are as before.
+The ports, pin shapes and layers, pin order, die and core are those of
+release 1.2, which the ``[frozen]`` table of ``fxe_hs`` holds, so the top can
+take either grade into the same hole. The layout inside is new on every
+layer, and the top takes the GDS, netlist, SPEF and models of release 3.0
+together.
+
+* The result latency grows by one cycle. A beat is first offered on
+  ``result_tvalid`` 27 cycles after its group's insertion (26 in release
+  2.0), three cycles after the lane exit. The protocol at the ports, the
+  abandon and flush rules, the tile stream and the resets do not change, and
+  the throughput per cycle stays 1.257 sustained and 1.667 peak, which is
+  1.51 Gpixel/s sustained at 1.2 GHz. A frame start waits one cycle more
+  for the two fill stages to empty.
+* The port budgets stay in picoseconds: 400 ps outside on the west edge and
+  450 ps on the east, so the block's own share shrinks to 403 ps on a tile
+  input and 353 ps on ``result_tready`` and on each result output
+  (constraints notes, Release 3.0). Every result output comes from a flop
+  that drives only its pin, and ``result_tready`` reaches only a select in
+  front of each register.
+* The timing models change in their figures and their functional clock,
+  which the views' SDC sets to 833 ps. The clock latency at SS is 287.5 ps
+  (285 ps), the port registers stand within 23.8 ps of the mean arrival
+  (18.7 ps), under the sign-off's 41.7 ps at this period, and the models
+  match flat timing within 1.21 ps at every corner (run r29).
+* Logic power on the workload at TT, run at 0.833 ns, is 16.13 mW (12.48 mW
+  at 1.0 GHz in release 2.0), and the block's estimate 79.7 mW with the
+  same SRAM share. Per cycle the logic draws 13.4 pJ, against 12.5 pJ.
+* The scan chains are restitched: chains 0 to 7 hold 1,144 or 1,145
+  registers on ``clk_core`` and chain 8 holds 107 on ``clk_ring``.
+* 108 clock gates sit in the block, twelve more than in release 2.0, none in
+  front of a port register.
 
 Release 2.0 at the ports
 ------------------------

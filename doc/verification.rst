@@ -917,3 +917,115 @@ Gaps
   gates are open for scan. Shift through them is left to the scan shift
   simulation of the layout.
 * The faults run with run 2 only.
+
+Release 3.0: the 1.2 GHz grade
+------------------------------
+
+Release 3.0 keeps the function of release 2.0 and moves logic between
+register stages so that it closes at 0.833 ns (Sancerre-FXE architecture,
+section Release 3.0). The RTL change is ``eco/hs_rtl.patch``, which make
+applies after ``eco/lp_rtl.patch`` to a copy under ``build/hs/src`` (``make
+hs-sources``). The model, the cases and the testbench are those of release
+1.2, and ``make hs-model`` checks the copy's cases against the release 1.2
+cases as ``make lp-model`` does. The run list is the ``bench`` entry of
+``eco/fxe_hs.json``, the twelve runs of release 1.2 with the workload run at
+``+period_ns=0.833``.
+
+A rebalanced loop cannot be proved against the release 2.0 RTL register by
+register, so the locked testbench with its model, coverage and mutants holds
+the release 3.0 RTL to the function, and the routed netlist is proved equal
+to the release 3.0 RTL.
+
+Changes that the bench must see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane's interpolation, phase product and clamp are computed in other
+  stages and in other forms (specification, section Search lane). Every
+  result bit still passes the model comparison of every run.
+* The fill selector has two stages and the result latency is one cycle
+  longer. The dispatcher's credits are ``12 L + 4`` and the packer's buffer
+  ``3 L`` beats besides the head.
+* The packer forms both next states of each register ahead of
+  ``result_tready``, its count decodes and pointers are registers of their
+  own, and the outputs come from flops of their own.
+* The loader's first-beat decode and its writers' flags are registers loaded
+  from next-state values.
+
+Assertions
+~~~~~~~~~~
+
+The release 2.0 gate assertions stay in. Three are adapted to the new
+structure: ``body_clocked_on_write`` now allows an entry gate to open for a
+free entry that a group may fill, ``head_loads_held_beat`` allows the head
+gate to open in reset, and ``constants_hold_loaded_set`` compares the
+narrower constant copies. New assertions hold the decodes and gates that
+release 3.0 adds:
+
+======================================= ====================================================
+assertion                               holds
+======================================= ====================================================
+``decodes_follow_count``                the packer's not-empty and room flags match its count
+``pointers_one_hot``                    the packer's read and write pointers are one-hot
+``held_clocked_on_group``               the packer's held results load only on a group
+``first_beat_decode``                   the loader's first-beat flag matches its decode
+``writer_busy_decode``,                 the loader's writer flags match their decodes
+``writer_ready_decode``
+``carry_pair_copy``                     the carry gates' copy of the row bits matches them
+``lanes_empty_decode``                  the dispatcher's lanes-empty flag covers both fill
+                                        stages
+``first_stage_clocked_on_exit``,        each fill selector stage loads only on a result
+``result_clocked_on_first_stage``
+======================================= ====================================================
+
+``make hs-assertions`` runs the six gate faults of release 2.0 on the release
+3.0 copy. The three packer faults are written again for its new gates in
+``eco/hs_faults`` (every entry gate open each cycle, the second-beat term
+left out of the entry enable, and the head gate open whenever the head is
+free), and the three dispatcher faults are those of release 2.0. Each fault
+fires its assertion in run 2 and the unbroken copy passes.
+
+Results
+~~~~~~~
+
+``make hs-function`` runs the function checks of ``fxe_hs`` on the copy::
+
+    signoff run signoff/fxe_hs.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/hs_function
+
+================= ======================= ================================= =================================
+check             bar                     release 2.0 (``lp_function``)     release 3.0 (``hs_function``)
+================= ======================= ================================= =================================
+bench             twelve runs, 40 s       all pass, 4.3 s of simulation     all pass, 5.3 s of simulation
+coverage, lines   90%                     99.4% (639 of 643)                99.4%
+coverage,         90%                     99.3% (288 of 290)                99.3%
+branches
+mutants           26 of 30                30 of 30                          30 of 30
+control mutants   14 of 20                18 of 20, one more proved         17 of 20, one more proved
+                                          equivalent and replaced           equivalent and replaced
+throughput        1.0 and 1.33            1.2567 sustained, 1.6667 peak     1.2567 sustained, 1.6667 peak
+================= ======================= ================================= =================================
+
+The draw put 18 of its 30 mutants in the lane, the fill selector, the
+packer and the loader, which the patch changes throughout, and 8 of its
+control mutants in the packer, the lane and the loader, and the bench caught
+every one. Two of the three
+surviving control mutants are those of release 1.2 (the core reset of the
+dispatcher's ``pixel_q`` and ``ins_eye_q`` loading without an insertion).
+The third is new in effect: the case item for a full group with a credit
+return taken for the last group of a tile too. With ``12 L + 4`` credits the
+two room tests differ only when no credit is left and a beat returns in the
+same cycle, and then the last group goes in one cycle later with the same
+results, so no check at the ports can catch it. It stays listed here.
+
+Gaps
+~~~~
+
+* The workload's exact throughput falls by one cycle a frame (1.256682 to
+  1.256659 pixels per cycle over the run), because a frame start now waits
+  for both fill stages to empty. The ``FIGURE`` line rounds both to 1.2567.
+* The lane's phase digits load from the dispatcher's copy as each slot
+  enters P1, which relies on the rule that the constants change only while
+  the lanes are empty. ``constants_load_when_empty`` holds that rule.
+* The packer relies on kept nets (``keep``) so that synthesis does not fold
+  ``result_tready`` back into enable logic; the sign-off's timing of the
+  port paths shows that it held in this netlist.

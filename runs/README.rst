@@ -401,6 +401,32 @@ added, counted in the routed netlist, or at the stage reached.
      - 5,965
      - 2,542
      - `r27_release_2_0`_
+   * - r28
+     - 4ff95b7
+     - 5
+     - four routed trials at 0.833 ns
+     - +20.0 (flow, trial3)
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0
+     - 37,332
+     - 6,234
+     - 3,564
+     - `r28_hs_trial`_
+   * - r29
+     - 9cd6776
+     - 5
+     - whole sign-off of fxe_hs at 0.833 ns
+     - +28.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 37,332
+     - 6,238
+     - 3,564
+     - `r29_hs_signoff`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -428,3 +454,5 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r25_lp_closure: r25_lp_closure.rst
 .. _r26_lp_signoff: r26_lp_signoff.rst
 .. _r27_release_2_0: r27_release_2_0.rst
+.. _r28_hs_trial: r28_hs_trial.rst
+.. _r29_hs_signoff: r29_hs_signoff.rst

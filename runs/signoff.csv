@@ -47,6 +47,23 @@ fxe_eco2,setup_slack_ns,0.029673
 fxe_eco2,synth_cells,32079
 fxe_eco2,timed_endpoints,37282
 fxe_eco2,wire_length_um,316268
+fxe_hs,bench_cycles,112101
+fxe_hs,bench_peak_pixels_per_cycle,1.6667
+fxe_hs,bench_sustained_pixels_per_cycle,1.2567
+fxe_hs,cell_area_um2,6238.14
+fxe_hs,core_area_um2,24202.5
+fxe_hs,die_area_um2,25580
+fxe_hs,excepted_endpoints,204
+fxe_hs,exceptions,14
+fxe_hs,hold_slack_ns,0.006685
+fxe_hs,logic_power_mw,16.1249
+fxe_hs,max_delays_ns,1
+fxe_hs,period_ns,0.833
+fxe_hs,power_mw,79.7035
+fxe_hs,setup_slack_ns,0.028124
+fxe_hs,synth_cells,29683
+fxe_hs,timed_endpoints,38936
+fxe_hs,wire_length_um,327500
 fxe_lp,bench_cycles,111789
 fxe_lp,bench_peak_pixels_per_cycle,1.6667
 fxe_lp,bench_sustained_pixels_per_cycle,1.2567

@@ -13,7 +13,10 @@ programs the ring is shown unextrapolated. Release 2.0 is a new layout of
 the release 1.2 function, with the pins and outline of release 1.2 and clock
 gates on the packer's beat buffer and the dispatcher's constant copies, and
 draws 12.48 mW of logic power on 5,965 um2 of cells, against 16.44 mW and
-6,286 um2.
+6,286 um2. Release 3.0 is the 1.2 GHz grade of the release 2.0 function: a
+new layout at 0.833 ns with a rebalanced search loop, in the same pins and
+outline, so the SoC top can take either grade into the same hole. It draws
+16.13 mW of logic power at 1.2 GHz on 6,238 um2 of cells.
 
 ![fxe, routed](doc/images/fxe_routed.png)
 
@@ -26,10 +29,11 @@ that routed database: five new flops, 19 gates, 27 delay buffers and a field
 of 168 spare cells, with no release 1.0 cell moved (picture in
 `doc/eco.rst`). Release 1.2 is a metal-only ECO on the routed release 1.1
 database: six spare cells of that field rewired on M1 to M5, no cell added,
-removed, moved or resized, 16 nets rerouted. Release 2.0 is laid out anew
-from synthesis inside the release 1.2 outline (the picture above). The four
-levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2` (1.2) and `fxe_lp` (2.0),
-give **SIGNOFF PASS** in one `make signoff`, and the project's own checks,
+removed, moved or resized, 16 nets rerouted. Releases 2.0 and 3.0 are laid
+out anew from synthesis inside the release 1.2 outline (the picture above is
+release 3.0). The five levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2`
+(1.2), `fxe_lp` (2.0) and `fxe_hs` (3.0), each give **SIGNOFF PASS**, and
+`make signoff` runs all five with the project's own checks,
 the equivalence of each routed netlist with its RTL and the timing models'
 check against flat timing pass on the same layouts.
 
@@ -41,39 +45,42 @@ release run r18 on commit `bbabbfb` repeated exactly, and release 1.2 figures
 from the whole run r20 on commit `16241c5` (all recorded in
 `runs/signoff.csv`), which the release run r21 on commit `6a9fc9e`
 repeated, and release 2.0 figures from the whole run r26 on commit
-`d8d24c2`, which the release run r27 on commit `0e88964` repeated, the
+`d8d24c2`, which the release run r27 on commit `0e88964` repeated, and
+release 3.0 figures from the whole run r29 on commit `9cd6776`, the
 project's checks on those layouts, and the testbench.
 
-| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) |
-|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps | +27.4 ps (shift +846.7 ps) |
-| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +6.1 ps (SS +24.6 ps, TT +13.0 ps) |
-| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps | 18.7 ps |
-| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 34.5 ps (latency 285 ps at SS) |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 | 1.257 |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 | 1.667 |
-| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed | 54.0% routed, reported (review Q1) |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check |
-| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 | 1.344 |
-| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% | 4.3% |
-| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) | 0.98% (estimate) |
-| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only | M2 to M7, 0 and 0 |
-| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved | held, 95 groups, `w_edge_q` in its W column |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains | 9 chains shift, spare flops in them |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% |
-| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) |
-| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells | 35,656 placed (2,542 hold buffers, 1,654 outside port paths), 28,921 synthesized |
-| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 70.7 mW (estimate): SRAMs 58.2, logic 12.48 (clock 3.48, sequential 6.18, combinational 2.82) |
-| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL | proved against the gated RTL |
-| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | | |
-| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | | |
-| ECO: nets rerouted | at most 500 | | 249 | | |
-| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 | |
-| ECO 1.2: nets rerouted | at most 100 | | | 16 | |
-| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check | |
-| 2.0: logic power at TT on the workload | at most 14.0 mW | | | 16.44 mW | 12.48 mW |
-| 2.0: standard-cell area, spares included | at most 6,000 um2 | | | 6,286 um2 | 5,965.1 um2 |
-| 2.0: pins, pin order, die and core | those of release 1.2 | | | | held by the frozen check |
+| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) | release 3.0 (r29) |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps | +27.4 ps (shift +846.7 ps) | 0.833 ns: +28.1 ps (shift +846.1 ps) |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +6.1 ps (SS +24.6 ps, TT +13.0 ps) | +6.7 ps (SS +22.8 ps, TT +12.9 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps | 18.7 ps | 23.8 ps (sign-off's bound 41.7 ps; project's check 30 ps) |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 34.5 ps (latency 285 ps at SS) | 32.8 ps (latency 287.5 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 | 1.257 | 1.257 (1.51 Gpixel/s) |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 | 1.667 | 1.667 |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed | 54.0% routed, reported (review Q1) | 55.2% routed, reported |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 | 1.344 | 1.344 |
+| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% | 4.3% | 4.8% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) | 0.98% (estimate) | 1.07% VSS, 0.92% VDD (estimate) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only | M2 to M7, 0 and 0 | M2 to M7, 0 and 0 |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved | held, 95 groups, `w_edge_q` in its W column | held, 95 groups |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains | 9 chains shift, spare flops in them | 9 chains shift, spare flops in them |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 85% (17 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells | 35,656 placed (2,542 hold buffers, 1,654 outside port paths), 28,921 synthesized | 37,332 placed (3,564 hold buffers, 2,637 outside port paths), 29,683 synthesized |
+| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 70.7 mW (estimate): SRAMs 58.2, logic 12.48 (clock 3.48, sequential 6.18, combinational 2.82) | 79.7 mW (estimate) at 1.2 GHz: SRAMs 63.6, logic 16.13 (clock 4.93, sequential 7.55, combinational 3.65) |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL | proved against the gated RTL | proved against the release 3.0 RTL |
+| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | | | |
+| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | | | |
+| ECO: nets rerouted | at most 500 | | 249 | | | |
+| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 | | |
+| ECO 1.2: nets rerouted | at most 100 | | | 16 | | |
+| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check | | |
+| 2.0: logic power at TT on the workload | at most 14.0 mW | | | 16.44 mW | 12.48 mW | |
+| 2.0: standard-cell area, spares included | at most 6,000 um2 | | | 6,286 um2 | 5,965.1 um2 | |
+| 2.0: pins, pin order, die and core | those of release 1.2 | | | | held by the frozen check | held by the frozen check |
+| 3.0: logic power at TT on the workload, run at 0.833 ns | at most 16.8 mW | | | | 12.48 mW at 1.0 GHz | 16.13 mW |
+| 3.0: standard-cell area, spares included | at most 6,300 um2 | | | 6,286 um2 | 5,965.1 um2 | 6,238.1 um2 |
 
 The power figure is an estimate, and it counts the SRAMs twice. Of the
 74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
@@ -85,12 +92,15 @@ combinational cells. The IR drop check loads each SRAM with the same 5.8 mW,
 so the drop figures overstate the SRAMs' share as well. Release 1.1 adds
 0.05 mW of logic, and release 1.2 nothing that shows at 0.01 mW. Release 2.0
 draws 12.48 mW of logic, so the block's 70.7 mW follows the logic with the
-same SRAM share (run r26).
+same SRAM share (run r26). Release 3.0 runs the workload at 0.833 ns, where
+the SRAMs' share is 63.6 mW and the logic 16.13 mW, 13.4 pJ a cycle against
+release 2.0's 12.5 pJ (run r29).
 
 The ECO targets are the goals of `signoff/fxe_eco1.toml` and
 `signoff/fxe_eco2.toml`, each set from the plan of its change before its
 first ECO run (`doc/eco.rst`, Sign-off). The release 2.0 goals are those of
-the locked `signoff/fxe_lp.limits.toml`.
+the locked `signoff/fxe_lp.limits.toml`, and the release 3.0 limits and
+goals those of the locked `signoff/fxe_hs.limits.toml`.
 
 ## What is closed and what is open
 
@@ -225,6 +235,50 @@ Closed:
     views through `VIEWS_LAYOUT`.
   - Q1 to Q5 of the review of the release 2.0 plan in
     `doc/design_review.rst`.
+- Release 3.0, the 1.2 GHz grade, as a new layout of the release 2.0
+  function:
+  - The functional SDC takes its period from `::fxe_core_period` (1000 ps
+    when unset), and releases 1.0 to 2.0 rebuild from it with the
+    `final.def` digests of runs r15, r17, r20 and r25.
+  - Run r28 synthesized and laid out four versions of the RTL at 0.833 ns
+    with SLVT before the first release 3.0 layout, and gives each loop
+    stage's worst slack at synthesis, placement, tree and routing, the flops
+    added by stage, area, SLVT share, hold buffers and power. Synthesis at
+    the grade's period closes the loop alone with 16 to 23 ps; a full
+    rebalance (138 flops a lane) missed the area and power goals; the lean
+    rebalance (30 flops a lane) was kept.
+  - The release 3.0 RTL is release 2.0's with `eco/hs_rtl.patch`: the loop
+    rebalanced at eight stages with the read registers behind the SRAM and
+    the same slot order (no bank swap, rounding folded in, the target folded
+    into the P1 tree from registered phase digits, bound tests as signs of
+    their own sums); the result port from flops that drive only their pins,
+    with `result_tready` selecting between two prepared next states; the
+    packer's and loader's decodes registered from next-state values; gate
+    enables from registers; the fill selector in two stages with `12 L + 4`
+    credits and a buffer of `3 L` beats. The locked testbench passes its
+    twelve runs with the workload at 0.833 ns, coverage 99.4% and 99.3%,
+    mutants 30 of 30 and 17 of 20, and the six gate faults fire their
+    assertions (`make hs-assertions`). The interface latency that changes
+    is in the specification and the integration notes.
+  - Synthesis at 0.833 ns (`tools/synth_hs.tcl`) and a layout flow of its
+    own (`flow/hs/`), release 2.0's stages with setup repair at placement,
+    stage-slack reports at every stage, and the recovery stage, which
+    brought SLVT from 5.8 to 4.8%.
+  - `fxe_hs` gives **SIGNOFF PASS** (run r29): setup +28.1 ps at SS, hold
+    +6.7 ps at FF, 16.13 mW of logic power (goal 16.8 mW), 6,238.1 um2 of
+    cells (goal 6,300 um2), its `[frozen]` table holding the pins, pin order
+    and outline of release 1.2 with no exception, and the spare list held by
+    `[[rebuilt]]`. `make hs-checks` passes: scan shift, the layout targets
+    with utilization 55.16% and the die and core of release 1.2, the slice
+    report, SLVT, the four-state check, hold buffers by cause (2,637 outside
+    the port paths, ceiling 2,700), port register skew within 30 ps at
+    every corner, and the routed netlist proved equal to the release 3.0
+    RTL.
+  - Views from the release 3.0 layout at 833 ps, both modes at SS, TT and
+    FF, with the model check passing within 1.21 ps (run r29); the views of
+    older releases through `VIEWS_LAYOUT`.
+  - H1 to H5 of the review of the release 3.0 plan in
+    `doc/design_review.rst`.
 
 Open:
 
@@ -271,6 +325,24 @@ Open:
   the gates are held by the equivalence checks alone. Three of the six
   broken enables change no port in the assertion run, so only their
   assertions catch them.
+- Release 3.0: hold buffers outside the port paths rose from 1,654 to
+  2,637, mostly between the lane's gated stage branches (894 to 1,805),
+  because cells sized for 0.833 ns shorten the short paths too; the
+  ceiling of `make hs-checks` (2,700) was set from the trials of run r28,
+  not before them. Two banks lead their read registers by 103.1 and 100.4
+  ps at SS, over the 100 ps limit, and lane 0 bank 0 leads its launching
+  registers at FF by 41.9 ps, under the 45 ps aim (release 2.0: one bank
+  over the read limit and four under the write aim); each bank sits within
+  5 ps of both bounds on estimates, so trimming one bound breaks the other. 29 cells move more than 10 um in
+  legalization (12 in release 2.0), mostly inverters and buffers that
+  timing-driven placement adds at 0.833 ns outside the lane groups
+  (floorplan notes, Release 3.0).
+- Release 3.0: one control mutant in the dispatcher's credit test survives;
+  with `12 L + 4` credits it only delays a tile's last group by one cycle
+  when no credit is left and a beat returns at once, with the same results,
+  so no check at the ports can catch it (`doc/verification.rst`). The
+  workload's exact throughput falls by one cycle a frame, hidden by the
+  `FIGURE` line's rounding.
 - From a random two-state start the lanes' contract assertions can fire
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -327,8 +399,13 @@ faults caught and the recorded figures held, nothing pending), with the
 project's checks and the routed equivalence at each level, the release 1.2
 one included, in 104 minutes on four jobs. The model check of the release
 2.0 views passed in both modes at every corner (largest difference 2.53 ps)
-and the manifest was written (run r27). `make views` gives the release 2.0
-views.
+and the manifest was written (run r27). `make views VIEWS_LAYOUT=build/lp/pnr`
+gives the release 2.0 views.
+
+Release 3.0 is signed off on its layout in this working tree (run r29,
+commit `9cd6776`); its release run from a clean checkout, the five levels
+with the release bars on `fxe_hs`, is open. `make views` gives the release
+3.0 views.
 
 ## Building and checking
 
@@ -357,20 +434,22 @@ reset-value frame on the RTL (`make eco2-default-frame`). Beside these, as a
 second group, it builds the release 2.0 sources and runs their model tests,
 the gate assertions against their broken enables (`make lp-assertions`), the
 level's source groups, its synthesis and its early sign-off on the
-synthesized netlist. From a clean clone of commit `0e88964` with an empty
+synthesized netlist, and a third group does the same for release 3.0 (`make
+hs-model hs-assertions hs-function hs-synth hs-early`). From a clean clone of commit `0e88964` with an empty
 home folder, `.ci/run` passed all 19 steps in 18 min 0 s on eight jobs,
 beside a whole `make signoff` of another clone: 17 min 28 s for the group of
 releases 1.0 to 1.2 and 5 min 47 s for that of release 2.0 (run r27).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
-the GDS of the four levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
-`fxe_eco2` and `fxe_lp`, and after each the project's own checks and the
-equivalence of its routed netlist (104 minutes on four jobs from a clean
-checkout in run r27, where the layouts were built). `make signoff
-SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
-`SIGNOFF_LP_FLAGS=--release` holds the latest release to the release bars
-(`SIGNOFF_ECO2_FLAGS` that of release 1.2). The release 2.0 project checks
-(`make lp-checks`), the routed equivalence of each ECO level (`make
+the GDS of the five levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
+`fxe_eco2`, `fxe_lp` and `fxe_hs`, and after each the project's own checks
+and the equivalence of its routed netlist (the four levels of release 2.0
+took 104 minutes on four jobs from a clean checkout in run r27, where the
+layouts were built; `fxe_hs` alone took 24 minutes on four jobs in run r29). `make
+signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
+`SIGNOFF_HS_FLAGS=--release` holds the latest release to the release bars
+(`SIGNOFF_LP_FLAGS` that of release 2.0). The release 2.0 and 3.0 project
+checks (`make lp-checks`, `make hs-checks`), the routed equivalence of each ECO level (`make
 eco-equiv`, `make eco2-equiv`) and the whole reset-value frame run in
 `make signoff` only.
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
@@ -378,7 +457,8 @@ Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make eco-gds`, `make eco-checks`, `make eco2-sources`, `make eco2-model`,
 `make eco2-gds`, `make eco2-checks`, `make eco2-default-frame`,
 `make lp-sources`, `make lp-synth`, `make lp-gds`, `make lp-checks`,
-`make lp-equiv`,
+`make lp-equiv`, `make hs-sources`, `make hs-synth`, `make hs-gds`,
+`make hs-checks`, `make hs-port-skew`, `make hs-equiv`,
 `make views`, `make early`, `make checks`, `make floorplan-check`,
 `make picture`, `make eco-picture` and `make eco2-picture`. `build/` holds
 every result and can be a link to a cache folder.
@@ -391,12 +471,12 @@ every result and can be a link to a cache folder.
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `eco/` | releases 1.1, 1.2 and 2.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the release 2.0 gate faults |
+| `eco/` | releases 1.1 to 3.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the gate faults of releases 2.0 and 3.0 |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/` the release 2.0 layout |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/` the release 2.0 layout; `flow/hs/` the release 3.0 layout |
 | `checks/` | the project's own sign-off checks |
-| `scripts/` | floorplan, slice, bench, power breakdown and hold buffer scripts |
+| `scripts/` | floorplan, slice, bench, power breakdown, hold buffer, stage slack and port skew scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configurations of the four levels, locked limits and pending items |
+| `signoff/` | sign-off configurations of the five levels, locked limits and pending items |
 | `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification and review |
 | `runs/` | run table, records and the recorded sign-off figures |
