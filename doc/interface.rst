@@ -293,3 +293,11 @@ scan             50% of the shift period  its chain's clock
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L``. Output loads are 4 fF on the
 tile stream, the ring and scan, and 10 fF on the result stream.
+
+Release 3.0 runs ``clk_core`` at 833 ps in the functional mode. The budgets
+outside the block stay at 400 and 450 ps, and the ring and scan keep their
+periods. Its results reach the port one core cycle later than in release
+2.0, 27 cycles after the pixel enters a lane (specification, section Output
+credits), and a frame start waits one cycle more for the fill selectors to
+empty. The protocol, the order of results and the abandon and flush rules
+do not change.
