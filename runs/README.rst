@@ -427,6 +427,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,238
      - 3,564
      - `r29_hs_signoff`_
+   * - r30
+     - 4a06bc3
+     - 5
+     - release 3.0, five levels from a clean checkout, fxe_hs with the release bars, views, CI
+     - +28
+     - 0
+     - +6
+     - 0
+     - 0
+     - 37,332
+     - 6,238
+     - 3,564
+     - `r30_release_3_0`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -456,3 +469,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r27_release_2_0: r27_release_2_0.rst
 .. _r28_hs_trial: r28_hs_trial.rst
 .. _r29_hs_signoff: r29_hs_signoff.rst
+.. _r30_release_3_0: r30_release_3_0.rst

@@ -32,8 +32,8 @@ database: six spare cells of that field rewired on M1 to M5, no cell added,
 removed, moved or resized, 16 nets rerouted. Releases 2.0 and 3.0 are laid
 out anew from synthesis inside the release 1.2 outline (the picture above is
 release 3.0). The five levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2`
-(1.2), `fxe_lp` (2.0) and `fxe_hs` (3.0), each give **SIGNOFF PASS**, and
-`make signoff` runs all five with the project's own checks,
+(1.2), `fxe_lp` (2.0) and `fxe_hs` (3.0), give **SIGNOFF PASS** in one
+`make signoff` from a clean checkout (run r30), and the project's own checks,
 the equivalence of each routed netlist with its RTL and the timing models'
 check against flat timing pass on the same layouts.
 
@@ -46,8 +46,9 @@ from the whole run r20 on commit `16241c5` (all recorded in
 `runs/signoff.csv`), which the release run r21 on commit `6a9fc9e`
 repeated, and release 2.0 figures from the whole run r26 on commit
 `d8d24c2`, which the release run r27 on commit `0e88964` repeated, and
-release 3.0 figures from the whole run r29 on commit `9cd6776`, the
-project's checks on those layouts, and the testbench.
+release 3.0 figures from the whole run r29 on commit `9cd6776`, which the
+release run r30 on commit `4a06bc3` repeated, the project's checks on those
+layouts, and the testbench.
 
 | target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) | release 3.0 (r29) |
 |---|---|---|---|---|---|---|
@@ -402,10 +403,17 @@ one included, in 104 minutes on four jobs. The model check of the release
 and the manifest was written (run r27). `make views VIEWS_LAYOUT=build/lp/pnr`
 gives the release 2.0 views.
 
-Release 3.0 is signed off on its layout in this working tree (run r29,
-commit `9cd6776`); its release run from a clean checkout, the five levels
-with the release bars on `fxe_hs`, is open. `make views` gives the release
-3.0 views.
+Release 3.0 is commit `4a06bc3`. A clean clone of it rebuilt releases 1.0
+to 2.0 with the `final.def` digests of runs r15, r17, r20 and r25 and
+release 3.0 with that of run r29 (`324962f0a9ac692e...`), and `make signoff
+SIGNOFF_HS_FLAGS=--release` gave **SIGNOFF PASS** on `fxe` (29 checks),
+`fxe_eco1` (31), `fxe_eco2` (31), `fxe_lp` (31) and `fxe_hs` with the release
+bars (32 checks: lock, frozen with no exception, goals, rebuilt, both planted
+faults caught and the recorded figures held, nothing pending), with the
+project's checks and the routed equivalence at each level, in 117 minutes on
+four jobs. The model check of the release 3.0 views passed in both modes at
+every corner (largest difference 1.21 ps) and the manifest was written (run
+r30). `make views` gives the release 3.0 views.
 
 ## Building and checking
 
@@ -435,17 +443,18 @@ second group, it builds the release 2.0 sources and runs their model tests,
 the gate assertions against their broken enables (`make lp-assertions`), the
 level's source groups, its synthesis and its early sign-off on the
 synthesized netlist, and a third group does the same for release 3.0 (`make
-hs-model hs-assertions hs-function hs-synth hs-early`). From a clean clone of commit `0e88964` with an empty
-home folder, `.ci/run` passed all 19 steps in 18 min 0 s on eight jobs,
-beside a whole `make signoff` of another clone: 17 min 28 s for the group of
-releases 1.0 to 1.2 and 5 min 47 s for that of release 2.0 (run r27).
+hs-model hs-assertions hs-function hs-synth hs-early`). From a clean clone
+of commit `4a06bc3` with an empty home folder, `.ci/run` passed all 24 steps
+in 16 min 32 s on eight jobs, beside a whole `make signoff` of another
+clone: 15 min 40 s for the group of releases 1.0 to 1.2, 5 min 34 s for
+that of release 2.0 and 5 min 41 s for that of release 3.0 (run r30).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of the five levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
 `fxe_eco2`, `fxe_lp` and `fxe_hs`, and after each the project's own checks
 and the equivalence of its routed netlist (the four levels of release 2.0
-took 104 minutes on four jobs from a clean checkout in run r27, where the
-layouts were built; `fxe_hs` alone took 24 minutes on four jobs in run r29). `make
+took 104 minutes on four jobs from a clean checkout in run r27, and the
+five levels 117 minutes in run r30, where the layouts were built). `make
 signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
 `SIGNOFF_HS_FLAGS=--release` holds the latest release to the release bars
 (`SIGNOFF_LP_FLAGS` that of release 2.0). The release 2.0 and 3.0 project
