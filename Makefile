@@ -9,9 +9,11 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/lp.mk
 include eco/hs.mk
+include eco/l4.mk
 include tools/tools.mk
 include tools/lp.mk
 include tools/hs.mk
+include tools/l4.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
