@@ -19,6 +19,7 @@ include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
 include flow/lp/lp.mk
 include flow/hs/hs.mk
+include flow/l4/l4.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
@@ -34,7 +35,8 @@ PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 
 .PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci ci-group lp-early eco-function eco-early eco-checks \
 	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv \
-	lp-checks lp-hold-buffers lp-equiv hs-early hs-checks hs-hold-buffers hs-port-skew hs-equiv
+	lp-checks lp-hold-buffers lp-equiv hs-early hs-checks hs-hold-buffers hs-port-skew hs-equiv \
+	l4-early l4-checks l4-hold-buffers l4-port-skew l4-equiv
 
 help:
 	@echo "make ci          the checks that run on every landing (README, Checks)"
@@ -87,6 +89,10 @@ lp-early: lp-synth
 # Early sign-off of release 3.0 on its synthesized netlist.
 hs-early: hs-synth
 	signoff run $(SIGNOFF_HS_CONFIG) --early $(HS_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/hs_early
+
+# Early sign-off of release 4.0 on its synthesized netlist.
+l4-early: l4-synth
+	signoff run $(SIGNOFF_L4_CONFIG) --early $(L4_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/l4_early
 
 # The whole default frame, 135 x 135 tiles from the reset values, takes 33 s
 # of simulation, more than the sign-off bench allows for all its runs, so it
@@ -296,6 +302,49 @@ hs-port-skew: $(HS_BUILD)/final.odb scripts/report_port_skew.tcl
 hs-equiv: $(HS_BUILD)/final.v $(HS_SYNTH_DIR)/fxe.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(HS_BUILD)/final.v EQUIV_DIR=$(HS_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(HS_RTL_FILES)" SYNTH_DIR=$(HS_SYNTH_DIR)
+
+# The project's checks on the release 4.0 layout: those of release 3.0 at
+# four lanes, with the die and core held to the frozen figures of the
+# release 4.0 settings and utilization reported.
+L4_CHECKS := build/l4/checks
+L4_SETUP := flow/l4/setup.tcl
+# Hold buffers outside port paths, the target set from the trial placement
+# and clock tree of the four-lane netlist.
+L4_HOLD_TARGET ?= 1900
+
+l4-checks: l4-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(L4_BUILD)/final.v LAYOUT=$(L4_BUILD)/final.def LAYOUT_ROUTED=1 LANES=4 \
+	  CHECKS_BUILD=$(L4_CHECKS) CHECKS_SLICE_SITES=$(L4_BUILD)/slice_sites.tsv CHECKS_SETUP=$(L4_SETUP) \
+	  BENCH_DESIGN=eco/fxe_l4.json BENCH_BUILD=build/l4/bench || status=1; \
+	FLOORPLAN_SETUP=$(L4_SETUP) FLOORPLAN_DEF=$(L4_BUILD)/5_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(L4_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(L4_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory l4-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory l4-port-skew || status=1; \
+	$(MAKE) --no-print-directory l4-equiv || status=1; \
+	exit $$status
+
+l4-hold-buffers: $(L4_BUILD)/final.def scripts/report_hold_buffers.tcl
+	@mkdir -p $(L4_CHECKS)
+	HOLD_DESIGN=$(L4_BUILD)/final.def HOLD_REPORT=$(L4_CHECKS)/hold_buffers.rpt HOLD_MAX_OUTSIDE_PORTS=$(L4_HOLD_TARGET) \
+	  $(OPENROAD) scripts/report_hold_buffers.tcl > $(L4_CHECKS)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(L4_CHECKS)/hold_buffers.log; exit 1; }
+	grep -E '^(PASS|FAIL|cause|total)' $(L4_CHECKS)/hold_buffers.log || tail -12 $(L4_CHECKS)/hold_buffers.rpt
+
+# Port registers within 30 ps of their mean clock arrival at SS, TT and FF.
+l4-port-skew: $(L4_BUILD)/final.odb scripts/report_port_skew.tcl
+	@mkdir -p $(L4_CHECKS)
+	@status=0; for corner in SS TT FF; do \
+	  SKEW_CORNER=$$corner SKEW_LIMIT=$(HS_PORT_SKEW_LIMIT) SKEW_REPORT=$(L4_CHECKS)/port_skew_$$corner.rpt \
+	    $(l4_env) $(pnr_command) scripts/report_port_skew.tcl > $(L4_CHECKS)/port_skew_$$corner.log 2>&1 \
+	    || { tail -5 $(L4_CHECKS)/port_skew_$$corner.log; status=1; }; \
+	  grep -E '^(PASS|FAIL)' $(L4_CHECKS)/port_skew_$$corner.log || status=1; \
+	done; exit $$status
+
+# Equivalence of the routed release 4.0 netlist with the release 4.0 RTL.
+l4-equiv: $(L4_BUILD)/final.v $(L4_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(L4_BUILD)/final.v EQUIV_DIR=$(L4_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(L4_RTL_FILES)" SYNTH_DIR=$(L4_SYNTH_DIR)
 
 # Equivalence of the routed release 1.1 netlist with the patched RTL.
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v

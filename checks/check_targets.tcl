@@ -1,4 +1,9 @@
-source [file dirname [info script]]/../flow/fxe/setup.tcl
+# TARGET_SETUP names the flow settings of a layout with an outline of its own.
+if {[info exists ::env(TARGET_SETUP)] && $::env(TARGET_SETUP) ne ""} {
+  source $::env(TARGET_SETUP)
+} else {
+  source [file dirname [info script]]/../flow/fxe/setup.tcl
+}
 source $flow_dir/lib/geometry.tcl
 
 set layout $::env(TARGET_LAYOUT)
@@ -108,6 +113,22 @@ if {[info exists ::env(TARGET_OUTLINE)] && $::env(TARGET_OUTLINE) ne ""} {
     "die [lmap value $actual_die { microns $value }] and core [lmap value $actual_core { microns $value }] um,\
  $reference has die [lmap value $expected_die { microns $value }] and core [lmap value $expected_core { microns $value }]"
   puts [format "INFO %-16s %s, not held to %.1f%%" utilization $utilization_detail $utilization_target]
+} elseif {[info exists ::env(TARGET_SETUP)] && $::env(TARGET_SETUP) ne ""} {
+  # An outline of its own is held to the frozen figures of its settings, and
+  # its utilization is reported, since the die's ceiling may raise it.
+  set space [dbu $core_space]
+  set expected_core [list $space $space [expr {$space + [dbu $core_width]}] [expr {$space + [dbu $core_height]}]]
+  set expected_die [list 0 0 [expr {2 * $space + [dbu $core_width]}] [expr {2 * $space + [dbu $core_height]}]]
+  set die [$block getDieArea]
+  set actual_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set actual_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  result outline [expr {$actual_die eq $expected_die && $actual_core eq $expected_core && $outline_frozen}] \
+    [format "die %s (%.1f um2) and core %s um, frozen at die %s and core %s um%s" \
+      [lmap value $actual_die { microns $value }] $die_area [lmap value $actual_core { microns $value }] \
+      [lmap value $expected_die { microns $value }] [lmap value $expected_core { microns $value }] \
+      [expr {$outline_frozen ? "" : ", but the settings do not freeze it yet"}]]
+  puts [format "INFO %-16s %s, sized for %.1f%%" utilization $utilization_detail $utilization_target]
 } else {
   result utilization [expr {abs($utilization - $utilization_target) <= $utilization_margin}] \
     [format "%s, target %.1f%% within %.1f point" $utilization_detail $utilization_target $utilization_margin]

@@ -63,12 +63,15 @@ CHECKS_SLICE_SITES ?= build/pnr/slice_sites.tsv
 # CHECKS_OUTLINE names the DEF of an earlier layout whose die and core this
 # one must keep. Utilization is then reported rather than held to 56%.
 CHECKS_OUTLINE ?=
+# CHECKS_SETUP names the flow settings of a layout with an outline of its
+# own, whose frozen die and core it must keep.
+CHECKS_SETUP ?=
 
 checks-targets: checks/check_targets.tcl scripts/report_slice.tcl
 	@test -f $(LAYOUT) || { echo "FAIL layout: no file $(LAYOUT)"; exit 1; }
 	@mkdir -p $(CHECKS_TARGETS)
 	@status=0; \
-	TARGET_LAYOUT=$(LAYOUT) TARGET_ROUTED=$(LAYOUT_ROUTED) TARGET_OUTLINE=$(CHECKS_OUTLINE) LANES=$(LANES) \
+	TARGET_LAYOUT=$(LAYOUT) TARGET_ROUTED=$(LAYOUT_ROUTED) TARGET_OUTLINE=$(CHECKS_OUTLINE) TARGET_SETUP=$(CHECKS_SETUP) LANES=$(LANES) \
 		$(checks_pnr) checks/check_targets.tcl > $(CHECKS_TARGETS)/targets.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_TARGETS)/targets.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(CHECKS_TARGETS)/targets.log; then \

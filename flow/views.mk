@@ -3,7 +3,8 @@
 # session of their own for each corner.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
-# Release 3.0 hands off its new layout. VIEWS_LAYOUT=$(LP_BUILD) gives the
+# Release 3.0 hands off its new layout, and make l4-views the release 4.0
+# views from the four-lane layout. VIEWS_LAYOUT=$(LP_BUILD) gives the
 # views of release 2.0, $(ECO2_BUILD) those of release 1.2, $(ECO_BUILD)
 # those of release 1.1 and $(PNR_BUILD) those of release 1.0.
 VIEWS_LAYOUT ?= $(HS_BUILD)
@@ -11,6 +12,10 @@ VIEWS_LAYOUT ?= $(HS_BUILD)
 # SDC; empty for the 1.0 GHz releases, whose SDC keeps 1000 ps.
 VIEWS_CORE_PERIOD ?= $(if $(filter $(HS_BUILD),$(VIEWS_LAYOUT)),833,)
 export VIEW_CORE_PERIOD := $(or $(VIEWS_CORE_PERIOD),1000)
+# The settings of a layout with an outline of its own, for the check of the
+# abstract's size.
+VIEWS_SETUP ?= $(if $(filter $(L4_BUILD),$(VIEWS_LAYOUT)),flow/l4/setup.tcl,)
+export VIEW_SETUP := $(VIEWS_SETUP)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 
@@ -38,7 +43,7 @@ views-check: $(views_work)/views_check.rpt
 # older than the views in the folder.
 $(views_work)/layout.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) > $@.new
+	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) $(VIEWS_SETUP) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ABSTRACT, NETLIST, PARASITICS AND SDC
@@ -107,7 +112,7 @@ $(VIEWS_DIR)/fxe.gds: $(VIEWS_LAYOUT)/final.gds $(views_work)/layout.txt
 # and the timing models by the open timer, which is what the top reads them
 # with. Each mode's models are read in a session of their own, since both
 # name the cell fxe.
-$(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/models_check.tcl
+$(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/models_check.tcl $(VIEWS_SETUP)
 	$(pnr_command) flow/fxe/views_check.tcl > $(views_work)/views_check.log 2>&1 \
 	  || { tail -30 $(views_work)/views_check.log; exit 1; }
 	for mode in func shift; do \
@@ -116,3 +121,16 @@ $(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/mo
 	done
 	cat $(views_work)/views_check.txt $(views_work)/models_check_func.txt $(views_work)/models_check_shift.txt > $@
 	cat $@
+
+# RELEASE 4.0 VIEWS
+# The four-lane layout's views go to a folder of their own.
+L4_VIEWS_DIR ?= build/views_l4
+
+l4-views l4-views-files:
+	$(MAKE) --no-print-directory $(patsubst l4-%,%,$@) VIEWS_LAYOUT=$(L4_BUILD) VIEWS_DIR=$(L4_VIEWS_DIR) \
+	  SIGNOFF_REPORT=build/signoff/fxe_l4/report.json
+
+l4-model-check:
+	$(MAKE) --no-print-directory model-check VIEWS_DIR=$(L4_VIEWS_DIR)
+
+.PHONY: l4-views l4-views-files l4-model-check

@@ -1,4 +1,9 @@
-source [file dirname [info script]]/../flow/fxe/setup.tcl
+# FLOORPLAN_SETUP names the flow settings of a layout with an outline of its own.
+if {[info exists ::env(FLOORPLAN_SETUP)] && $::env(FLOORPLAN_SETUP) ne ""} {
+  source $::env(FLOORPLAN_SETUP)
+} else {
+  source [file dirname [info script]]/../flow/fxe/setup.tcl
+}
 source $flow_dir/lib/design.tcl
 source $flow_dir/lib/geometry.tcl
 source $flow_dir/lib/lanes.tcl

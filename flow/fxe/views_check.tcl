@@ -1,4 +1,8 @@
 source [file dirname [info script]]/setup.tcl
+# A layout with an outline of its own names its settings in VIEW_SETUP.
+if {[info exists ::env(VIEW_SETUP)] && $::env(VIEW_SETUP) ne ""} {
+  source $::env(VIEW_SETUP)
+}
 source $flow_dir/lib/design.tcl
 source $flow_dir/lib/geometry.tcl
 
