@@ -53,8 +53,11 @@ help:
 	@echo "make lp-checks   the project checks on the release 2.0 layout"
 	@echo "make hs-gds      the release 3.0 layout of the 1.2 GHz grade, to its GDS"
 	@echo "make hs-checks   the project checks on the release 3.0 layout"
-	@echo "make signoff     the five routed levels, their whole sign-off runs and the project checks"
+	@echo "make l4-gds      the release 4.0 layout of the four-lane RTL, to its GDS"
+	@echo "make l4-checks   the project checks on the release 4.0 layout"
+	@echo "make signoff     the six routed levels, their whole sign-off runs and the project checks"
 	@echo "make views       hand-off views for the SoC top from the release 3.0 layout: LEF, Liberty, netlist, SPEF, SDC, GDS"
+	@echo "make l4-views    the same views from the release 4.0 layout"
 
 # REFERENCE MODEL
 model:
@@ -125,25 +128,28 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 
 # CONTINUOUS INTEGRATION
 # Once the patched source copies are made, the steps of releases 1.0 to 1.2,
-# those of release 2.0 and those of release 3.0 run as three groups side by
-# side. Every step runs, and each group's last line counts the steps that
+# those of release 2.0, those of release 3.0 and those of release 4.0 run as
+# four groups side by side. Every step runs, and each group's last line counts the steps that
 # passed and failed.
 CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
 	eco2-model eco2-function eco2-default-frame eco2-early
 CI_LP_STEPS := lp-model lp-assertions lp-function lp-synth lp-early
 CI_HS_STEPS := hs-model hs-assertions hs-function hs-synth hs-early
+CI_L4_STEPS := l4-model l4-assertions l4-function l4-synth l4-early
 CI_LOGS := build/ci
 
 ci:
-	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources
+	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources l4-sources
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > $(CI_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LP_STEPS)" > $(CI_LOGS)/release_2.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_HS_STEPS)" > $(CI_LOGS)/release_3.log 2>&1 & third=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_L4_STEPS)" > $(CI_LOGS)/release_4.log 2>&1 & fourth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
-	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log; \
+	wait $$fourth || status=1; \
+	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log $(CI_LOGS)/release_4.log; \
 	exit $$status
 
 ci-group:
@@ -157,28 +163,35 @@ ci-group:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS of the five
-# levels, the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on
-# that and the new layouts of releases 2.0 and 3.0, runs the whole sign-off
-# of each and then the project's own checks on each routed design. Every
-# part runs, and the target fails if any part failed.
+# Rebuilds every stage whose inputs changed up to the GDS of the six levels,
+# the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on that and
+# the new layouts of releases 2.0, 3.0 and 4.0, runs the whole sign-off of
+# each and then the project's own checks on each routed design. Every part
+# runs, and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
 SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
 SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
 SIGNOFF_LP_OUT := build/signoff/fxe_lp
 SIGNOFF_HS_OUT := build/signoff/fxe_hs
+SIGNOFF_L4_OUT := build/signoff/fxe_l4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_HS_FLAGS=--release holds the latest release to the release bars.
+# SIGNOFF_HS_FLAGS=--release and SIGNOFF_L4_FLAGS=--release hold the two
+# latest releases to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_HS_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_L4_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
-signoff: gds eco-gds eco2-gds lp-gds hs-gds
+# The planted faults of the latest releases read their hand-off views, so
+# those are built first.
+signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds
 	@status=0; \
+	$(MAKE) --no-print-directory views-files || status=1; \
+	$(MAKE) --no-print-directory l4-views-files || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
@@ -191,6 +204,8 @@ signoff: gds eco-gds eco2-gds lp-gds hs-gds
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	signoff run $(SIGNOFF_HS_CONFIG) -j $(JOBS) $(SIGNOFF_HS_FLAGS) --out $(SIGNOFF_HS_OUT) || status=1; \
 	$(MAKE) --no-print-directory hs-checks || status=1; \
+	signoff run $(SIGNOFF_L4_CONFIG) -j $(JOBS) $(SIGNOFF_L4_FLAGS) --out $(SIGNOFF_L4_OUT) || status=1; \
+	$(MAKE) --no-print-directory l4-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO layout: scan shift, layout targets with
