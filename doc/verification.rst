@@ -1029,3 +1029,302 @@ Gaps
 * The packer relies on kept nets (``keep``) so that synthesis does not fold
   ``result_tready`` back into enable logic; the sign-off's timing of the
   port paths shows that it held in this netlist.
+
+Release 4.0: four lanes
+-----------------------
+
+Release 4.0 is the function of release 2.0 at four lanes and eight SRAMs
+(Sancerre-FXE architecture, section Release 4.0). The RTL change is
+``eco/l4_rtl.patch``, which sets the top's ``LANES`` default to 4 and which
+make applies after ``eco/lp_rtl.patch`` to a copy under ``build/l4/src``
+(``make l4-sources``). No other RTL line changes. The model and the cases are
+those of release 1.2, since results do not depend on the lane count. The
+bench reads them from ``build/eco2/src/tests/cases``, which is also the
+``data`` folder of ``eco/fxe_l4.json``, and ``make l4-model`` passes (83
+model tests, the copy's cases against its generator, and the copy's cases
+identical to those of release 1.2). The run list is the ``bench`` entry of
+``eco/fxe_l4.json``, the twelve runs of release 1.2.
+
+Locked testbench on four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first ran the function checks on the four-lane copy with the two locked
+testbench patches only (``make l4-function`` without ``eco/l4_bench.patch``,
+kept as ``build/signoff/l4_function_locked``). The numbers below are the
+positions in the run list.
+
+== ============================================================ ======== ==============================================
+#  plusargs                                                     result   notes
+== ============================================================ ======== ==============================================
+1  ``+test=workload +case=workload``                            pass     1.1049 sustained, 1.3333 peak, 126,909 cycles
+2  ``+test=stalls +case=random +seed=1``                        pass
+3  ``+test=long_stalls +case=random +seed=2``                   pass
+4  ``+test=slow_reader,release_in_stall,eye_after_stall         fail     ``eye_after_stall`` stops at the watchdog
+   +case=random +seed=7``
+5  ``+test=core_reset,reset_in_answer,reset_defaults            pass
+   +case=reset +seed=3``
+6  ``+test=ring_reset,reset_segment,ring_release_update,        pass     ``default_frame_lane_0`` to ``_4`` count
+   default_frame +case=reset +seed=4``                                   pixel ``n mod 5``
+7  ``+test=config,update_with_shift,update_at_frame_start,      pass     ``phase_192_not_64_lane_0`` to ``_4`` count
+   phase_192 +case=config``                                              pixel ``n mod 5``
+8  ``+test=restart +case=restart +seed=5``                      pass
+9  ``+test=edges,edge_flag +case=edges``                        pass     ``edge_lane_0`` to ``_4`` count pixel
+                                                                         ``n mod 5``
+10 ``+test=fill +case=fill``                                    pass
+11 ``+test=window +case=window``                                pass
+12 ``+test=stalls +case=window +seed=6``                        pass
+== ============================================================ ======== ==============================================
+
+Run 4 passes ``slow_reader`` and ``release_in_stall`` and then stops in
+``eye_after_stall``::
+
+    COVER release_in_stall 4
+    ERROR at 19235.500 ns, core cycle 19235: no transfer on either stream for 6000 core cycles (current attempt 6 (model frame, segment 5650000002ff), beat 49)
+    BENCH FAIL
+
+The test takes 49 beats of the first one-tile frame and then holds
+``result_tready`` low, on the count that the last 15 beats fit the buffer
+with no credit left. At four lanes the buffer holds ``3 L`` = 12 beats (11
+entries and the head register) and the credits ``12 L`` = 48 results. The 12
+beats in the buffer hold every credit, so the last 3 groups of the frame are
+never inserted. The frame never ends, so the loader holds back the next
+frame's tile stream, and the bench releases ``result_tready`` only once the
+next frame has been sent. Neither stream moves, and the watchdog ends the run
+at beat 49 of the frame (Sancerre-FXE design review, section Release 4.0,
+finding F1). Since this run fails with no mutant on, ``coverage`` and
+``mutants`` end in error and ``bench`` fails with 15 of 16 items.
+
+The three per-lane covers pass with the locked bench, but they count five
+lanes by pixel ``n mod 5``, so they do not show that each of the four real
+lanes was hit.
+
+Testbench patch
+~~~~~~~~~~~~~~~
+
+``eco/l4_bench.patch`` is the testbench change of release 4.0. Make applies
+it after the two locked testbench patches and ``eco/l4_rtl.patch``
+(``eco/l4.mk`` takes it when it exists)::
+
+    --- a/tb/fxe_tb.sv
+    +++ b/tb/fxe_tb.sv
+    @@ -11,7 +11,7 @@
+       localparam real RING_HALF_NS = 10.0207;
+       localparam real RING_START_NS = 3.1416;
+       localparam string CASES_FOLDER = "build/eco2/src/tests/cases/";
+    -  localparam int LANES = 5;                // lane count of the delivered block
+    +  localparam int LANES = 4;                // lane count of the delivered block
+     
+       // PORTS
+       logic         clk_core = 1'b0;
+    @@ -2072,8 +2072,8 @@
+     
+       // EYE TAG TEST
+       // Two pairs of one-tile frames, the eye changing from the first frame of a pair to
+    -  // the second. The first frame ends with its last 15 beats in the buffer and no credit
+    -  // left, so the second starts short of credits. After its reload the stream takes one
+    +  // the second. The first frame ends with its last 3 x LANES beats in the buffer and no
+    +  // credit left, so the second starts short of credits. After its reload the stream takes one
+       // beat every 8 cycles, and its groups enter the lanes one at a time, 8 cycles apart.
+       // The eye of such a group is then held only by the slot mirror, and a mirror entry
+       // that a group does not refresh still holds the other eye.
+    @@ -2097,10 +2097,10 @@
+           for (int q = 0; q < 64; q++)
+             model_beats[base + q][130] = eye;
+     
+    -      // 49 beats of the first frame are taken, and the credits of the other 15 are
+    -      // those that its last groups need
+    +      // 64 - 3 x LANES beats of the first frame are taken, and the credits of the other
+    +      // 3 x LANES are those that its last groups need
+           ready_hold_low = 1'b1;
+    -      ready_allowance = frame % 2 == 0 ? 49 : 0;
+    +      ready_allowance = frame % 2 == 0 ? 64 - 3 * LANES : 0;
+           for (int n = 0; n < 128; ) begin
+             beat_t beat;
+             beat = stim_beats[stim_base[0] + n];
+
+* ``LANES`` becomes 4, the lane count of the release 4.0 block. The three
+  per-lane covers size their counters and loops by it, and take the lane of
+  a result as pixel ``n mod LANES``.
+* The first frame of each pair now takes ``64 - 3 x LANES`` beats (52 at four
+  lanes, 49 at five) before ``result_tready`` is held low. Its last
+  ``3 x LANES`` beats then fill the buffer and hold every credit, which is the
+  state that the test was written to reach, so the second frame still starts
+  short of credits.
+* The two comments that gave 15 and 49 now give the same rule in ``LANES``.
+
+``CASES_FOLDER`` stays ``build/eco2/src/tests/cases/``, as in the ``data``
+entry of ``eco/fxe_l4.json``. No run, check or cover changes.
+
+Per-lane covers
+~~~~~~~~~~~~~~~
+
+In the dispatcher, group ``g`` of a tile is pixels ``L g`` to ``L g + L - 1``
+and lane ``l`` takes pixel ``L g + l`` (Sancerre-FXE specification, section
+Pixel dispatcher). The pixel counter restarts at 0 for every tile, so the
+lane of a result is ``n mod L``, with ``n`` the pixel's raster number inside
+its tile. The packer writes a tile's results in pixel order, four a beat, in
+64 beats, so the bench's ``n = 4 x (beat of the tile) + position in the
+beat`` is that number. At four lanes the lane of a result is therefore its
+position in the beat.
+
+The counts below are those of ``build/signoff/l4_function/bench``, with the
+locked bench's counts by pixel ``n mod 5`` beside them. Every lane 0 to 3 is
+hit in each cover, so no case had to be made anew, and the generator, the
+cases and ``eco/l4.mk`` are unchanged for them.
+
+====================================== ===== =============================== ===============================
+cover                                  run   release 4.0 bench, lanes 0 to 3 locked bench, ``n mod 5``
+====================================== ===== =============================== ===============================
+``edge_lane_N``                        9     1,025, 956, 968, 986            807, 783, 784, 786, 775
+``default_frame_lane_N``               6     8,768 each                      7,124, then 6,987 each
+``phase_192_not_64_lane_N``            7     779, 794, 809, 801              644, 634, 631, 636, 638
+====================================== ===== =============================== ===============================
+
+Each cover's lanes add up to its total (3,935 flagged results, 35,072 results
+of the reset-value frame, 3,183 results that phase 64 would change). The
+generator's own lane checks still count five lanes. At four lanes the lanes
+are the beat slots, for which it already requires a flagged result in the
+``edge_flag`` case.
+
+Run 4 now prints ``COVER eye_after_stall 128``, as at five lanes.
+``COVER release_in_stall`` is 4 at four lanes (3 at five): the four beats
+taken in the stall return 16 credits, which admit four whole groups with no
+result to spare.
+
+Gate checks
+~~~~~~~~~~~
+
+At four lanes the packer's direct path gives at most one beat a cycle
+(``beats_in`` is 0 or 1), so ``entry_second`` is constant 0 and
+``entry_write`` equals ``entry_first``. The release 2.0 fault
+``body_first_beat_only``, which enables an entry's gate with ``entry_first``
+alone, is then the correct design (Sancerre-FXE design review, section
+Release 4.0, finding F2). We ran the release 2.0 set of faults on the
+four-lane copy to show it::
+
+    make l4-assertions L4_FAULT_PATCHES=eco/lp_faults L4_FAULTS="body_every_cycle:body_clocked_on_write \
+        body_first_beat_only:body_holds_written_beat head_when_free:head_loads_held_beat \
+        constants_on_stale:constants_load_when_empty constants_without_stale:constants_load_on_request \
+        constants_late:constants_hold_loaded_set"
+
+    unbroken: passes
+    body_every_cycle: body_clocked_on_write fired
+    body_first_beat_only: passes, body_holds_written_beat did not fire
+    head_when_free: head_loads_held_beat fired
+    constants_on_stale: constants_load_when_empty fired
+    constants_without_stale: constants_load_on_request fired
+    constants_late: constants_hold_loaded_set fired
+
+The ``body_first_beat_only`` copy printed ``BENCH PASS`` with no assertion
+failure, so the target failed on it. The coverage of the release 4.0 runs
+agrees, since the two-beat arms of the packer's write pointer are never taken
+(section Results).
+
+For release 4.0 that fault is replaced in ``eco/l4_faults`` by
+``body_write_late``, the entry's write enable registered one cycle late, so
+that the gate opens in the cycle after the write. A four-lane entry sees this
+at its first write. The other five faults are those of release 2.0, whose
+patches apply to the four-lane copy as they are. ``make l4-assertions``
+applies each fault to its own copy under ``build/l4/faults/NAME``, runs run 2
+(``+test=stalls +case=random +seed=1``) in the four-state simulator, and
+passes only when every broken copy fails with its own assertion's name and
+the unbroken copy passes::
+
+    unbroken: passes
+    body_every_cycle: body_clocked_on_write fired
+    body_write_late: body_holds_written_beat fired
+    head_when_free: head_loads_held_beat fired
+    constants_on_stale: constants_load_when_empty fired
+    constants_without_stale: constants_load_on_request fired
+    constants_late: constants_hold_loaded_set fired
+
+=========================== =================== ================ ===========================
+fault                       first failure of    failures of it   bench at the ports
+                            its assertion (ns)  in the run
+=========================== =================== ================ ===========================
+``body_every_cycle``        229.5               19,044           fails at 1,961.5 ns
+``body_write_late``         1,950.5             6                fails at 1,956.5 ns
+``head_when_free``          229.5               7,286            passes
+``constants_on_stale``      2,107.5             48               fails at 2,119.5 ns
+``constants_without_stale`` 229.5               18,620           passes
+``constants_late``          1,590.5             112              passes
+=========================== =================== ================ ===========================
+
+``body_write_late`` also fires ``body_clocked_on_write`` six times, and the
+bench stops when the head takes an entry that was not yet clocked
+(``result_tlast x``). ``constants_on_stale`` and ``constants_late`` also fire
+``constants_load_on_request``, as in release 2.0. We built the
+``body_write_late`` copy in Verilator with the options of ``bench/bench.mk``
+as well (under ``build/l4/vtmp``), and its run 2 stopped at
+``body_holds_written_beat`` of entry 0 at 1,951 ns.
+
+Results
+~~~~~~~
+
+``make l4-function`` runs the function checks of ``fxe_l4`` on the copy with
+the release 4.0 bench::
+
+    signoff run signoff/fxe_l4.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/l4_function
+
+================= ======================= ================================= =================================
+check             bar                     release 2.0 (``lp_function``)     release 4.0 (``l4_function``)
+================= ======================= ================================= =================================
+lock, design      twelve runs at most     pass                              pass
+bench             twelve runs, 40 s       all pass, 4.3 s of simulation     all pass, 2.6 s of simulation
+coverage, lines   90%                     99.4% (639 of 643)                99.4% (615 of 619)
+coverage,         90%                     99.3% (288 of 290)                98.2% (273 of 278)
+branches
+mutants           26 of 30                30 of 30 (26 caught, 4 hung)      29 of 30 (25 caught, 4 hung)
+control mutants   14 of 20                18 of 20, one more proved         18 of 20 (14 caught, 4 hung)
+                                          equivalent and replaced
+throughput        1.0 and 1.33            1.2567 sustained, 1.6667 peak     1.1049 sustained, 1.3333 peak
+================= ======================= ================================= =================================
+
+The lines not reached are those of release 2.0 (dispatcher lines 614 to 615
+and 635 to 636). The regroup block, which the parameter switches off at four
+lanes, is not counted. The branches not reached are those two and the
+two-beat path of the packer's write pointer (``write_next``, packer line
+123: the arm for two beats and both arms of its wrap test), which four lanes
+never take.
+
+The draw placed its mutants much as at five lanes (bit 41 of
+``g_entry[8].body_q`` stuck at 0 and bit 7 of lane 1's ``lo_y_q`` stuck at 1
+again, and the case item ``2'b01`` of the credit test stuck at 1, which run 3
+catches). One lies on a gate of the beat buffer, the test enable of entry 9's
+gate stuck at 1, which run 3 also catches, and none on the gate enables. No
+survivor can be seen at the ports:
+
+* Bit 6 of ``credits_taken + 7'd4`` stuck at 1 in ``room_taken[1]`` (mutant
+  1, new at four lanes). ``room_taken[1]`` says that a full group fits once a
+  beat's four credits have returned, and it is registered only on an
+  insertion, which needs ``credits_kept`` of at least 4. The credits never
+  exceed 48, so ``credits_taken`` is then 0 to 44, the sum 4 to 48, and the
+  test is true with or without bit 6. At five lanes the same test is false
+  when no credit is left. The proof found no difference in 7 frames and
+  stopped at its frame limit. Applied by hand to a copy under
+  ``build/l4/vtmp``, the mutation passes all twelve runs in Verilator.
+* The core reset of the dispatcher's ``pixel_q`` stuck inactive, and
+  ``ins_eye_q`` loading on cycles without an insertion (mutants 100 and 104),
+  the two survivors of releases 1.2 and 2.0 (section Mutants), in logic that
+  the four-lane patch leaves as it is.
+
+The twelve runs and the four-state check also pass in the four-state
+simulator (``make bench-four-state bench-xcheck BENCH_DESIGN=eco/fxe_l4.json``,
+into ``build/l4/vtmp/bench``), with the same per-lane counts. Its workload
+run prints ``FIGURE sustained_pixels_per_cycle 1.1048`` over the same 126,909
+cycles, so the two simulators differ only in the rounding of the last digit.
+
+Gaps
+~~~~
+
+* Only the default mutant draw was run. The draws with ``--seed 2`` and
+  ``--seed 3`` were not repeated at four lanes.
+* The gate faults run with run 2 only, and only ``body_write_late`` was also
+  run in Verilator.
+* The two-beat path of the packer stays in the four-lane RTL and is never
+  exercised. The release 4.0 RTL keeps it because only the lane count
+  changes.
+* The generator's own lane checks still count five lanes (section Per-lane
+  covers).
+* Gate-level runs are left to sign-off and were not run here.

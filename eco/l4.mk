@@ -48,3 +48,45 @@ l4-function: l4-sources
 	signoff run $(SIGNOFF_L4_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/l4_function
 
 .PHONY: l4-function
+
+# GATE CHECKS
+# The gate checks of release 2.0 on the release 4.0 copy. At four lanes an
+# entry of the beat buffer takes at most one beat a cycle, so the release 2.0
+# fault that leaves the second beat out of the entry enable is the correct
+# design here. Its place is taken by the entry enable one cycle late. The
+# release 2.0 set runs with L4_FAULT_PATCHES=eco/lp_faults and its list.
+L4_FAULTS_DIR ?= build/l4/faults
+L4_FAULT_PATCHES ?= eco/l4_faults
+L4_FAULT_RUN ?= stalls +case=random +seed=1
+L4_SIM_MODELS := $(L4_FAULTS_DIR)/cells/asap7sc7p5t_SEQ_LVT.v
+L4_FAULTS := \
+  body_every_cycle:body_clocked_on_write \
+  body_write_late:body_holds_written_beat \
+  head_when_free:head_loads_held_beat \
+  constants_on_stale:constants_load_when_empty \
+  constants_without_stale:constants_load_on_request \
+  constants_late:constants_hold_loaded_set
+
+# cell models by the bench's rule
+l4-assertions: $(L4_SRC)/applied
+	@$(MAKE) --no-print-directory BENCH_BUILD=$(L4_FAULTS_DIR) $(L4_SIM_MODELS)
+	@status=0; \
+	$(MAKE) --no-print-directory sim RTL_FILES="$(L4_RTL_FILES)" BENCH_FILES="$(L4_BENCH_FILES)" \
+	  SIM_MODELS=$(L4_SIM_MODELS) TEST="$(L4_FAULT_RUN)" > $(L4_FAULTS_DIR)/unbroken.log 2>&1 \
+	  && echo "unbroken: passes" || { echo "unbroken: fails, see $(L4_FAULTS_DIR)/unbroken.log"; status=1; }; \
+	for fault in $(L4_FAULTS); do \
+	  name=$${fault%%:*}; assertion=$${fault#*:}; copy=$(L4_FAULTS_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(L4_SRC)/rtl $$copy/; \
+	  patch --quiet --no-backup-if-mismatch -d $$copy -p1 < $(L4_FAULT_PATCHES)/$$name.patch || exit 1; \
+	  if $(MAKE) --no-print-directory sim RTL_FILES="$(subst $(L4_SRC)/,$$copy/,$(L4_RTL_FILES))" BENCH_FILES="$(L4_BENCH_FILES)" \
+	    SIM_MODELS=$(L4_SIM_MODELS) TEST="$(L4_FAULT_RUN)" > $$copy/sim.log 2>&1; then \
+	    echo "$$name: passes, $$assertion did not fire"; status=1; \
+	  elif grep -qw "$$assertion" $$copy/sim.log; then \
+	    echo "$$name: $$assertion fired"; \
+	  else \
+	    echo "$$name: fails without $$assertion, see $$copy/sim.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: l4-assertions
