@@ -323,9 +323,10 @@ hs-equiv: $(HS_BUILD)/final.v $(HS_SYNTH_DIR)/fxe.v
 # release 4.0 settings and utilization reported.
 L4_CHECKS := build/l4/checks
 L4_SETUP := flow/l4/setup.tcl
-# Hold buffers outside port paths, the target set from the trial placement
-# and clock tree of the four-lane netlist.
-L4_HOLD_TARGET ?= 1900
+# Hold buffers outside port paths. The bank clock lead moves the south
+# lanes' stage gates in the four-lane floorplan, and the first routed layout
+# needed 2,007 (run r31), so the target is 2,100 (release 2.0: 1,900).
+L4_HOLD_TARGET ?= 2100
 
 l4-checks: l4-gds
 	@status=0; \
@@ -359,7 +360,7 @@ l4-port-skew: $(L4_BUILD)/final.odb scripts/report_port_skew.tcl
 # Equivalence of the routed release 4.0 netlist with the release 4.0 RTL.
 l4-equiv: $(L4_BUILD)/final.v $(L4_SYNTH_DIR)/fxe.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(L4_BUILD)/final.v EQUIV_DIR=$(L4_BUILD)/final_equiv \
-	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(L4_RTL_FILES)" SYNTH_DIR=$(L4_SYNTH_DIR)
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(L4_RTL_FILES)" SYNTH_DIR=$(L4_SYNTH_DIR) LANES=4
 
 # Equivalence of the routed release 1.1 netlist with the patched RTL.
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v

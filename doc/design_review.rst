@@ -559,3 +559,72 @@ Not checked in that round: output margins on ``result_tdata``, hold at FF,
 IR drop at 1.2 GHz, coverage and mutants of the new logic, the tile-stream
 ports, and the lane area of carry-save words. The sign-off of ``fxe_hs``
 covers each of them now except the lane area, which run r28 measured.
+
+Release 4.0
+-----------
+
+Release 4.0 is the release 2.0 function at four lanes and eight SRAMs, in
+an outline of its own. Its plan was reviewed in one round against the
+requirements, the whole plan, the limits of ``fxe_l4``, the release 2.0
+sources at four lanes and the locked testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The locked testbench was written for five lanes. Its
+       ``eye_after_stall`` test takes 49 of a one-tile frame's 64 beats and
+       then holds ``result_tready`` low, counting on the last 15 beats to
+       fit the buffer with no credit left. At four lanes the buffer holds
+       12 beats and the credits 48 results, so three groups wait for
+       credits that never return, the loader holds the next frame, and the
+       run stops at the watchdog. The bench's per-lane covers count five
+       lanes by pixel modulo 5, so they pass at four lanes without showing
+       that each real lane was hit.
+     - critical
+     - The locked files stay as they are. A release 4.0 testbench patch,
+       applied after the two locked ones, sets the bench's ``LANES`` to 4
+       and the test's allowance to ``64 - 3 x LANES`` beats (52), so the
+       first frame still ends with a full buffer and no credit left. Every
+       run, check and cover stays. Each per-lane cover is hit in all four
+       lanes by the existing cases, so no case was made anew.
+     - The twelve locked runs on the four-lane sources, run 4 stopping at
+       the watchdog (``build/signoff/l4_function_locked``); the release 4.0
+       bench's twelve runs with ``COVER eye_after_stall 128`` and every
+       per-lane cover hit in lanes 0 to 3 (verification notes, Release 4.0).
+   * - F2
+     - At four lanes the packer's direct path gives at most one beat a
+       cycle, so ``entry_second`` is constant 0. The release 2.0 fault
+       ``body_first_beat_only`` is then the correct design, and a four-lane
+       copy of the gate checks exits 1 on it.
+     - major
+     - The fault is replaced at four lanes by ``body_write_late``, the
+       entry's write enable one cycle late. The other five faults of
+       release 2.0 apply as they are.
+     - ``make l4-assertions``: every gate assertion fires on its broken
+       enable, and ``body_first_beat_only`` is seen to pass with no
+       assertion firing when the release 2.0 set is run at four lanes.
+   * - F3
+     - The plan split release 2.0's 12.48 mW as 9.3 mW of lanes and 3.2 mW
+       of shared units, so its estimate of 10.8 mW at four lanes did not
+       follow from the measured split (10.20 and 2.28 mW).
+     - minor
+     - The estimate was made again from the measured split, and a trial
+       placement and clock tree of the four-lane netlist, routed for the
+       sign-off's power and split by unit, checked it.
+     - Run r31: 9.76 mW on the trial (lanes 1.99 to 2.05 mW, loader 0.31,
+       dispatcher 0.80, packer 0.36 mW), 9.74 mW on the first routed
+       layout; the ``goals`` check of ``fxe_l4`` (run r32).
+
+Not checked in that round: whether ``pin_order`` also compares the M9
+supply pins, IR drop on the new grid, timing and hold in the new
+floorplan, and the mutant draw at four lanes. The sign-off of ``fxe_l4``
+now covers the pin order, IR drop, timing and hold (run r32), and the
+function checks drew the mutants at four lanes (verification notes,
+Release 4.0).

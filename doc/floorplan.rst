@@ -573,3 +573,75 @@ tree buffer and an inverter. Each was placed on a bank or inside a lane
 fence while its loads leave the lane, so it joins no lane group and the
 legalizer moves it out. The other eleven are gates of 10 to 12 um inside
 the fences of lanes 0, 2 and 3.
+
+Release 4.0
+-----------
+
+Release 4.0 is the four-lane part with eight SRAMs, in an outline of its
+own (``flow/l4/``). Its floorplan stage is new, and every later stage runs
+the release 2.0 script on the release 4.0 build folder.
+
+Outline. We kept release 1.2's core height of 134.19 um (497 rows), so
+that the band between the north and south pairs, the lane regions in it
+and the pitch of the pins on the west and east edges are those of the
+five-lane parts, and derived the width from the first routed four-lane
+layout (run r31). Its 4,719 um2 of cells, 84.5 um2 of taps and 5,617.9 um2
+of SRAMs fill 56% of a core 138.68 um wide, which needs a die of
+19,807 um2. The ceiling of 19,600 um2 stands, so the core is the widest
+whole number of sites that keeps the die under it:
+
+============================== ==========================================
+die                            141.48 x 138.51 um, 19,596.4 um2
+core                           (2.16, 2.16) to (139.32, 136.35) um,
+                               137.16 x 134.19 um, 18,405.5 um2
+aspect ratio of the core       1.022
+utilization when routed        56.6% (run r31), 0.6 points over the 56%
+                               that the ceiling does not allow
+============================== ==========================================
+
+A square core would give the most core for the ceiling, and it is only
+4 um2 larger, so the height stays at release 1.2's. The outline is frozen in
+``flow/l4/setup.tcl`` (``outline_frozen``), the floorplan check holds the
+core to it, and the layout check holds the die and core and reports
+utilization.
+
+Pairs and band. Lane 0 stands north-west, lane 1 north-east, lane 2
+south-west and lane 3 south-east, each pair flush with its two core edges,
+with release 2.0's 20 um channel, orientations, 2 um halos and
+pin-facing registers in the channel. The gap between the pairs is 30.26 um
+on both edges. The band between the pairs runs from 44.18 to 94.32 um
+(50.1 um), and each lane region (628 um2 north, 621 um2 south, about a
+half band high) stands in front of its channel mouth. The loader sits
+against the west edge, the dispatcher in the centre and the packer
+against the east edge, where their ports are; placement puts them there
+without fences. The ring node takes the north gap and the clock tree starts
+in the south gap, where the clock, reset and scan pins are.
+
+Pins. Every signal pin keeps its edge, layer (M4 on the side edges, M5 on
+the north and south edges), shape and order along the edge from the routed
+release 1.2 database, and the pins of an edge are spread evenly over the
+stretch that it may use, each on a track of its layer:
+
+====== ====== ==================== ==========
+edge   pins   stretch (um)         pitch (um)
+====== ====== ==================== ==========
+west   133    46.18 to 92.32       0.347
+east   133    46.18 to 92.32       0.347
+north  6      57.60 to 83.86       4.377
+south  23     57.60 to 83.86       1.142
+====== ====== ==================== ==========
+
+Release 1.2's side pins stood 0.096 um apart at the closest, so the
+spread pins leave more room at the band's edge. Sign-off keeps
+``pin_order`` against the release 1.2 database.
+
+Power grid. The grid is that of release 1.0 laid anew over the new core:
+M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um, the M8 and M9
+mesh at 10.8 um with the supply pins on M9, and the macro grids on the
+eight SRAMs.
+
+Placement. The lane regions fill 70.0 to 73.3% of their rows after global
+placement (71 to 72% in release 2.0), and the channels 30 to 33%. Four
+cells moved more than 10 um in the first legalization (12 in release 2.0),
+at most 16.0 um: two scan enable buffers and a repair inverter that global
+placement set on a bank, and an inverter inside lane 1's fence.
