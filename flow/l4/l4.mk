@@ -57,10 +57,10 @@ $(L4_BUILD)/5_place.odb: $(L4_BUILD)/5_place.digest
 $(L4_BUILD)/spare_cells.tsv: $(L4_BUILD)/5_place.odb ;
 
 # CLOCK TREE
-$(L4_BUILD)/6_clock.digest: flow/lp/clock.tcl $(l4_common) $(PNR_HOOKS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/5_place.odb FORCE
+$(L4_BUILD)/6_clock.digest: flow/l4/clock.tcl $(l4_common) $(PNR_HOOKS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/5_place.odb FORCE
 	$(l4_digest)
 $(L4_BUILD)/6_clock.odb: $(L4_BUILD)/6_clock.digest
-	$(call l4_run,flow/lp/clock.tcl,6_clock)
+	$(call l4_run,flow/l4/clock.tcl,6_clock)
 
 # GLOBAL AND DETAILED ROUTE
 $(L4_BUILD)/7_route.digest: flow/lp/route.tcl $(l4_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/6_clock.odb FORCE
