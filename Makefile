@@ -379,5 +379,10 @@ doc/images/fxe_routed.png: $(HS_BUILD)/reports/final.png
 	mkdir -p $(@D)
 	convert $< -resize 720x -colors 64 $@
 
-picture: doc/images/fxe_routed.png
+# The four-lane layout of release 4.0 beside it.
+doc/images/fxe_l4_routed.png: $(L4_BUILD)/reports/final.png
+	mkdir -p $(@D)
+	convert $< -resize 560x -colors 64 $@
+
+picture: doc/images/fxe_routed.png doc/images/fxe_l4_routed.png
 .PHONY: picture signoff

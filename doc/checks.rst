@@ -303,3 +303,40 @@ generation) and timing in shift mode, which sign-off times.
 Flat timing across a hierarchy is not one of these checks. The block is one
 flat level with no hardened partition inside it, so the sign-off run already
 times every path of it at every corner.
+
+On the release 4.0 layout ``make l4-checks`` (part of ``make signoff``) runs
+the checks of release 3.0 at four lanes, with two differences. The layout
+target check takes the flow settings of release 4.0 (``CHECKS_SETUP``) and
+holds the die and core to the outline that they freeze, reporting
+utilization, since the die's ceiling sets the width. It failed on the first
+routed layout while the settings did not yet freeze the outline (run r31).
+The floorplan check reads the same settings (``FLOORPLAN_SETUP``). The
+routed equivalence builds its reference at four lanes; with the five-lane
+reference it ended inconclusive on an SRAM with no partner. The hold buffer
+target is 2,100 outside the port paths, set from the first routed layout
+(2,007, run r31).
+
+Results on the release 4.0 layout (run r32):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 9 chains: 901 registers on each of 8 ``clk_core``
+                     chains, 107 on ``clk_ring``
+outline              pass, die 141.48 x 138.51 um and core 137.16 x 134.19 um as
+                     frozen; utilization 56.66% (4,727 + 84 + 5,618 um2 over
+                     18,406 um2) reported
+aspect ratio         pass, 1.022
+SLVT share           pass, 6.5% (1,782 of 27,507 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 29,890 routed signal nets, nothing above M7
+SRAM count           pass, 8 for four lanes
+slice placement      pass, 76 groups
+four-state check     pass
+floorplan check      pass, on ``5_place.def``
+hold buffers         pass, 2,654 traced, 1,938 outside the port paths
+port register skew   pass, 275 port registers on ``clk_core`` within 20.4 ps (SS),
+                     14.7 ps (TT) and 11.5 ps (FF) of the mean, 6 on ``clk_ring``
+                     within 1 ps
+equivalence          pass, against the release 4.0 RTL
+==================== ==============================================================

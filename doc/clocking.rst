@@ -377,3 +377,49 @@ estimates, and extraction moves it by a few ps (lane 0 bank 0: 45.5 to
 more margin on one bound would push the bank over the other. The R stage
 keeps 443 ps of setup slack at 0.833 ns, and the hold buffer report finds no
 hold buffer at a read register (14 at the SRAM inputs).
+
+Release 4.0
+-----------
+
+Release 4.0 has 81 clock gates, fifteen fewer than release 2.0: the fifth
+lane's eleven, its copy of the dispatcher's constants and three beat-buffer
+entries of the packer. Its clock stage (``flow/l4/clock.tcl``) is release
+2.0's with one step added after the bank clock trim.
+
+In the four-lane floorplan the bank clock lead hangs the bank clock buffers
+three or four levels up the tree, on nets that the south lanes' gates share,
+and moved those gates by up to 20 ps after the gate balance (lane 2's I1
+from -9.2 to -25.1 ps, lane 3's write gate of bank 1 from -6.1 to
+-19.4 ps). The scan chains that end at the south edge end in these lanes, so
+on the first routed layout the last register of chain 6 stood 30.7 ps ahead
+of the mean clock arrival at SS (run r31). The stage now balances once more,
+after the trim, the gates of every register that drives an output port or
+takes an input port through buffers and inverters, the chains' ends
+included and the scan enable left out. That is 14 gates, of which three
+moved (lane 2's write gate of bank 1, lane 3's I1 and write gate of bank 1,
+each by one ``BUFx2``). Port registers then stand within 19.7 ps of the mean
+arrival at SS in the sign-off, and hold buffers outside the port paths fell
+from 2,007 to 1,938 (run r32). A second balance of every stage gate after
+the lead brought the gates back within 10 ps on estimates but gave more hold
+buffers on routed wires (2,771 against 2,715 at the routed hold round), so
+it was not kept (run r31).
+
+On the recovered database (``scripts/report_bank_clock.tcl`` on
+``9_recover``, the read lead taken to the mean of the read registers and the
+write lead to the earliest launching register), the banks lead their read
+registers at SS by 80.5 to 105.7 ps and their launching registers at FF by
+38.3 to 54.3 ps:
+
+================================= =============== ===============
+point                             release 2.0     release 4.0
+================================= =============== ===============
+banks over the 100 ps read lead   2 (106.4,       2 (105.7,
+at SS                             101.3 ps)       105.0 ps)
+banks under the 45 ps write lead  4 (38.3 to      4 (38.3 to
+at FF                             43.5 ps)        42.8 ps)
+hold buffers at bank inputs       69              17
+================================= =============== ===============
+
+Both lane 0 banks lead their read registers by more than 100 ps. The read
+cycle keeps 758.8 ps at SS, and no hold buffer stands at a read register.
+The release 2.0 column is the same script on the release 2.0 database.

@@ -1,11 +1,15 @@
 Integration
 ===========
 
-``fxe`` is handed to the SoC top as one hardened ASAP7 block of 184.68 x
-138.51 um, clocked by ``clk_core`` at 1.2 GHz (release 3.0) or 1.0 GHz
-(releases 1.0 to 2.0) and ``clk_ring`` at 50 MHz. Release 3.0 is the current
-hand-off. Its views are built from a new layout of the release 2.0 function
-at 0.833 ns (``build/hs/pnr``), inside the outline and pins of release 1.2.
+``fxe`` is handed to the SoC top as one hardened ASAP7 block in two parts.
+The five-lane part is 184.68 x 138.51 um, clocked by ``clk_core`` at
+1.2 GHz (release 3.0) or 1.0 GHz (releases 1.0 to 2.0), and the four-lane
+part of release 4.0 is 141.48 x 138.51 um at 1.0 GHz; both take
+``clk_ring`` at 50 MHz. Releases 3.0 and 4.0 are the current hand-offs.
+Release 4.0's views are built from the four-lane layout of the release 2.0
+function in its own outline (``build/l4/pnr``, ``make l4-views``), and
+release 3.0's from a new layout of the release 2.0 function at 0.833 ns
+(``build/hs/pnr``), inside the outline and pins of release 1.2.
 Release 2.0 (``build/lp/pnr``) is a new layout of the release 1.2 function,
 laid out from synthesis inside the outline and pins of release 1.2. Release 1.2 (``build/eco2/pnr``) is the
 routed release 1.1 database with six spare cells rewired, and release 1.1
@@ -14,10 +18,54 @@ a spare-cell field added. Figures below that name run r13, r14 or r15 belong
 to the release 1.0 layout (commit ``85b797d``), those that name run r17 or
 r18 to the release 1.1 layout (commit ``bbabbfb``), those that name run r20
 or r21 to the release 1.2 layout, those that name run r26 or r27 to the
-release 2.0 layout, and those that name run r29 or r30 to the release 3.0
-layout. ``make views VIEWS_LAYOUT=build/lp/pnr``, ``build/eco2/pnr``,
+release 2.0 layout, those that name run r29 or r30 to the release 3.0
+layout, and those that name run r32 or r33 to the release 4.0 layout.
+``make views VIEWS_LAYOUT=build/lp/pnr``, ``build/eco2/pnr``,
 ``build/eco1/pnr`` or ``build/pnr`` still builds the views of releases 2.0,
 1.2, 1.1 and 1.0, with the 1000 ps functional period.
+
+Release 4.0 at the ports
+------------------------
+
+Release 4.0 is the four-lane part, a second product beside the five-lane
+releases 2.0 and 3.0: the release 2.0 function at four lanes and eight
+SRAMs, at 1.0 GHz, in an outline of its own (``build/l4/pnr``, views from
+``make l4-views`` in ``build/views_l4``). The ports, their protocol, the
+clocks, the resets, the port budgets, the modes, the scan chains' count and
+the result latency are those of release 2.0. What the top sees changing:
+
+* The outline. The die is 141.48 x 138.51 um (19,596.4 um2, against
+  25,580 um2 for the five-lane parts), the core runs from (2.16, 2.16) to
+  (139.32, 136.35) um, and the supply pins are M9 straps of the new grid.
+  The SRAM pairs stand in the four corners, lane 0 north-west, lane 1
+  north-east, lane 2 south-west and lane 3 south-east.
+* The pin positions. Every pin keeps its edge, layer, shape and order along
+  the edge from release 1.2, which the ``[frozen]`` table of ``fxe_l4``
+  holds (``pin_order``), so the top's buses keep their order. The pins are
+  spread evenly over the new edges:
+
+  ====== ====== ========================== ========== ===================================
+  edge   pins   stretch (um)               pitch (um) first and last pin
+  ====== ====== ========================== ========== ===================================
+  west   133    46.38 to 92.12 (y)         0.347      ``tile_tuser[1]``, ``tile_tdata[95]``
+  east   133    46.38 to 92.12 (y)         0.347      ``result_tlast``, ``result_tdata[9]``
+  north  6      59.77 to 81.66 (x)         4.377      ``ring_in_data``, ``ring_out_update``
+  south  23     58.19 to 83.29 (x)         1.142      ``scan_in[0]``, ``clk_core``
+  ====== ====== ========================== ========== ===================================
+
+  The abstract (``fxe.lef``) gives every pin's shape and place.
+* The throughput. At four lanes the workload gives 1.1049 pixels a cycle
+  sustained and 1.3333 peak (126,909 cycles, run r32), 1.10 Gpixel/s at
+  1.0 GHz, which covers the 0.84 Gpixel/s of two panels with 31% to spare.
+* The power. Logic power on the workload at TT is 9.74 mW (12.48 mW for
+  release 2.0), and the block's estimate 56.3 mW with eight SRAMs. Static
+  IR drop is 0.98% (estimate, run r32).
+* The scan chains are restitched: chains 0 to 7 hold 901 registers each on
+  ``clk_core`` and chain 8 holds 107 on ``clk_ring``.
+* The timing models change in their figures: the clock latency at SS is
+  273 ps, the port registers stand within 19.7 ps of the mean arrival,
+  and the models match flat timing within 3.09 ps at every corner in both
+  modes (run r32).
 
 Release 3.0 at the ports
 ------------------------

@@ -301,3 +301,10 @@ periods. Its results reach the port one core cycle later than in release
 credits), and a frame start waits one cycle more for the fill selectors to
 empty. The protocol, the order of results and the abandon and flush rules
 do not change.
+
+Release 4.0 is the four-lane part at 1.0 GHz. Its ports, protocol, budgets
+and result latency are those of release 2.0, and its pins keep release
+1.2's edges, layers and order along each edge in an outline of its own
+(integration notes, Release 4.0 at the ports). A tile takes about 230
+cycles instead of 202, so the sustained rate is 1.10 pixels a cycle and the
+peak 1.33 (specification, section Pixel dispatcher).

@@ -440,6 +440,32 @@ added, counted in the routed netlist, or at the stage reached.
      - 6,238
      - 3,564
      - `r30_release_3_0`_
+   * - r31
+     - 785ed65
+     - 4
+     - trial tree, first routed layout and its sign-off, the outline
+     - +29.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 27,514
+     - 4,719
+     - 2,735
+     - `r31_l4_trial_and_outline`_
+   * - r32
+     - 4086920
+     - 4
+     - whole sign-off of fxe_l4
+     - +31.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 27,507
+     - 4,727
+     - 2,654
+     - `r32_l4_signoff`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -470,3 +496,5 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r28_hs_trial: r28_hs_trial.rst
 .. _r29_hs_signoff: r29_hs_signoff.rst
 .. _r30_release_3_0: r30_release_3_0.rst
+.. _r31_l4_trial_and_outline: r31_l4_trial_and_outline.rst
+.. _r32_l4_signoff: r32_l4_signoff.rst

@@ -140,4 +140,45 @@ Before the settings froze it, the same check failed on this layout with
 
 The flow's last figures for this layout were +21.2 ps of setup at SS and
 +7.8 ps of hold at FF after recovery, with no routing violations and no
-antenna faults. Its whole sign-off is run r32.
+antenna faults.
+
+Whole sign-off of the first layout
+----------------------------------
+
+``signoff run signoff/fxe_l4.toml -j 4 --out build/signoff/l4_first`` judged
+this layout (``final.def`` ``977523b07a855c3f...``) before its spare list was
+committed and before the level had recorded figures. 29 checks passed, and
+``rebuilt`` (no committed spare list yet) and ``record`` (no row for
+``fxe_l4`` in ``runs/signoff.csv``) failed, as they had to::
+
+    figures: ... die_area_um2=19596 core_area_um2=18406 cell_area_um2=4719.4 ...
+        setup_slack_ns=0.029752 hold_slack_ns=0.007346 ... logic_power_mw=9.7428
+    SIGNOFF FAIL fxe_l4 (not signed off): 29 passed; failed: rebuilt, record
+
+Setup was +29.8 ps at SS, hold +7.3 ps at FF, logic power 9.74 mW and
+static IR drop 0.98%. The clock check passed at its bound of 50 ps, but it
+found the last register of scan chain 6 (``g_lane[3].u_lane.wr1_addr_q[6]``)
+30.7 ps ahead of the mean clock arrival at SS, over the 30 ps that release
+4.0 keeps for port registers. The project's port skew check, which leaves
+the scan ports out, found 20.9 ps. That register's gate was one of those
+that the bank clock lead had moved (-6.1 to -19.4 ps on the estimates).
+
+Two clock stages were tried from this layout's placement, each through to
+the recovered database:
+
+======================================== ================= ================= =================
+clock stage                              hold buffers      port registers    setup / hold
+                                         outside ports     at SS (sign-off)  at SS / FF
+======================================== ================= ================= =================
+release 2.0's (this layout)              2,007             30.7 ps           +29.8 / +7.3 ps
+every gate balanced again after the      2,113             20.2 ps           +29.5 / +6.9 ps
+lead but the read gates (``exp_d``)
+the port registers' gates balanced       1,938             19.7 ps           +31.5 / +7.6 ps
+again after the lead (``exp_f``)
+======================================== ================= ================= =================
+
+The third balances only the gates whose registers drive an output port or
+take an input port, the chains' ends included (14 gates, three moved), and
+became the release 4.0 clock stage (run r32). The figures of ``exp_d`` and
+``exp_f`` are from ``signoff run ... --only clocks,slack -D
+layout=build/l4/exp_d`` (and ``exp_f``).

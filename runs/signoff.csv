@@ -64,6 +64,23 @@ fxe_hs,setup_slack_ns,0.028124
 fxe_hs,synth_cells,29683
 fxe_hs,timed_endpoints,38936
 fxe_hs,wire_length_um,327500
+fxe_l4,bench_cycles,126909
+fxe_l4,bench_peak_pixels_per_cycle,1.3333
+fxe_l4,bench_sustained_pixels_per_cycle,1.1049
+fxe_l4,cell_area_um2,4726.53
+fxe_l4,core_area_um2,18405.5
+fxe_l4,die_area_um2,19596.4
+fxe_l4,excepted_endpoints,204
+fxe_l4,exceptions,14
+fxe_l4,hold_slack_ns,0.007573
+fxe_l4,logic_power_mw,9.72024
+fxe_l4,max_delays_ns,1
+fxe_l4,period_ns,1
+fxe_l4,power_mw,56.2912
+fxe_l4,setup_slack_ns,0.031529
+fxe_l4,synth_cells,21720
+fxe_l4,timed_endpoints,30704
+fxe_l4,wire_length_um,229799
 fxe_lp,bench_cycles,111789
 fxe_lp,bench_peak_pixels_per_cycle,1.6667
 fxe_lp,bench_sustained_pixels_per_cycle,1.2567

@@ -16,9 +16,15 @@ draws 12.48 mW of logic power on 5,965 um2 of cells, against 16.44 mW and
 6,286 um2. Release 3.0 is the 1.2 GHz grade of the release 2.0 function: a
 new layout at 0.833 ns with a rebalanced search loop, in the same pins and
 outline, so the SoC top can take either grade into the same hole. It draws
-16.13 mW of logic power at 1.2 GHz on 6,238 um2 of cells.
+16.13 mW of logic power at 1.2 GHz on 6,238 um2 of cells. Release 4.0 is
+the four-lane part: the release 2.0 function at four lanes and eight SRAMs,
+at 1.0 GHz, in an outline of its own of 141.48 x 138.51 um (19,596 um2,
+23.4% less die than the five-lane parts), with 1.10 pixels a cycle
+sustained, 9.74 mW of logic power and 4,727 um2 of cells.
 
-![fxe, routed](doc/images/fxe_routed.png)
+| five lanes (release 3.0) | four lanes (release 4.0), same scale |
+|---|---|
+| ![fxe, five lanes, routed](doc/images/fxe_routed.png) | ![fxe, four lanes, routed](doc/images/fxe_l4_routed.png) |
 
 Three lane SRAM pairs stand along the north edge and two along the south, each
 pair facing its slice channel, with the lanes' pipeline registers in
@@ -30,12 +36,17 @@ of 168 spare cells, with no release 1.0 cell moved (picture in
 `doc/eco.rst`). Release 1.2 is a metal-only ECO on the routed release 1.1
 database: six spare cells of that field rewired on M1 to M5, no cell added,
 removed, moved or resized, 16 nets rerouted. Releases 2.0 and 3.0 are laid
-out anew from synthesis inside the release 1.2 outline (the picture above is
-release 3.0). The five levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2`
+out anew from synthesis inside the release 1.2 outline (the left picture is
+release 3.0). Release 4.0 puts its four lane pairs in the corners of its own
+outline, with the lane regions, loader, dispatcher and packer in the band
+between them, and keeps release 1.2's pins in their order along each edge
+(right picture). The five levels, `fxe` (1.0), `fxe_eco1` (1.1), `fxe_eco2`
 (1.2), `fxe_lp` (2.0) and `fxe_hs` (3.0), give **SIGNOFF PASS** in one
 `make signoff` from a clean checkout (run r30), and the project's own checks,
 the equivalence of each routed netlist with its RTL and the timing models'
-check against flat timing pass on the same layouts.
+check against flat timing pass on the same layouts. Release 4.0's level,
+`fxe_l4`, gives **SIGNOFF PASS** with its checks (run r32); the six-level
+release run from a clean checkout is described under Releases.
 
 ## Targets
 
@@ -47,41 +58,46 @@ from the whole run r20 on commit `16241c5` (all recorded in
 repeated, and release 2.0 figures from the whole run r26 on commit
 `d8d24c2`, which the release run r27 on commit `0e88964` repeated, and
 release 3.0 figures from the whole run r29 on commit `9cd6776`, which the
-release run r30 on commit `4a06bc3` repeated, the project's checks on those
+release run r30 on commit `4a06bc3` repeated, and release 4.0 figures from
+the whole run r32 on commit `4086920`, the project's checks on those
 layouts, and the testbench.
 
-| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) | release 3.0 (r29) |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps | +27.4 ps (shift +846.7 ps) | 0.833 ns: +28.1 ps (shift +846.1 ps) |
-| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +6.1 ps (SS +24.6 ps, TT +13.0 ps) | +6.7 ps (SS +22.8 ps, TT +12.9 ps) |
-| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps | 18.7 ps | 23.8 ps (sign-off's bound 41.7 ps; project's check 30 ps) |
-| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 34.5 ps (latency 285 ps at SS) | 32.8 ps (latency 287.5 ps at SS) |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 | 1.257 | 1.257 (1.51 Gpixel/s) |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 | 1.667 | 1.667 |
-| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed | 54.0% routed, reported (review Q1) | 55.2% routed, reported |
-| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check |
-| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 | 1.344 | 1.344 |
-| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% | 4.3% | 4.8% |
-| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) | 0.98% (estimate) | 1.07% VSS, 0.92% VDD (estimate) |
-| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only | M2 to M7, 0 and 0 | M2 to M7, 0 and 0 |
-| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved | held, 95 groups, `w_edge_q` in its W column | held, 95 groups |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains | 9 chains shift, spare flops in them | 9 chains shift, spare flops in them |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% |
-| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 85% (17 of 20) |
-| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells | 35,656 placed (2,542 hold buffers, 1,654 outside port paths), 28,921 synthesized | 37,332 placed (3,564 hold buffers, 2,637 outside port paths), 29,683 synthesized |
-| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 70.7 mW (estimate): SRAMs 58.2, logic 12.48 (clock 3.48, sequential 6.18, combinational 2.82) | 79.7 mW (estimate) at 1.2 GHz: SRAMs 63.6, logic 16.13 (clock 4.93, sequential 7.55, combinational 3.65) |
-| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL | proved against the gated RTL | proved against the release 3.0 RTL |
-| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | | | |
-| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | | | |
-| ECO: nets rerouted | at most 500 | | 249 | | | |
-| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 | | |
-| ECO 1.2: nets rerouted | at most 100 | | | 16 | | |
-| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check | | |
-| 2.0: logic power at TT on the workload | at most 14.0 mW | | | 16.44 mW | 12.48 mW | |
-| 2.0: standard-cell area, spares included | at most 6,000 um2 | | | 6,286 um2 | 5,965.1 um2 | |
-| 2.0: pins, pin order, die and core | those of release 1.2 | | | | held by the frozen check | held by the frozen check |
-| 3.0: logic power at TT on the workload, run at 0.833 ns | at most 16.8 mW | | | | 12.48 mW at 1.0 GHz | 16.13 mW |
-| 3.0: standard-cell area, spares included | at most 6,300 um2 | | | 6,286 um2 | 5,965.1 um2 | 6,238.1 um2 |
+| target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) | release 3.0 (r29) | release 4.0 (r32) |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 ns | +29.5 ps worst slack, both modes | +29.7 ps | +29.7 ps | +27.4 ps (shift +846.7 ps) | 0.833 ns: +28.1 ps (shift +846.1 ps) | +31.5 ps (shift +797.3 ps) |
+| hold at FF | >= 0 | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +7.2 ps (SS +18.9 ps, TT +14.2 ps) | +6.1 ps (SS +24.6 ps, TT +13.0 ps) | +6.7 ps (SS +22.8 ps, TT +12.9 ps) | +7.6 ps (SS +25.3 ps, TT +14.5 ps) |
+| port registers against the mean clock arrival | 50 ps | 14.6 ps | 14.6 ps | 14.6 ps | 18.7 ps | 23.8 ps (sign-off's bound 41.7 ps; project's check 30 ps) | 19.7 ps, scan chain ends included (release 4.0 keeps 30 ps; project's check 20.4 ps) |
+| clock slew at TT | 60 ps | 33.7 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 37.2 ps (latency 284 ps at SS) | 34.5 ps (latency 285 ps at SS) | 32.8 ps (latency 287.5 ps at SS) | 33.1 ps (latency 273 ps at SS) |
+| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 | 1.257 | 1.257 | 1.257 (1.51 Gpixel/s) | 1.105 (1.10 Gpixel/s) |
+| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.667 | 1.667 | 1.667 | 1.333 |
+| utilization of the frozen outline | 56% at RTL freeze | 55.3% routed | 55.4% routed | 55.4% routed | 54.0% routed, reported (review Q1) | 55.2% routed, reported | 56.7% routed, the die's ceiling holding it over 56% (run r31) |
+| die area (frozen outline) | <= 25,581 um2 | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2, the same outline, held by the frozen check | 25,580 um2, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check | 25,580 um2, release 1.2's die and core, held by the frozen check | 19,596 um2 (141.48 x 138.51 um), an outline of its own, ceiling 19,600 um2 |
+| aspect ratio | 1 to 1.5 | 1.344 (core 180.36 x 134.19 um) | 1.344 | 1.344 | 1.344 | 1.344 | 1.022 (core 137.16 x 134.19 um) |
+| SLVT share | <= 35% of cells | 6.5% | 6.5% | 6.5% | 4.3% | 4.8% | 6.5% |
+| static IR drop (3 mW per SRAM) | <= 2% per rail | 0.98% (estimate, abstract SRAM) | 0.98% (estimate) | 0.98% (estimate) | 0.98% (estimate) | 1.07% VSS, 0.92% VDD (estimate) | 0.98% VSS, 0.67% VDD (estimate) |
+| routing | signals on M1 to M7 | M2 to M7, 0 router and 0 deck violations | M2 to M7, 0 and 0 | M2 to M7, 0 and 0; the change on M2 to M5 only | M2 to M7, 0 and 0 | M2 to M7, 0 and 0 | M2 to M7, 0 and 0 |
+| slice placement | every scripted flop within 2 rows, in bit order | held, 95 register groups | held, 95 groups with the five new W-stage sites | held, no cell moved | held, 95 groups, `w_edge_q` in its W column | held, 95 groups | held, 76 groups |
+| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift in simulation of the routed netlist | 9 chains shift, spare flops in them | 9 chains shift, the same chains | 9 chains shift, spare flops in them | 9 chains shift, spare flops in them | 9 chains shift, spare flops in them |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 98.2% (the packer's two-beat arms, unreachable at four lanes) |
+| mutants | 85% of 30, 70% of 20 control | 100%, 85% (17 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 90% (18 of 20) | 100%, 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) |
+| cells | about 50,000 (estimate) | 38,914 placed (2,965 hold buffers), 32,186 synthesized | 39,128 placed (2,992 hold buffers) | 39,128 placed, the same cells | 35,656 placed (2,542 hold buffers, 1,654 outside port paths), 28,921 synthesized | 37,332 placed (3,564 hold buffers, 2,637 outside port paths), 29,683 synthesized | 27,507 placed (2,654 hold buffers, 1,938 outside port paths), 21,720 synthesized |
+| power at TT on the workload | | 74.6 mW (estimate): SRAMs 58.2, logic 16.4 (clock 4.4, sequential 9.0, combinational 3.0) | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 74.7 mW (estimate): SRAMs 58.2, logic 16.4 | 70.7 mW (estimate): SRAMs 58.2, logic 12.48 (clock 3.48, sequential 6.18, combinational 2.82) | 79.7 mW (estimate) at 1.2 GHz: SRAMs 63.6, logic 16.13 (clock 4.93, sequential 7.55, combinational 3.65) | 56.3 mW (estimate): SRAMs 46.6, logic 9.72 (clock 3.00, sequential 4.95, combinational 1.77) |
+| equivalence, routed netlist against the RTL | proved | proved with `golden_x: free` | proved against the patched RTL | proved against the twice-patched RTL | proved against the gated RTL | proved against the release 3.0 RTL | proved against the release 4.0 RTL |
+| ECO: release 1.0 cells moved or resized | 0 | | 0 and 0 | | | | |
+| ECO: cells added and removed | at most 300 and 20 | | 219 and 5 | | | | |
+| ECO: nets rerouted | at most 500 | | 249 | | | | |
+| ECO 1.2: cells added, removed, moved or resized, fill included | 0 | | | 0, 0, 0 and 0 | | | |
+| ECO 1.2: nets rerouted | at most 100 | | | 16 | | | |
+| ECO 1.2: wires and vias from V5 up | unchanged | | | unchanged, held by the frozen check | | | |
+| 2.0: logic power at TT on the workload | at most 14.0 mW | | | 16.44 mW | 12.48 mW | | |
+| 2.0: standard-cell area, spares included | at most 6,000 um2 | | | 6,286 um2 | 5,965.1 um2 | | |
+| 2.0: pins, pin order, die and core | those of release 1.2 | | | | held by the frozen check | held by the frozen check | pin order held by the frozen check, outline of its own |
+| 3.0: logic power at TT on the workload, run at 0.833 ns | at most 16.8 mW | | | | 12.48 mW at 1.0 GHz | 16.13 mW | |
+| 3.0: standard-cell area, spares included | at most 6,300 um2 | | | 6,286 um2 | 5,965.1 um2 | 6,238.1 um2 | |
+| 4.0: logic power at TT on the workload | at most 11.5 mW | | | | 12.48 mW, five lanes | | 9.72 mW (trial 9.76 mW, run r31) |
+| 4.0: standard-cell area, spares included | at most 4,800 um2 | | | | 5,965.1 um2, five lanes | | 4,726.5 um2 |
+| 4.0: die area | at most 19,600 um2 | 25,580 um2 | | | | | 19,596.4 um2 |
+| 4.0: pin edge and order | those of release 1.2 | | | | | | held by the frozen check (`pin_order`) |
 
 The power figure is an estimate, and it counts the SRAMs twice. Of the
 74.6 mW in the sign-off report of run r15, 58.2 mW is the ten SRAMs. Each is
@@ -101,7 +117,10 @@ The ECO targets are the goals of `signoff/fxe_eco1.toml` and
 `signoff/fxe_eco2.toml`, each set from the plan of its change before its
 first ECO run (`doc/eco.rst`, Sign-off). The release 2.0 goals are those of
 the locked `signoff/fxe_lp.limits.toml`, and the release 3.0 limits and
-goals those of the locked `signoff/fxe_hs.limits.toml`.
+goals those of the locked `signoff/fxe_hs.limits.toml`, and the release 4.0
+ones those of the locked `signoff/fxe_l4.limits.toml`. Release 4.0 draws
+46.6 mW of its 56.3 mW estimate in its eight SRAMs, counted as for the
+other releases (run r32).
 
 ## What is closed and what is open
 
@@ -281,6 +300,47 @@ Closed:
   - H1 to H5 of the review of the release 3.0 plan in
     `doc/design_review.rst`.
 
+- Release 4.0, the four-lane part in an outline of its own:
+  - The release 4.0 RTL is release 2.0's with `eco/l4_rtl.patch`, which sets
+    the top's `LANES` default to 4. The twelve locked runs were first run on
+    it: run 4 stops at the watchdog in `eye_after_stall`, as the plan's
+    review found (F1), and the rest pass. The release 4.0 testbench patch
+    (`eco/l4_bench.patch`, after the two locked ones) sets the bench's
+    `LANES` to 4 and the test's allowance to `64 - 3 x LANES` beats; the
+    twelve runs pass with every per-lane cover hit in each of the four
+    lanes, coverage 99.4% and 98.2%, mutants 29 of 30 and 18 of 20. The
+    gate faults fire their assertions at four lanes (`make l4-assertions`),
+    with the late entry enable in place of the first-beat fault, which is the
+    correct design there (F2). The locked testbench is unchanged.
+  - Synthesis with the release 2.0 script (21,728 cells, 3,530 um2), a trial
+    placement and clock tree with sign-off power split by unit (9.76 mW,
+    F3), and the outline sized from the first routed layout: 56% needs a die
+    of 19,807 um2, so the ceiling of 19,600 um2 sets it at 141.48 x 138.51 um
+    and utilization rises to 56.7%; frozen in `flow/l4/setup.tcl` and held
+    by the layout check (run r31).
+  - A layout flow of its own (`flow/l4/`): four corner pairs, the lane
+    regions, loader, dispatcher and packer in the band, release 1.2's pins in
+    their edge order spread over the new edges, a new power grid with the
+    supply pins on M9, release 2.0's stages, and a clock stage that balances
+    the port registers' gates again after the bank clock lead (runs r31,
+    r32). Releases 1.0 to 3.0 keep their flows and digests.
+  - `fxe_l4` gives **SIGNOFF PASS** with every goal met (run r32): setup
+    +31.5 ps at SS, hold +7.6 ps at FF, 9.72 mW of logic power (goal
+    11.5 mW), 4,726.5 um2 of cells (goal 4,800 um2), a die of 19,596 um2
+    (goal 19,600 um2), 1.105 and 1.333 pixels a cycle, IR drop 0.98%, and
+    its `[frozen]` table holding release 1.2's pin order. `make l4-checks`
+    passes: scan shift through nine chains, the layout targets with the
+    frozen outline, the slice report (76 groups), SLVT 6.5%, the four-state
+    check, the floorplan check, hold buffers by cause (1,938 outside the
+    port paths, target 2,100), port register skew within 30 ps at every
+    corner, and the routed netlist proved equal to the release 4.0 RTL.
+  - Views from the four-lane layout (`make l4-views`) with the model check
+    passing within 3.09 ps in both modes at every corner; the outline, pin
+    positions, throughput and power for the SoC top in the integration
+    notes.
+  - F1 to F3 of the review of the release 4.0 plan in
+    `doc/design_review.rst`.
+
 Open:
 
 - Release 1.2: the reset values of `pending_q[7]` and `phase_q[7]` cannot be
@@ -344,6 +404,21 @@ Open:
   so no check at the ports can catch it (`doc/verification.rst`). The
   workload's exact throughput falls by one cycle a frame, hidden by the
   `FIGURE` line's rounding.
+- Release 4.0: hold buffers outside the port paths are 1,938, above
+  release 2.0's 1,654 with a lane fewer, because the bank clock lead moves
+  the south lanes' stage gates after their balance; the target of 2,100 was
+  set from the first routed layout, and a second balance of every stage
+  gate did not lower the routed count (run r31). Both lane 0 banks lead
+  their read registers by 105.7 and 105.0 ps at SS, over the 100 ps limit,
+  and four banks lead their launching registers at FF by 38.3 to 42.8 ps,
+  under the 45 ps aim, as in release 2.0 (clocking notes, Release 4.0).
+  Utilization is 56.7% because the die's ceiling is below what 56% needs.
+- Release 4.0: one mutant of the default draw survives besides release
+  2.0's two, bit 6 of the credit test's sum, which no credit count reachable
+  at four lanes can change; the draws with other seeds were not run at four
+  lanes. The packer's two-beat path stays in the RTL and is never
+  exercised, and the case generator's own lane checks still count five
+  lanes (`doc/verification.rst`, Release 4.0).
 - From a random two-state start the lanes' contract assertions can fire
   before the core reset reaches them (`doc/verification.rst`, Not covered).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
@@ -442,25 +517,34 @@ reset-value frame on the RTL (`make eco2-default-frame`). Beside these, as a
 second group, it builds the release 2.0 sources and runs their model tests,
 the gate assertions against their broken enables (`make lp-assertions`), the
 level's source groups, its synthesis and its early sign-off on the
-synthesized netlist, and a third group does the same for release 3.0 (`make
-hs-model hs-assertions hs-function hs-synth hs-early`). From a clean clone
+synthesized netlist, a third group does the same for release 3.0 (`make
+hs-model hs-assertions hs-function hs-synth hs-early`), and a fourth for
+release 4.0 (`make l4-model l4-assertions l4-function l4-synth l4-early`). From a clean clone
 of commit `4a06bc3` with an empty home folder, `.ci/run` passed all 24 steps
 in 16 min 32 s on eight jobs, beside a whole `make signoff` of another
 clone: 15 min 40 s for the group of releases 1.0 to 1.2, 5 min 34 s for
 that of release 2.0 and 5 min 41 s for that of release 3.0 (run r30).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
-the GDS of the five levels, runs the whole sign-off of `fxe`, `fxe_eco1`,
-`fxe_eco2`, `fxe_lp` and `fxe_hs`, and after each the project's own checks
-and the equivalence of its routed netlist (the four levels of release 2.0
-took 104 minutes on four jobs from a clean checkout in run r27, and the
-five levels 117 minutes in run r30, where the layouts were built). `make
-signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, and
-`SIGNOFF_HS_FLAGS=--release` holds the latest release to the release bars
-(`SIGNOFF_LP_FLAGS` that of release 2.0). The release 2.0 and 3.0 project
-checks (`make lp-checks`, `make hs-checks`), the routed equivalence of each ECO level (`make
-eco-equiv`, `make eco2-equiv`) and the whole reset-value frame run in
-`make signoff` only.
+the GDS of the six levels, builds the hand-off views of releases 3.0 and
+4.0 that their planted faults read (`make views-files`, `make
+l4-views-files`), runs the whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`,
+`fxe_lp`, `fxe_hs` and `fxe_l4`, and after each the project's own checks
+and the equivalence of its routed netlist (the five levels took 117 minutes
+on four jobs from a clean checkout in run r30, where the layouts were
+built). `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`, and `SIGNOFF_L4_FLAGS=--release` and
+`SIGNOFF_HS_FLAGS=--release` hold releases 4.0 and 3.0 to the release bars
+(`SIGNOFF_LP_FLAGS` that of release 2.0). A release run from a clean
+checkout is one command, with nothing built before it:
+
+    make signoff SIGNOFF_L4_FLAGS=--release
+
+and `make l4-views` (or `make views` for release 3.0) then writes the
+manifest of the hand-off views. The project checks of releases 2.0 to 4.0
+(`make lp-checks`, `make hs-checks`, `make l4-checks`), the routed
+equivalence of each ECO level (`make eco-equiv`, `make eco2-equiv`) and the
+whole reset-value frame run in `make signoff` only.
 Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make route`, `make gds`, `make eco-sources`, `make eco-model`,
 `make eco-gds`, `make eco-checks`, `make eco2-sources`, `make eco2-model`,
@@ -468,6 +552,8 @@ Other targets: `make model`, `make bench`, `make synth`, `make place`,
 `make lp-sources`, `make lp-synth`, `make lp-gds`, `make lp-checks`,
 `make lp-equiv`, `make hs-sources`, `make hs-synth`, `make hs-gds`,
 `make hs-checks`, `make hs-port-skew`, `make hs-equiv`,
+`make l4-sources`, `make l4-synth`, `make l4-gds`, `make l4-checks`,
+`make l4-port-skew`, `make l4-equiv`, `make l4-views`, `make l4-model-check`,
 `make views`, `make early`, `make checks`, `make floorplan-check`,
 `make picture`, `make eco-picture` and `make eco2-picture`. `build/` holds
 every result and can be a link to a cache folder.
@@ -480,12 +566,12 @@ every result and can be a link to a cache folder.
 | `tb/` | testbench and the SRAM simulation model |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `eco/` | releases 1.1 to 3.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the gate faults of releases 2.0 and 3.0 |
+| `eco/` | releases 1.1 to 4.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the gate faults of releases 2.0 to 4.0 |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/` the release 2.0 layout; `flow/hs/` the release 3.0 layout |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/` the release 2.0 layout; `flow/hs/` the release 3.0 layout; `flow/l4/` the release 4.0 layout |
 | `checks/` | the project's own sign-off checks |
 | `scripts/` | floorplan, slice, bench, power breakdown, hold buffer, stage slack and port skew scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configurations of the five levels, locked limits and pending items |
+| `signoff/` | sign-off configurations of the six levels, locked limits and pending items |
 | `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification and review |
 | `runs/` | run table, records and the recorded sign-off figures |
