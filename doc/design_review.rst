@@ -620,7 +620,7 @@ sources at four lanes and the locked testbench.
        sign-off's power and split by unit, checked it.
      - Run r31: 9.76 mW on the trial (lanes 1.99 to 2.05 mW, loader 0.31,
        dispatcher 0.80, packer 0.36 mW), 9.74 mW on the first routed
-       layout; the ``goals`` check of ``fxe_l4`` (run r32).
+       layout; 9.72 mW in the ``goals`` check of ``fxe_l4`` (run r32).
 
 Not checked in that round: whether ``pin_order`` also compares the M9
 supply pins, IR drop on the new grid, timing and hold in the new

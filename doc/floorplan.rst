@@ -595,8 +595,9 @@ die                            141.48 x 138.51 um, 19,596.4 um2
 core                           (2.16, 2.16) to (139.32, 136.35) um,
                                137.16 x 134.19 um, 18,405.5 um2
 aspect ratio of the core       1.022
-utilization when routed        56.6% (run r31), 0.6 points over the 56%
-                               that the ceiling does not allow
+utilization when routed        56.62% (run r31) and 56.66% (run r32),
+                               over the 56% that the ceiling does not
+                               allow
 ============================== ==========================================
 
 A square core would give the most core for the ceiling, and it is only

@@ -57,7 +57,7 @@ the result latency are those of release 2.0. What the top sees changing:
 * The throughput. At four lanes the workload gives 1.1049 pixels a cycle
   sustained and 1.3333 peak (126,909 cycles, run r32), 1.10 Gpixel/s at
   1.0 GHz, which covers the 0.84 Gpixel/s of two panels with 31% to spare.
-* The power. Logic power on the workload at TT is 9.74 mW (12.48 mW for
+* The power. Logic power on the workload at TT is 9.72 mW (12.48 mW for
   release 2.0), and the block's estimate 56.3 mW with eight SRAMs. Static
   IR drop is 0.98% (estimate, run r32).
 * The scan chains are restitched: chains 0 to 7 hold 901 registers each on

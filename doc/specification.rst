@@ -170,7 +170,10 @@ changes no behaviour at the ports and keeps the release 1.2 model and cases
 its own after the clock gate patch. It keeps the results, the model and the
 cases of release 1.2, moves the loop's arithmetic between stages, and adds
 one cycle to the result latency (sections Search lane, Fill selector and
-Output credits).
+Output credits). Release 4.0, the four-lane part, applies one patch after
+the clock gate patch that sets the top's ``LANES`` default to 4, and keeps
+the results, the model and the cases of release 1.2 (section Pixel
+dispatcher gives the four-lane rates).
 
 Window memory
 -------------

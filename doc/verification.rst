@@ -1315,11 +1315,22 @@ into ``build/l4/vtmp/bench``), with the same per-lane counts. Its workload
 run prints ``FIGURE sustained_pixels_per_cycle 1.1048`` over the same 126,909
 cycles, so the two simulators differ only in the rounding of the last digit.
 
+Two further draws (``--seed 2`` and ``--seed 3``, into
+``build/signoff/l4_mutants_seed2`` and ``_seed3``) give 27 and 30 of 30
+mutants and 18 and 18 of 20 control mutants, as releases 1.2 and 2.0 do.
+Their seven survivors are the seven of release 1.2 that no test at the ports
+can catch (section Further mutant draws): bits 14 and 11 of the fill
+selector's ``over_y`` difference, lane 3 without reset, the reset term of
+lane 3's ``a_valid_q``, the inverted first stage of the toggle synchronizer
+(seed 2), the inverted ``next_full_next`` and the flush counter that keeps
+its count (seed 3). Each draw also set one mutant aside by the sign-off's
+rule and proved one equivalent.
+
 Gaps
 ~~~~
 
-* Only the default mutant draw was run. The draws with ``--seed 2`` and
-  ``--seed 3`` were not repeated at four lanes.
+* The mutant draws at four lanes put no mutant on the lane count itself,
+  which is a parameter, and the credit test's bit 6 survives as above.
 * The gate faults run with run 2 only, and only ``body_write_late`` was also
   run in Verilator.
 * The two-beat path of the packer stays in the four-lane RTL and is never

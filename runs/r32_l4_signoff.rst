@@ -197,4 +197,6 @@ Not checked here
 
 The planted faults of the release bars did not run in this run (run r33
 runs them). Power and IR drop rest on the abstract SRAM and are estimates.
-Only the default mutant draw ran at four lanes.
+Two further mutant draws (``--seed 2`` and ``--seed 3``) ran outside this
+run, with 27 and 30 of 30 and 18 and 18 of 20 (verification notes, Release
+4.0).

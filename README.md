@@ -20,7 +20,7 @@ outline, so the SoC top can take either grade into the same hole. It draws
 the four-lane part: the release 2.0 function at four lanes and eight SRAMs,
 at 1.0 GHz, in an outline of its own of 141.48 x 138.51 um (19,596 um2,
 23.4% less die than the five-lane parts), with 1.10 pixels a cycle
-sustained, 9.74 mW of logic power and 4,727 um2 of cells.
+sustained, 9.72 mW of logic power and 4,727 um2 of cells.
 
 | five lanes (release 3.0) | four lanes (release 4.0), same scale |
 |---|---|
@@ -415,8 +415,8 @@ Open:
   Utilization is 56.7% because the die's ceiling is below what 56% needs.
 - Release 4.0: one mutant of the default draw survives besides release
   2.0's two, bit 6 of the credit test's sum, which no credit count reachable
-  at four lanes can change; the draws with other seeds were not run at four
-  lanes. The packer's two-beat path stays in the RTL and is never
+  at four lanes can change; two further draws leave release 1.2's seven
+  port-invisible survivors and no other. The packer's two-beat path stays in the RTL and is never
   exercised, and the case generator's own lane checks still count five
   lanes (`doc/verification.rst`, Release 4.0).
 - From a random two-state start the lanes' contract assertions can fire
