@@ -466,6 +466,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 4,727
      - 2,654
      - `r32_l4_signoff`_
+   * - r33
+     - 3ec5ef2
+     - 4
+     - release 4.0, six levels from a clean checkout, fxe_l4 with the release bars, views, CI
+     - +31.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 27,507
+     - 4,727
+     - 2,654
+     - `r33_release_4_0`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -498,3 +511,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r30_release_3_0: r30_release_3_0.rst
 .. _r31_l4_trial_and_outline: r31_l4_trial_and_outline.rst
 .. _r32_l4_signoff: r32_l4_signoff.rst
+.. _r33_release_4_0: r33_release_4_0.rst

@@ -45,8 +45,9 @@ between them, and keeps release 1.2's pins in their order along each edge
 `make signoff` from a clean checkout (run r30), and the project's own checks,
 the equivalence of each routed netlist with its RTL and the timing models'
 check against flat timing pass on the same layouts. Release 4.0's level,
-`fxe_l4`, gives **SIGNOFF PASS** with its checks (run r32); the six-level
-release run from a clean checkout is described under Releases.
+`fxe_l4`, gives **SIGNOFF PASS** with its checks (run r32), and all six
+levels pass in one `make signoff` from a clean checkout with the release
+bars on `fxe_l4` (run r33).
 
 ## Targets
 
@@ -59,7 +60,8 @@ repeated, and release 2.0 figures from the whole run r26 on commit
 `d8d24c2`, which the release run r27 on commit `0e88964` repeated, and
 release 3.0 figures from the whole run r29 on commit `9cd6776`, which the
 release run r30 on commit `4a06bc3` repeated, and release 4.0 figures from
-the whole run r32 on commit `4086920`, the project's checks on those
+the whole run r32 on commit `4086920`, which the release run r33 on commit
+`3ec5ef2` repeated, the project's checks on those
 layouts, and the testbench.
 
 | target | limit | release 1.0 (r15) | release 1.1 (r17) | release 1.2 (r20) | release 2.0 (r26) | release 3.0 (r29) | release 4.0 (r32) |
@@ -490,6 +492,21 @@ four jobs. The model check of the release 3.0 views passed in both modes at
 every corner (largest difference 1.21 ps) and the manifest was written (run
 r30). `make views` gives the release 3.0 views.
 
+Release 4.0 is commit `3ec5ef2`. A clean clone of it, with an empty home
+folder and nothing built, ran `make signoff SIGNOFF_L4_FLAGS=--release`,
+which rebuilt releases 1.0 to 3.0 with the `final.def` digests of runs r15,
+r17, r20, r25 and r29 and release 4.0 with that of run r32
+(`ba362d198974ff28...`), built the views that the planted faults read, and
+gave **SIGNOFF PASS** on `fxe` (29 checks), `fxe_eco1` (31), `fxe_eco2`
+(31), `fxe_lp` (31), `fxe_hs` (31) and `fxe_l4` with the release bars (32
+checks: lock, frozen pin order, the five goals, rebuilt, both planted faults
+caught and the recorded figures held, nothing pending), with the project's
+checks and the routed equivalence at each level, in 146 minutes on four
+jobs. `make l4-views` then passed the model check of the release 4.0 views
+in both modes at every corner (largest difference 3.09 ps) and wrote the
+manifest (run r33). `make l4-views` gives the release 4.0 views in
+`build/views_l4`.
+
 ## Building and checking
 
 The tools the project needs are the installed `signoff` command (the
@@ -519,11 +536,12 @@ the gate assertions against their broken enables (`make lp-assertions`), the
 level's source groups, its synthesis and its early sign-off on the
 synthesized netlist, a third group does the same for release 3.0 (`make
 hs-model hs-assertions hs-function hs-synth hs-early`), and a fourth for
-release 4.0 (`make l4-model l4-assertions l4-function l4-synth l4-early`). From a clean clone
-of commit `4a06bc3` with an empty home folder, `.ci/run` passed all 24 steps
-in 16 min 32 s on eight jobs, beside a whole `make signoff` of another
-clone: 15 min 40 s for the group of releases 1.0 to 1.2, 5 min 34 s for
-that of release 2.0 and 5 min 41 s for that of release 3.0 (run r30).
+release 4.0 (`make l4-model l4-assertions l4-function l4-synth l4-early`).
+From a clean clone of commit `3ec5ef2` with an empty home folder,
+`.ci/run` passed all 29 steps in 17 min 13 s on eight jobs, beside a whole
+`make signoff` of another clone: 16 min 23 s for the group of releases 1.0
+to 1.2, 5 min 53 s for that of release 2.0, 6 min 7 s for that of release
+3.0 and 5 min 42 s for that of release 4.0 (run r33).
 
 `make signoff` rebuilds every stage whose inputs changed, from synthesis to
 the GDS of the six levels, builds the hand-off views of releases 3.0 and
@@ -531,8 +549,8 @@ the GDS of the six levels, builds the hand-off views of releases 3.0 and
 l4-views-files`), runs the whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`,
 `fxe_lp`, `fxe_hs` and `fxe_l4`, and after each the project's own checks
 and the equivalence of its routed netlist (the five levels took 117 minutes
-on four jobs from a clean checkout in run r30, where the layouts were
-built). `make signoff SIGNOFF_FLAGS=--record` also renews
+on four jobs from a clean checkout in run r30, and the six levels 146
+minutes in run r33, where the layouts were built). `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`, and `SIGNOFF_L4_FLAGS=--release` and
 `SIGNOFF_HS_FLAGS=--release` hold releases 4.0 and 3.0 to the release bars
 (`SIGNOFF_LP_FLAGS` that of release 2.0). A release run from a clean
