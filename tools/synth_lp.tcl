@@ -3,6 +3,7 @@ set rtl_files [lrange $argv 5 end]
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set_thread_count $threads
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "fakeram_256x64"}]
 
 # LIBRARIES
 # The first file sets the time unit (ps), and the SRAM view in ns comes last.
@@ -14,7 +15,7 @@ foreach vt {LVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-lappend libraries $lib_dir/fakeram_256x64.lib
+lappend libraries $lib_dir/$sram.lib
 foreach library $libraries {
     read_liberty $library
 }
@@ -22,7 +23,7 @@ foreach library $libraries {
 read_lef -tech $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef -library $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef -library $platform_dir/lef/fakeram_256x64.lef
+read_lef -library $platform_dir/lef/$sram.lef
 
 # CELLS
 # Flops without a scan twin and latches are barred, since every register is swapped for
