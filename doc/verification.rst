@@ -1339,3 +1339,130 @@ Gaps
 * The generator's own lane checks still count five lanes (section Per-lane
   covers).
 * Gate-level runs are left to sign-off and were not run here.
+
+Release 5.0: half-width SRAMs
+-----------------------------
+
+Release 5.0 is release 4.0 with each 256 x 64 window bank built from two
+``fakeram7_256x32`` macros, sixteen in all (specification,
+section Release 5.0). The RTL change is ``eco/m32_rtl.patch``, which make
+applies after the release 4.0 patches to a copy under ``build/m32/src``
+(``make m32-sources``). It changes only the body of the bank wrapper
+``fxe_sram``, whose ports stay as they are. ``u_low`` holds bits 31:0 of the
+window word (sample ``c``) and ``u_high`` bits 63:32 (sample ``c + 1``), at
+the same address and with the same clock, chip enable and write enable. After
+``make l4-sources``, ``diff -r build/l4/src build/m32/src`` shows
+``rtl/fxe_sram.sv`` and the patch list in the input digest, and no other
+line.
+
+The model, the cases and the testbench are those of release 4.0: the locked
+files and the three testbench patches, with ``tb/fakeram7_256x32.v`` in place
+of ``tb/fakeram_256x64.v``. ``make m32-model`` passes (83 model tests, the
+copy's cases against its generator, and the copy's cases identical to those
+of release 1.2). The run list is the ``bench`` entry of ``eco/fxe_m32.json``,
+the twelve runs of release 4.0.
+
+SRAM model
+~~~~~~~~~~
+
+The platform's own Verilog model of the half macro ORs a write into the old
+word and drives X while the chip enable is low (Sancerre-FXE design review,
+section Release 5.0), so the bench uses a model of our own,
+``tb/fakeram7_256x32.v``. It behaves as the 256 x 64 model does at half the
+width:
+
+* A write cycle also reads, and ``rd_out`` takes the word as it was before
+  the write.
+* With ``ce_in`` low, ``rd_out`` holds its last word and no write takes
+  place.
+
+Two short testbenches in the four-state simulator check the model, and
+``make m32-sram-model`` runs them (CI runs it too):
+
+============================== ========================================================== =========================
+testbench                      what it does                                               result
+============================== ========================================================== =========================
+``fakeram7_256x32_tb``         writes two addresses and reads them back; writes a new     every check passes
+                               word and reads the old one in the same cycle, the new one
+                               in the next; holds ``ce_in`` low for five cycles with a
+                               read, a write and idle cycles offered, then reads the
+                               address of the dropped write; writes and reads all 256
+                               addresses
+``fakeram7_256x32_pair_tb``    two half models side by side against one 256 x 64 model,   0 of 20,000 cycles differ
+                               256 writes, then 20,000 cycles of random address, data,
+                               chip enable (75%) and write enable (33%), the 64-bit read
+                               word compared after every edge
+============================== ========================================================== =========================
+
+The pair check is seen to fail on a bad model. With the platform's own model
+of the half macro in place of ours, all 20,000 cycles differ, and the target
+passes only because the check failed it.
+
+Gate checks
+~~~~~~~~~~~
+
+``make m32-assertions`` runs the gate assertions with the faults of release
+4.0 (``eco/l4_faults``) on the release 5.0 copy, each fault in its own copy
+under ``build/m32/faults/NAME``, with run 2 in the four-state simulator::
+
+    unbroken: passes
+    body_every_cycle: body_clocked_on_write fired
+    body_write_late: body_holds_written_beat fired
+    head_when_free: head_loads_held_beat fired
+    constants_on_stale: constants_load_when_empty fired
+    constants_without_stale: constants_load_on_request fired
+    constants_late: constants_hold_loaded_set fired
+
+For every fault the first failure time, the count of failures and the
+outcome at the ports equal release 4.0's (section Release 4.0: four lanes,
+Gate checks).
+
+Results
+~~~~~~~
+
+``make m32-function`` runs the function checks of ``fxe_m32`` on the copy::
+
+    signoff run signoff/fxe_m32.toml --only lock,design,bench,coverage,mutants -j 6 \
+        --out build/signoff/m32_function
+
+================= ======================= ================================= =================================
+check             bar                     release 4.0 (``l4_function``)     release 5.0 (``m32_function``)
+================= ======================= ================================= =================================
+lock, design      twelve runs at most     pass                              pass
+bench             twelve runs, 40 s       all pass, 2.6 s of simulation     all pass, 3.3 s of simulation
+coverage, lines   90%                     99.4% (615 of 619)                99.4% (615 of 619)
+coverage,         90%                     98.2% (273 of 278)                98.2% (273 of 278)
+branches
+mutants           26 of 30                29 of 30 (25 caught, 4 hung)      29 of 30 (25 caught, 4 hung)
+control mutants   14 of 20                18 of 20 (14 caught, 4 hung)      18 of 20 (14 caught, 4 hung)
+throughput        1.0 and 1.33            1.1049 sustained, 1.3333 peak     1.1049 sustained, 1.3333 peak
+================= ======================= ================================= =================================
+
+The twelve run logs equal release 4.0's line for line, apart from the source
+paths and the wall time, so every ``COVER`` and ``FIGURE`` line is unchanged.
+The twelve runs and the four-state check also pass in the four-state
+simulator (``make bench-four-state bench-xcheck BENCH_DESIGN=eco/fxe_m32.json
+BENCH_BUILD=build/m32/bench``), with 1.1048 sustained as in release 4.0.
+
+The mutant draw is release 4.0's but for one mutant. Release 4.0's mutant 7
+(lane 3 bank 0's write enable stuck at 0) gives way to mutant 6, the clock
+pin of lane 1 bank 0's high half stuck at 0, which run 10 catches. The
+survivors are release 4.0's three, all in the dispatcher, which the patch
+leaves as it is, and none can be seen at the ports: bit 6 of
+``credits_taken + 7'd4`` in ``room_taken[1]`` (mutant 1, section Release 4.0:
+four lanes, Results), which, applied by hand to a copy under
+``build/m32/bench/credit_bit6``, passes all twelve runs, and mutants 100 and
+104 (section Mutants).
+
+``signoff run signoff/fxe.toml --only lock,design`` still passes on release
+1.0 with the new files in ``tb/``.
+
+Gaps
+~~~~
+
+* No further mutant draws (seeds 2 and 3) were run on release 5.0.
+* The gate faults run with run 2 only.
+* The gaps of release 4.0 stay: the packer's two-beat path is never
+  exercised, and the generator's own lane checks count five lanes.
+* Gate-level runs, the equivalence of the routed netlist and the scan shift
+  are left to sign-off and the project's checks on the layout (run r35).
