@@ -10,16 +10,19 @@ include eco/eco2.mk
 include eco/lp.mk
 include eco/hs.mk
 include eco/l4.mk
+include eco/m32.mk
 include tools/tools.mk
 include tools/lp.mk
 include tools/hs.mk
 include tools/l4.mk
+include tools/m32.mk
 include flow/flow.mk
 include flow/eco1/eco1.mk
 include flow/eco2/eco2.mk
 include flow/lp/lp.mk
 include flow/hs/hs.mk
 include flow/l4/l4.mk
+include flow/m32/m32.mk
 include flow/views.mk
 include flow/model_check.mk
 include bench/bench.mk
@@ -36,10 +39,11 @@ PLACED_NETLIST := $(PNR_BUILD)/5_place.v
 .PHONY: help model cases-check lock function place route gds early floorplan-check placed-equiv ci ci-group lp-early eco-function eco-early eco-checks \
 	eco2-function eco2-default-frame eco2-early eco2-checks eco-equiv eco2-equiv \
 	lp-checks lp-hold-buffers lp-equiv hs-early hs-checks hs-hold-buffers hs-port-skew hs-equiv \
-	l4-early l4-checks l4-hold-buffers l4-port-skew l4-equiv
+	l4-early l4-checks l4-hold-buffers l4-port-skew l4-equiv \
+	m32-early m32-checks m32-hold-buffers m32-port-skew m32-equiv
 
 help:
-	@echo "make ci          the checks that run on every landing (README, Checks)"
+	@echo "make ci          the checks that run on every landing (README, Building and checking)"
 	@echo "make model       reference model tests and the case files against their generator"
 	@echo "make bench       every testbench run in the two-state simulator"
 	@echo "make synth       synthesis of the RTL (LANES=$(LANES))"
@@ -55,9 +59,12 @@ help:
 	@echo "make hs-checks   the project checks on the release 3.0 layout"
 	@echo "make l4-gds      the release 4.0 layout of the four-lane RTL, to its GDS"
 	@echo "make l4-checks   the project checks on the release 4.0 layout"
-	@echo "make signoff     the six routed levels, their whole sign-off runs and the project checks"
+	@echo "make m32-gds     the release 5.0 layout on half-width SRAMs, to its GDS"
+	@echo "make m32-checks  the project checks on the release 5.0 layout"
+	@echo "make signoff     the seven routed levels, their whole sign-off runs and the project checks"
 	@echo "make views       hand-off views for the SoC top from the release 3.0 layout: LEF, Liberty, netlist, SPEF, SDC, GDS"
 	@echo "make l4-views    the same views from the release 4.0 layout"
+	@echo "make m32-views   the same views from the release 5.0 layout"
 
 # REFERENCE MODEL
 model:
@@ -97,6 +104,10 @@ hs-early: hs-synth
 l4-early: l4-synth
 	signoff run $(SIGNOFF_L4_CONFIG) --early $(L4_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/l4_early
 
+# Early sign-off of release 5.0 on its synthesized netlist.
+m32-early: m32-synth
+	signoff run $(SIGNOFF_M32_CONFIG) --early $(M32_SYNTH_DIR)/fxe.v -j $(JOBS) --out build/signoff/m32_early
+
 # The whole default frame, 135 x 135 tiles from the reset values, takes 33 s
 # of simulation, more than the sign-off bench allows for all its runs, so it
 # runs here on the release 1.2 RTL. The sign-off runs stop after tile (1, 1).
@@ -127,29 +138,33 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PNR_BUILD)/equiv EQUIV_REMOVED_PORTS=scan_out
 
 # CONTINUOUS INTEGRATION
-# Once the patched source copies are made, the steps of releases 1.0 to 1.2,
-# those of release 2.0, those of release 3.0 and those of release 4.0 run as
-# four groups side by side. Every step runs, and each group's last line counts the steps that
+# Once the patched source copies are made, the steps of releases 1.0 to 1.2
+# and those of releases 2.0, 3.0, 4.0 and 5.0 run as five groups side by
+# side. Every step runs, and each group's last line counts the steps that
 # passed and failed.
 CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
 	eco2-model eco2-function eco2-default-frame eco2-early
 CI_LP_STEPS := lp-model lp-assertions lp-function lp-synth lp-early
 CI_HS_STEPS := hs-model hs-assertions hs-function hs-synth hs-early
 CI_L4_STEPS := l4-model l4-assertions l4-function l4-synth l4-early
+CI_M32_STEPS := m32-model m32-sram-model m32-assertions m32-function m32-synth m32-early
 CI_LOGS := build/ci
 
 ci:
-	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources l4-sources
+	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources l4-sources m32-sources
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > $(CI_LOGS)/releases_1.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LP_STEPS)" > $(CI_LOGS)/release_2.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_HS_STEPS)" > $(CI_LOGS)/release_3.log 2>&1 & third=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_L4_STEPS)" > $(CI_LOGS)/release_4.log 2>&1 & fourth=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_M32_STEPS)" > $(CI_LOGS)/release_5.log 2>&1 & fifth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
-	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log $(CI_LOGS)/release_4.log; \
+	wait $$fifth || status=1; \
+	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log $(CI_LOGS)/release_4.log \
+	  $(CI_LOGS)/release_5.log; \
 	exit $$status
 
 ci-group:
@@ -163,9 +178,9 @@ ci-group:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Rebuilds every stage whose inputs changed up to the GDS of the six levels,
-# the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on that and
-# the new layouts of releases 2.0, 3.0 and 4.0, runs the whole sign-off of
+# Rebuilds every stage whose inputs changed up to the GDS of the seven
+# levels, the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on
+# that and the new layouts of releases 2.0, 3.0, 4.0 and 5.0, runs the whole sign-off of
 # each and then the project's own checks on each routed design. Every part
 # runs, and the target fails if any part failed.
 SIGNOFF_OUT := build/signoff/fxe
@@ -174,24 +189,27 @@ SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
 SIGNOFF_LP_OUT := build/signoff/fxe_lp
 SIGNOFF_HS_OUT := build/signoff/fxe_hs
 SIGNOFF_L4_OUT := build/signoff/fxe_l4
+SIGNOFF_M32_OUT := build/signoff/fxe_m32
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_HS_FLAGS=--release and SIGNOFF_L4_FLAGS=--release hold the two
-# latest releases to the release bars.
+# SIGNOFF_HS_FLAGS, SIGNOFF_L4_FLAGS and SIGNOFF_M32_FLAGS set to --release
+# hold those releases to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LP_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_HS_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_L4_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_M32_FLAGS ?= $(SIGNOFF_FLAGS)
 FINAL_NETLIST := $(PNR_BUILD)/final.v
 FINAL_DEF := $(PNR_BUILD)/final.def
 
 # The planted faults of the latest releases read their hand-off views, so
 # those are built first.
-signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds
+signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds m32-gds
 	@status=0; \
 	$(MAKE) --no-print-directory views-files || status=1; \
 	$(MAKE) --no-print-directory l4-views-files || status=1; \
+	$(MAKE) --no-print-directory m32-views-files || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
@@ -206,6 +224,8 @@ signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds
 	$(MAKE) --no-print-directory hs-checks || status=1; \
 	signoff run $(SIGNOFF_L4_CONFIG) -j $(JOBS) $(SIGNOFF_L4_FLAGS) --out $(SIGNOFF_L4_OUT) || status=1; \
 	$(MAKE) --no-print-directory l4-checks || status=1; \
+	signoff run $(SIGNOFF_M32_CONFIG) -j $(JOBS) $(SIGNOFF_M32_FLAGS) --out $(SIGNOFF_M32_OUT) || status=1; \
+	$(MAKE) --no-print-directory m32-checks || status=1; \
 	exit $$status
 
 # The project's checks on the ECO layout: scan shift, layout targets with
@@ -361,6 +381,47 @@ l4-port-skew: $(L4_BUILD)/final.odb scripts/report_port_skew.tcl
 l4-equiv: $(L4_BUILD)/final.v $(L4_SYNTH_DIR)/fxe.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(L4_BUILD)/final.v EQUIV_DIR=$(L4_BUILD)/final_equiv \
 	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(L4_RTL_FILES)" SYNTH_DIR=$(L4_SYNTH_DIR) LANES=4
+
+# The project's checks on the release 5.0 layout: those of release 4.0 on
+# the half-width SRAMs, with the die and core held to release 4.0's.
+M32_CHECKS := build/m32/checks
+M32_SETUP := flow/m32/setup.tcl
+# Hold buffers outside port paths, at most release 4.0's target.
+M32_HOLD_TARGET ?= 2100
+
+m32-checks: m32-gds
+	@status=0; \
+	$(MAKE) --no-print-directory checks NETLIST=$(M32_BUILD)/final.v LAYOUT=$(M32_BUILD)/final.def LAYOUT_ROUTED=1 LANES=4 \
+	  CHECKS_BUILD=$(M32_CHECKS) CHECKS_SLICE_SITES=$(M32_BUILD)/slice_sites.tsv CHECKS_SETUP=$(M32_SETUP) \
+	  CHECKS_SETTINGS=flow/m32/settings.tcl CHECKS_SRAM_MODEL=tb/fakeram7_256x32.v \
+	  BENCH_DESIGN=eco/fxe_m32.json BENCH_BUILD=build/m32/bench || status=1; \
+	FLOORPLAN_SETUP=$(M32_SETUP) FLOORPLAN_DEF=$(M32_BUILD)/5_place.def $(OPENROAD) scripts/check_floorplan.tcl > $(M32_BUILD)/logs/floorplan_check.log 2>&1 \
+	  || { tail -5 $(M32_BUILD)/logs/floorplan_check.log; status=1; }; \
+	$(MAKE) --no-print-directory m32-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory m32-port-skew || status=1; \
+	$(MAKE) --no-print-directory m32-equiv || status=1; \
+	exit $$status
+
+m32-hold-buffers: $(M32_BUILD)/final.def scripts/report_hold_buffers.tcl
+	@mkdir -p $(M32_CHECKS)
+	PNR_SETTINGS=flow/m32/settings.tcl HOLD_DESIGN=$(M32_BUILD)/final.def HOLD_REPORT=$(M32_CHECKS)/hold_buffers.rpt \
+	  HOLD_MAX_OUTSIDE_PORTS=$(M32_HOLD_TARGET) $(OPENROAD) scripts/report_hold_buffers.tcl > $(M32_CHECKS)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(M32_CHECKS)/hold_buffers.log; exit 1; }
+	grep -E '^(PASS|FAIL|cause|total)' $(M32_CHECKS)/hold_buffers.log || tail -12 $(M32_CHECKS)/hold_buffers.rpt
+
+m32-port-skew: $(M32_BUILD)/final.odb scripts/report_port_skew.tcl
+	@mkdir -p $(M32_CHECKS)
+	@status=0; for corner in SS TT FF; do \
+	  SKEW_CORNER=$$corner SKEW_LIMIT=$(HS_PORT_SKEW_LIMIT) SKEW_REPORT=$(M32_CHECKS)/port_skew_$$corner.rpt \
+	    $(m32_env) $(pnr_command) scripts/report_port_skew.tcl > $(M32_CHECKS)/port_skew_$$corner.log 2>&1 \
+	    || { tail -5 $(M32_CHECKS)/port_skew_$$corner.log; status=1; }; \
+	  grep -E '^(PASS|FAIL)' $(M32_CHECKS)/port_skew_$$corner.log || status=1; \
+	done; exit $$status
+
+# Equivalence of the routed release 5.0 netlist with the release 5.0 RTL.
+m32-equiv: $(M32_BUILD)/final.v $(M32_SYNTH_DIR)/fxe.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(M32_BUILD)/final.v EQUIV_DIR=$(M32_BUILD)/final_equiv \
+	  EQUIV_REMOVED_PORTS=scan_out RTL_FILES="$(M32_RTL_FILES)" SYNTH_DIR=$(M32_SYNTH_DIR) LANES=4
 
 # Equivalence of the routed release 1.1 netlist with the patched RTL.
 eco-equiv: $(ECO_BUILD)/final.v $(ECO_SYNTH_DIR)/fxe.v

@@ -204,7 +204,8 @@ if {$wired_nets == 0} {
 }
 
 # SRAMS
-result sram_count [expr {$srams == 2 * $lanes && [llength $other_macros] == 0}] \
+set banks_per_lane [llength [lsearch -all -not -exact $bank_columns channel]]
+result sram_count [expr {$srams == $banks_per_lane * $lanes && [llength $other_macros] == 0}] \
   [string trim "$srams $macro_master for $lanes lanes, [llength $other_macros] other macros [lrange $other_macros 0 2]"]
 
 if {$failures > 0} {

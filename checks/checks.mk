@@ -11,7 +11,11 @@ ifndef sim4
 -include tools/tools.mk
 endif
 
-checks_pnr = taskset -c $(CHECKS_CORES) $(or $(PNR),$(error PNR, the place and route command, is not set))
+# A part with other macros names its flow settings and its SRAM model.
+CHECKS_SETTINGS ?=
+CHECKS_SRAM_MODEL ?= tb/fakeram_256x64.v
+
+checks_pnr = PNR_SETTINGS=$(CHECKS_SETTINGS) taskset -c $(CHECKS_CORES) $(or $(PNR),$(error PNR, the place and route command, is not set))
 
 # CELL MODELS
 # The kit ships Verilog for the RVT flavor only, and the layout uses LVT and
@@ -45,7 +49,7 @@ checks-scan: $(CHECKS_CELLS) checks/trace_scan_chains.tcl checks/scan_shift_tb.s
 	SCAN_NETLIST=$(NETLIST) SCAN_BUILD=$(CHECKS_SCAN) $(checks_pnr) checks/trace_scan_chains.tcl \
 		> $(CHECKS_SCAN)/trace.log 2>&1 || { grep -E '^ERROR|Error' $(CHECKS_SCAN)/trace.log; exit 1; }
 	grep -E '^chain|clock gates' $(CHECKS_SCAN)/trace.log
-	printf '%s\n' $(CHECKS_CELLS) tb/fakeram_256x64.v $(NETLIST) $(CHECKS_SCAN)/scan_chains_pkg.sv \
+	printf '%s\n' $(CHECKS_CELLS) $(CHECKS_SRAM_MODEL) $(NETLIST) $(CHECKS_SCAN)/scan_chains_pkg.sv \
 		checks/scan_shift_tb.sv > $(CHECKS_SCAN)/scan.f
 	start=$$(date +%s); \
 	taskset -c $(CHECKS_CORES) $(call sim4,$(CHECKS_SCAN)/scan.f,scan_shift_tb,1,,) > $(CHECKS_SCAN)/sim.log 2>&1; \

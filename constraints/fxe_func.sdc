@@ -25,9 +25,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so its access time carries 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The SRAMs have a typical view only, so their access time carries 10% each
+# way. The pattern takes the 256 x 64 macro and the half-width one alike.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # MODE
 # Functional mode holds the scan muxes and clock gate test pins off.

@@ -6,6 +6,8 @@ VIEWS_DIR ?= build/views
 MODEL_DIR ?= $(VIEWS_DIR)
 model_check_dir = $(MODEL_DIR)/work/model_check
 model_check_report = $(MODEL_DIR)/work/model_check.rpt
+# The flow settings of a layout with other macros, as the views recorded them.
+model_check_settings = $(shell cat $(VIEWS_DIR)/work/settings.txt 2>/dev/null)
 
 .PHONY: model-check
 
@@ -20,7 +22,7 @@ model-check:
 	      name=$${mode}_$${corner}_$$view; \
 	      VIEWS_DIR=$(VIEWS_DIR) MODEL_DIR=$(MODEL_DIR) MODEL_MODE=$$mode MODEL_CORNER=$$corner MODEL_VIEW=$$view \
 	        MODEL_FIGURES=$(model_check_dir)/$$name.txt \
-	        $(pnr_command) flow/fxe/model_timing.tcl > $(model_check_dir)/$$name.log 2>&1 \
+	        PNR_SETTINGS=$(model_check_settings) $(pnr_command) flow/fxe/model_timing.tcl > $(model_check_dir)/$$name.log 2>&1 \
 	        || { echo "$$mode $$corner $$view session failed:"; tail -5 $(model_check_dir)/$$name.log; }; \
 	    done; \
 	  done; \

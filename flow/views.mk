@@ -14,8 +14,12 @@ VIEWS_CORE_PERIOD ?= $(if $(filter $(HS_BUILD),$(VIEWS_LAYOUT)),833,)
 export VIEW_CORE_PERIOD := $(or $(VIEWS_CORE_PERIOD),1000)
 # The settings of a layout with an outline of its own, for the check of the
 # abstract's size.
-VIEWS_SETUP ?= $(if $(filter $(L4_BUILD),$(VIEWS_LAYOUT)),flow/l4/setup.tcl,)
+VIEWS_SETUP ?= $(if $(filter $(L4_BUILD),$(VIEWS_LAYOUT)),flow/l4/setup.tcl,$(if $(filter $(M32_BUILD),$(VIEWS_LAYOUT)),flow/m32/setup.tcl,))
 export VIEW_SETUP := $(VIEWS_SETUP)
+# The settings of a layout with other macros, which every view script reads
+# last, and which the folder records for the model check.
+VIEWS_SETTINGS ?= $(if $(filter $(M32_BUILD),$(VIEWS_LAYOUT)),flow/m32/settings.tcl,)
+views_env := PNR_SETTINGS=$(VIEWS_SETTINGS)
 STA ?= sta -no_init -exit
 export VIEWS_DIR
 
@@ -43,8 +47,9 @@ views-check: $(views_work)/views_check.rpt
 # older than the views in the folder.
 $(views_work)/layout.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) $(VIEWS_SETUP) > $@.new
+	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) $(VIEWS_SETUP) $(VIEWS_SETTINGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo $(VIEWS_SETTINGS) > $(@D)/settings.txt
 
 # ABSTRACT, NETLIST, PARASITICS AND SDC
 # The views' SDCs are those of the two modes without their driving cells.
@@ -62,7 +67,7 @@ $(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
 $(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/layout.txt $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \
     flow/fxe/views.tcl $(pnr_common)
 	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_SDC=$(views_work)/fxe_views.sdc VIEW_SHIFT_SDC=$(views_work)/fxe_views_shift.sdc \
-	  $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
+	  $(views_env) $(pnr_command) flow/fxe/views.tcl > $(views_work)/views.log 2>&1 \
 	  || { tail -30 $(views_work)/views.log; exit 1; }
 
 # SLICE PLACEMENT
@@ -70,7 +75,7 @@ $(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/layout.txt $(views_
 $(VIEWS_DIR)/fxe_slice.rpt: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/slice_sites.tsv $(views_work)/layout.txt scripts/report_slice.tcl $(pnr_common)
 	@mkdir -p $(views_work)
 	PNR_BUILD=$(VIEWS_LAYOUT) SLICE_DATABASE=$(VIEWS_LAYOUT)/final.odb SLICE_SITES=$(VIEWS_LAYOUT)/slice_sites.tsv SLICE_REPORT=$@.new \
-	  $(pnr_command) scripts/report_slice.tcl > $(views_work)/slice.log 2>&1 \
+	  $(views_env) $(pnr_command) scripts/report_slice.tcl > $(views_work)/slice.log 2>&1 \
 	  || { rm -f $@.new; tail -5 $(views_work)/slice.log; exit 1; }
 	mv $@.new $@
 
@@ -92,13 +97,13 @@ $(VIEWS_DIR)/MANIFEST: $(views_all) $(views_work)/views_check.rpt model-check $(
 $(views_func_models): $(VIEWS_DIR)/fxe_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views.sdc \
     flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
 	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_MODE=func VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views.sdc \
-	  $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_func_$*.log 2>&1 \
+	  $(views_env) $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_func_$*.log 2>&1 \
 	  || { tail -30 $(views_work)/timing_model_func_$*.log; exit 1; }
 
 $(views_shift_models): $(VIEWS_DIR)/fxe_shift_%.lib: $(VIEWS_DIR)/fxe_%.spef $(views_work)/fxe_views_shift.sdc \
     flow/fxe/timing_model.tcl $(pnr_common) $(VIEWS_LAYOUT)/final.odb
 	PNR_BUILD=$(VIEWS_LAYOUT) VIEW_MODE=shift VIEW_CORNER=$* VIEW_SDC=$(views_work)/fxe_views_shift.sdc \
-	  $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_shift_$*.log 2>&1 \
+	  $(views_env) $(pnr_command) flow/fxe/timing_model.tcl > $(views_work)/timing_model_shift_$*.log 2>&1 \
 	  || { tail -30 $(views_work)/timing_model_shift_$*.log; exit 1; }
 
 # GDS
@@ -113,7 +118,7 @@ $(VIEWS_DIR)/fxe.gds: $(VIEWS_LAYOUT)/final.gds $(views_work)/layout.txt
 # with. Each mode's models are read in a session of their own, since both
 # name the cell fxe.
 $(views_work)/views_check.rpt: $(views_all) flow/fxe/views_check.tcl flow/fxe/models_check.tcl $(VIEWS_SETUP)
-	$(pnr_command) flow/fxe/views_check.tcl > $(views_work)/views_check.log 2>&1 \
+	$(views_env) $(pnr_command) flow/fxe/views_check.tcl > $(views_work)/views_check.log 2>&1 \
 	  || { tail -30 $(views_work)/views_check.log; exit 1; }
 	for mode in func shift; do \
 	  MODELS_MODE=$$mode $(STA) flow/fxe/models_check.tcl > $(views_work)/models_check_$$mode.log 2>&1 \
@@ -134,3 +139,16 @@ l4-model-check:
 	$(MAKE) --no-print-directory model-check VIEWS_DIR=$(L4_VIEWS_DIR)
 
 .PHONY: l4-views l4-views-files l4-model-check
+
+# RELEASE 5.0 VIEWS
+# The views of the layout on half-width SRAMs go to a folder of their own.
+M32_VIEWS_DIR ?= build/views_m32
+
+m32-views m32-views-files:
+	$(MAKE) --no-print-directory $(patsubst m32-%,%,$@) VIEWS_LAYOUT=$(M32_BUILD) VIEWS_DIR=$(M32_VIEWS_DIR) \
+	  SIGNOFF_REPORT=build/signoff/fxe_m32/report.json
+
+m32-model-check:
+	$(MAKE) --no-print-directory model-check VIEWS_DIR=$(M32_VIEWS_DIR)
+
+.PHONY: m32-views m32-views-files m32-model-check

@@ -72,9 +72,10 @@ if {[catch {pair_sites} sites]} {
   result macro_count 0 $sites
   error "floorplan check fails: [join $failures {, }]"
 }
-set banks_ok [expr {[llength $macros] == 2 * [llength $sites]}]
+set banks_per_lane [llength [lsearch -all -not -exact $bank_columns channel]]
+set banks_ok [expr {[llength $macros] == $banks_per_lane * [llength $sites]}]
 dict for {lane insts} [netlist_lanes] {
-  set banks_ok [expr {$banks_ok && [llength $insts] == 2}]
+  set banks_ok [expr {$banks_ok && [llength $insts] == $banks_per_lane}]
 }
 result macro_count $banks_ok "[llength $macros] $macro_master for [llength $sites] pair sites"
 set lanes [lane_geometry]
@@ -88,7 +89,9 @@ dict for {lane geometry} $lanes {
     }
     lassign [$inst getLocation] placed_x placed_y
     set ok [expr {$placed_x == $x && $placed_y == $y && [$inst getOrient] eq $orient && [$inst isFixed]}]
-    set ok [expr {$ok && ($placed_x - [$core xMin]) % $site_step == 0}]
+    if {$macro_site_grid} {
+      set ok [expr {$ok && ($placed_x - [$core xMin]) % $site_step == 0}]
+    }
     result macro_site $ok "[$inst getName] at [microns $placed_x] [microns $placed_y] [$inst getOrient], site [microns $x] [microns $y] $orient"
   }
 }
@@ -115,7 +118,10 @@ foreach inst [$block getInsts] {
   set member [expr {$group eq "NULL" ? "" : [$group getName]}]
   lassign [inst_centre $inst] x y
   dict for {lane geometry} $lanes {
-    set inside [expr {[inside $x $y [dict get $geometry channel]] || [inside $x $y [dict get $geometry region]]}]
+    set inside 0
+    foreach box [concat [channel_boxes $geometry] [list [dict get $geometry region]]] {
+      set inside [expr {$inside || [inside $x $y $box]}]
+    }
     if {$member eq "lane_$lane" && !$inside || $member ne "lane_$lane" && $inside && [$master getType] eq "CORE"} {
       incr fence_faults
     }
@@ -123,13 +129,47 @@ foreach inst [$block getInsts] {
 }
 result macro_halo [expr {$halo_faults == 0}] "$halo_faults cells within $macro_halo um of a bank"
 result lane_fences [expr {$fence_faults == 0}] "$fence_faults cells on the wrong side of a lane fence"
+# Rows under the minimum width stand only in slice channels and their
+# mouths within a halo and a row of the banks, where the frozen outline leaves no room
+# for wider ones, and each of them must keep its tap cells at both ends.
 set narrow 0
-foreach row [$block getRows] {
-  if {[microns [[$row getBBox] dx]] < $min_row_width} {
-    incr narrow
+set channel_rows 0
+set untapped 0
+set tapped_ends {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    set box [$inst getBBox]
+    dict set tapped_ends [list [$box yMin] [$box xMin]] 1
+    dict set tapped_ends [list [$box yMin] [$box xMax]] 1
   }
 }
-result row_width [expr {$narrow == 0}] "$narrow rows narrower than $min_row_width um"
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_width [microns [$box dx]]
+  if {$row_width >= $min_row_width} {
+    continue
+  }
+  set in_channel 0
+  dict for {lane geometry} $lanes {
+    foreach channel [channel_boxes $geometry] {
+      lassign $channel cx0 cy0 cx1 cy1
+      set reach [dbu [expr {$macro_halo + $row_height}]]
+      if {[$box xMin] >= $cx0 && [$box xMax] <= $cx1 && [$box yMin] >= $cy0 - $reach && [$box yMax] <= $cy1 + $reach} {
+        set in_channel 1
+      }
+    }
+  }
+  if {!$in_channel || $row_width < $channel_row_min_width} {
+    incr narrow
+    continue
+  }
+  incr channel_rows
+  if {![dict exists $tapped_ends [list [$box yMin] [$box xMin]]] || ![dict exists $tapped_ends [list [$box yMin] [$box xMax]]]} {
+    incr untapped
+  }
+}
+result row_width [expr {$narrow == 0 && $untapped == 0}] \
+  "$narrow rows narrower than $min_row_width um outside the slice channels, $channel_rows channel rows of at least $channel_row_min_width um, $untapped without a tap at each end"
 set groups 0
 foreach entry $sites {
   if {[$block findGroup lane_[lindex $entry 0]] ne "NULL"} {
@@ -137,6 +177,32 @@ foreach entry $sites {
   }
 }
 result lane_groups [expr {$groups == [llength $sites]}] "$groups lane fences for [llength $sites] lanes"
+
+# SRAM SUPPLIES
+# Every SRAM must reach the mesh on both nets through its own grid: the
+# power grid check finds no part of either net cut off, and M5 straps of
+# both nets cross every SRAM.
+foreach net_name {VDD VSS} {
+  set cut_off [catch {check_power_grid -net $net_name} message]
+  set net [$block findNet $net_name]
+  set strapped 0
+  foreach macro $macros {
+    set macro_box [box_list [$macro getBBox]]
+    set straps 0
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [overlaps [box_list $shape] $macro_box]} {
+          incr straps
+        }
+      }
+    }
+    if {$straps >= 2} {
+      incr strapped
+    }
+  }
+  result sram_supply_$net_name [expr {!$cut_off && $strapped == [llength $macros]}] \
+    "[expr {$cut_off ? "parts cut off from the grid" : "grid connected"}], $strapped of [llength $macros] $macro_master with two or more M5 straps"
+}
 
 # PIN SIDES
 set die [$block getDieArea]

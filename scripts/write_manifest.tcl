@@ -37,9 +37,16 @@ set commit [exec git rev-parse HEAD]
 set changed [exec git status --porcelain --untracked-files=no]
 set state [expr {$changed eq "" ? "clean" : "with uncommitted changes"}]
 
+# SRAM CELLS
+# The masters that the netlist instantiates.
+set stream [open $views_dir/fxe.v]
+set srams [lsort -unique [regexp -all -inline -line {^\s*fakeram\S*} [read $stream]]]
+close $stream
+set srams [lmap name $srams {string trim $name}]
+
 # VIEWS
 set views {
-  fxe.gds          layout            -   -     {SRAM cells fakeram_256x64 are empty: the kit has no SRAM layout, and the top merges it}
+  fxe.gds          layout            -   -     {SRAM cells SRAMS are empty: the kit has no SRAM layout, and the top merges it}
   fxe.lef          abstract          -   -     {class BLOCK, M1 to M8 obstructed, VDD and VSS as M9 pins}
   fxe.v            netlist           -   -     {routed, taps and fill left out}
   fxe_SS.spef      parasitics        SS  -     {one extraction, the platform has a single set of rules}
@@ -72,6 +79,7 @@ puts "layout      $pnr_build/final.def [string range [sha256 $pnr_build/final.de
 puts ""
 puts [format "%-16s %-16s %-6s %-6s %-16s %s" file kind corner mode sha256 note]
 foreach {name kind corner mode note} $views {
+  set note [string map [list SRAMS [join $srams ", "]] $note]
   puts [format "%-16s %-16s %-6s %-6s %-16s %s" $name $kind $corner $mode \
     [string range [sha256 $views_dir/$name] 0 15] $note]
 }

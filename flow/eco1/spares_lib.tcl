@@ -21,8 +21,10 @@ proc join_spare_fences {lanes} {
     lassign [inst_centre $inst] x y
     set group NULL
     dict for {lane geometry} $lanes {
-      if {[inside $x $y [dict get $geometry channel]] || [inside $x $y [dict get $geometry region]]} {
-        set group [$block findGroup lane_$lane]
+      foreach box [concat [channel_boxes $geometry] [list [dict get $geometry region]]] {
+        if {[inside $x $y $box]} {
+          set group [$block findGroup lane_$lane]
+        }
       }
     }
     set old [$inst getGroup]
@@ -96,7 +98,7 @@ proc spare_regions {lanes min_size} {
 
   set regions {}
   dict for {lane geometry} $lanes {
-    lappend regions channel_$lane [list [dict get $geometry channel]]
+    lappend regions channel_$lane [channel_boxes $geometry]
   }
   set lane_boxes {}
   dict for {lane geometry} $lanes {

@@ -26,11 +26,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # The banks' supply pins are M4 stripes. Straps on M5 and M6 at the core pitch
 # cross every one of them, so no M5 run over a bank is longer than one M6 pitch.
 define_pdn_grid -name sram -macro -cells $macro_master -halo $macro_halo -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $sram_m5_offset
-add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -spacing $m5_spacing -pitch $sram_m5_pitch -offset $sram_m5_offset
+add_pdn_stripe -grid sram -layer M6 -width $m6_width -spacing $m6_spacing -pitch $sram_m6_pitch -offset $m6_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# A bank narrower than two M7 pitches can miss the core's M7 straps of one
+# net, so such a bank gets M7 straps of its own, tied to the M8 mesh.
+if {[llength $sram_m7_straps] > 0} {
+  lassign $sram_m7_straps spacing pitch offset
+  add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid sram -layers {M7 M8}
+}
 
 pdngen
 check_power_grid -net VDD

@@ -54,8 +54,10 @@ set utilization_margin 1.0
 set outline_frozen 1
 
 set macro_halo 2.0
+set macro_site_grid 1                            ;# every bank origin on the site grid
 set channel_width 20.0
 set min_row_width 14.0
+set channel_row_min_width $min_row_width
 set tap_master TAPCELL_ASAP7_75t_R
 # Fill must match the threshold implant of its neighbours, so every flavor is listed.
 set fill_cells {}
@@ -90,7 +92,7 @@ set pair_layouts {
   4 {{0 north west} {1 north east} {2 south west} {3 south east}}
   5 {{0 north west} {1 north centre} {2 north east} {3 south west} {4 south east}}
 }
-set bank_sides {u_bank0 west u_bank1 east}
+set bank_columns {u_bank0 channel u_bank1}
 
 # Lane regions sit in front of the channel mouths, a half band high.
 set region_area 630.0                             ;# 390 um2 of lane cells at 65% of the rows, halos added
@@ -136,6 +138,10 @@ set mesh_offset 4.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set sram_m5_offset 2.8                           ;# centres three strap pairs on a bank
+set sram_m5_width $m5_width
+set sram_m5_pitch $m5_pitch
+set sram_m6_pitch $m6_pitch
+set sram_m7_straps {}                            ;# spacing, pitch and offset of M7 straps over each bank
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set supply_voltage 0.70
@@ -232,3 +238,10 @@ set port_hold_uncertainty 25.0                  ;# ps, the clock's 10 ps and 15 
 # Named edits, each a file flow/fxe/eco/NAME.tcl, sourced in list order after
 # the repair and before the incremental route.
 set eco_edits {}
+
+# DERIVED PART
+# A part that runs these stages with other macros names its settings here,
+# and they are read last.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}

@@ -90,7 +90,6 @@ set sites [open $build_dir/slice_sites.tsv w]
 puts $sites "lane\tgroup\tcolumn\tindex\tregister\tx\ty"
 set empty {}
 dict for {lane geometry} $lanes {
-  lassign [dict get $geometry channel] channel_x0 channel_y0 channel_x1 channel_y1
   lassign [dict get $geometry region] region_x0 region_y0 region_x1 region_y1
   lassign [dict get $geometry mouth] mouth_x mouth_y
   set inward [dict get $geometry inward]
@@ -109,7 +108,13 @@ dict for {lane geometry} $lanes {
       lappend region_registers $group $registers
       continue
     }
-    lassign $spec column mode bank bus
+    # A group split over two banks names the first bit and the count of
+    # its part.
+    lassign $spec column mode bank bus first count
+    if {$first ne ""} {
+      set registers [lrange $registers $first [expr {$first + $count - 1}]]
+    }
+    lassign [dict get [bank_channel $geometry $bank] box] channel_x0 channel_y0 channel_x1 channel_y1
     set width [[[lindex $registers 0] getMaster] getWidth]
     switch $column {
       west   { set x [expr {$channel_x0 + $halo + $margin}] }

@@ -59,9 +59,12 @@ proc on_track_y {master y flipped direction} {
   return [expr {$centre - $offset}]
 }
 
-# Macro sites, channel and region of every lane of the netlist.
+# Macro sites, channels and region of every lane of the netlist. A lane's
+# banks and slice channels stand side by side from west to east in the order
+# of bank_columns, in which "channel" marks a channel. A bank west of a
+# channel has its pins on its east edge, and one east of it on its west edge.
 proc lane_geometry {} {
-  global bank_sides macro_master macro_halo channel_width
+  global bank_columns macro_master macro_halo channel_width
   global region_area loader_strip packer_strip site_width row_height
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $macro_master]
@@ -75,7 +78,10 @@ proc lane_geometry {} {
   set height [$master getHeight]
   set halo [dbu $macro_halo]
   set channel [dbu $channel_width]
-  set pair_width [expr {2 * $width + $channel}]
+  set pair_width 0
+  foreach column $bank_columns {
+    incr pair_width [expr {$column eq "channel" ? $channel : $width}]
+  }
 
   # BAND BETWEEN THE PAIRS
   set north_y [on_track_y $master [expr {$core_y1 - $height}] 0 down]
@@ -93,11 +99,10 @@ proc lane_geometry {} {
     # PAIR
     switch $side {
       west { set west_x $core_x0 }
-      east { set west_x [expr {[snap_down [expr {$core_x1 - $width}] $core_x0 $site] - $channel - $width}] }
+      east { set west_x [expr {[snap_down [expr {$core_x1 - $width}] $core_x0 $site] - $pair_width + $width}] }
       centre { set west_x [snap_down [expr {($core_x0 + $core_x1 - $pair_width) / 2}] $core_x0 $site] }
       default { error "pair site $entry: side must be west, east or centre" }
     }
-    set east_x [expr {$west_x + $width + $channel}]
     if {$edge eq "north"} {
       set y $north_y
       set orients {MY R0}
@@ -109,19 +114,32 @@ proc lane_geometry {} {
       set mouth_y [expr {$south_y + $height}]
       set inward 1
     }
-    set banks {}
-    foreach {bank bank_side} $bank_sides x [list $west_x $east_x] orient $orients {
-      dict set banks $bank [list $x $y $orient]
-    }
 
-    # CHANNEL AND REGION
+    # BANKS AND CHANNELS
     # Box edges go to row boundaries, so that a row cut by a bank edge is
     # wholly inside the fence.
     set row [dbu $row_height]
     set channel_y0 [snap_down $y $core_y0 $row]
     set channel_y1 [snap_up [expr {$y + $height}] $core_y0 $row]
-    set channel_box [list [expr {$west_x + $width}] $channel_y0 $east_x $channel_y1]
-    set mouth_x [expr {$west_x + $width + $channel / 2}]
+    set banks {}
+    set channels {}
+    set x $west_x
+    set after_channel 0
+    foreach column $bank_columns {
+      if {$column eq "channel"} {
+        lappend channels [dict create box [list $x $channel_y0 [expr {$x + $channel}] $channel_y1] \
+          mouth [list [expr {$x + $channel / 2}] $mouth_y]]
+        incr x $channel
+        set after_channel 1
+        continue
+      }
+      dict set banks $column [list $x $y [lindex $orients $after_channel]]
+      incr x $width
+      set after_channel 0
+    }
+    set mouth_x [expr {([lindex [dict get [lindex $channels 0] mouth] 0] + [lindex [dict get [lindex $channels end] mouth] 0]) / 2}]
+
+    # REGION
     set region_x0 [expr {$mouth_x - $region_width / 2}]
     set region_x0 [expr {max($region_x0, $core_x0 + [dbu $loader_strip])}]
     set region_x0 [expr {min($region_x0, $core_x1 - [dbu $packer_strip] - $region_width)}]
@@ -132,12 +150,40 @@ proc lane_geometry {} {
     } else {
       set region_box [list $region_x0 $channel_y1 $region_x1 $band_mid]
     }
-    set pair_box [list $west_x $y [expr {$east_x + $width}] [expr {$y + $height}]]
-    dict set lanes $lane [dict create edge $edge side $side banks $banks pair $pair_box \
-      channel $channel_box region $region_box mouth [list $mouth_x $mouth_y] inward $inward \
-      halo $halo]
+    set pair_box [list $west_x $y [expr {$west_x + $pair_width}] [expr {$y + $height}]]
+    set geometry [dict create edge $edge side $side banks $banks pair $pair_box \
+      channels $channels region $region_box mouth [list $mouth_x $mouth_y] inward $inward halo $halo]
+    if {[llength $channels] == 1} {
+      dict set geometry channel [dict get [lindex $channels 0] box]
+    }
+    dict set lanes $lane $geometry
   }
   return $lanes
+}
+
+# Boxes of a lane's slice channels, and the box from the west edge of the
+# first to the east edge of the last.
+proc channel_boxes {geometry} {
+  return [lmap channel [dict get $geometry channels] {dict get $channel box}]
+}
+
+proc channel_span {geometry} {
+  set boxes [channel_boxes $geometry]
+  return [list [lindex $boxes 0 0] [lindex $boxes 0 1] [lindex $boxes end 2] [lindex $boxes end 3]]
+}
+
+# The slice channel that a bank's pins face.
+proc bank_channel {geometry bank} {
+  global macro_master
+  lassign [dict get $geometry banks $bank] x y orient
+  set width [[[ord::get_db] findMaster $macro_master] getWidth]
+  foreach channel [dict get $geometry channels] {
+    lassign [dict get $channel box] x0 - x1 -
+    if {$x0 == $x + $width || $x1 == $x} {
+      return $channel
+    }
+  }
+  error "bank $bank faces no slice channel"
 }
 
 # Stretches of each die edge that the pins of that edge may use. West and east
@@ -196,15 +242,17 @@ proc pin_ranges {lanes} {
 proc adjust_channel_layers {lanes} {
   set depth [dbu $::congestion_mouth_depth]
   dict for {lane geometry} $lanes {
-    lassign [dict get $geometry channel] x0 y0 x1 y1
-    if {[dict get $geometry inward] < 0} {
-      set y0 [expr {$y0 - $depth}]
-    } else {
-      set y1 [expr {$y1 + $depth}]
-    }
-    set box [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
-    foreach {layer adjustment} $::channel_layer_adjustment {
-      set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+    foreach channel [channel_boxes $geometry] {
+      lassign $channel x0 y0 x1 y1
+      if {[dict get $geometry inward] < 0} {
+        set y0 [expr {$y0 - $depth}]
+      } else {
+        set y1 [expr {$y1 + $depth}]
+      }
+      set box [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+      foreach {layer adjustment} $::channel_layer_adjustment {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+      }
     }
   }
 }

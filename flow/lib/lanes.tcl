@@ -35,7 +35,7 @@ proc pair_sites {} {
 }
 
 proc lane_macro {lane bank} {
-  set pattern "^[lane_pattern $lane]$bank\[./\]"
+  set pattern "^[lane_pattern $lane]${bank}(\[./\]|\$)"
   set found {}
   foreach inst [lane_macros] {
     if {[regexp $pattern [$inst getName]]} {

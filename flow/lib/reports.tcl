@@ -72,10 +72,12 @@ proc mouth_crossings {guide_file lanes} {
       continue
     }
     dict for {lane geometry} $lanes {
-      lassign [dict get $geometry channel] cx0 - cx1 -
       set mouth_y [lindex [dict get $geometry mouth] 1]
-      if {$y0 < $mouth_y && $y1 > $mouth_y && $x0 < $cx1 && $x1 > $cx0} {
-        dict set seen "$lane $layer" $net 1
+      foreach channel [channel_boxes $geometry] {
+        lassign $channel cx0 - cx1 -
+        if {$y0 < $mouth_y && $y1 > $mouth_y && $x0 < $cx1 && $x1 > $cx0} {
+          dict set seen "$lane $layer" $net 1
+        }
       }
     }
   }
@@ -114,12 +116,17 @@ proc report_placement {file guide_file} {
     set member [expr {$group eq "NULL" ? "" : [$group getName]}]
     dict for {lane geometry} $lanes {
       set own [expr {$member eq "lane_$lane" ? "lane" : "other"}]
+      set parts [list region [list [dict get $geometry region]] channel [channel_boxes $geometry]]
+      set anywhere 0
       foreach part {channel region} {
-        if {[inside $x $y [dict get $geometry $part]]} {
-          dict set lane_area $lane $part $own [expr {[value_or $lane_area [list $lane $part $own] 0.0] + $area}]
+        foreach box [dict get $parts $part] {
+          if {[inside $x $y $box]} {
+            dict set lane_area $lane $part $own [expr {[value_or $lane_area [list $lane $part $own] 0.0] + $area}]
+            set anywhere 1
+          }
         }
       }
-      if {$own eq "lane" && ![inside $x $y [dict get $geometry channel]] && ![inside $x $y [dict get $geometry region]]} {
+      if {$own eq "lane" && !$anywhere} {
         dict set lane_area $lane outside [expr {[value_or $lane_area [list $lane outside] 0.0] + $area}]
       }
     }
@@ -140,20 +147,24 @@ proc report_placement {file guide_file} {
     ch_lane ch_other ch_pct region rg_free rg_lane rg_other rg_pct outside]
   dict for {lane geometry} $lanes {
     set row [list $lane]
+    set parts [list channel [channel_boxes $geometry] region [list [dict get $geometry region]]]
     foreach part {channel region} {
-      set box [dict get $geometry $part]
-      lassign $box x0 y0 x1 y1
+      set box_area 0.0
       set free 0.0
-      foreach core_row [$block getRows] {
-        set row_box [$core_row getBBox]
-        set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
-        set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
-        if {$dx > 0 && $dy > 0} {
-          set free [expr {$free + double($dx) * $dy}]
+      foreach box [dict get $parts $part] {
+        lassign $box x0 y0 x1 y1
+        set box_area [expr {$box_area + double($x1 - $x0) * ($y1 - $y0)}]
+        foreach core_row [$block getRows] {
+          set row_box [$core_row getBBox]
+          set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+          set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+          if {$dx > 0 && $dy > 0} {
+            set free [expr {$free + double($dx) * $dy}]
+          }
         }
       }
       set own_area [value_or $lane_area [list $lane $part lane] 0.0]
-      lappend row [area_um2 [expr {double($x1 - $x0) * ($y1 - $y0)}]] [area_um2 $free] [area_um2 $own_area] \
+      lappend row [area_um2 $box_area] [area_um2 $free] [area_um2 $own_area] \
         [area_um2 [value_or $lane_area [list $lane $part other] 0.0]] \
         [expr {$free > 0 ? 100.0 * $own_area / $free : 0.0}]
     }
@@ -167,7 +178,11 @@ proc report_placement {file guide_file} {
   puts $out "CHANNEL MOUTHS (nets whose global route guides cross each mouth, against tracks)"
   puts $out [format "%-5s %-6s %8s %8s %8s" lane layer nets tracks usage_pct]
   dict for {lane geometry} $lanes {
-    lassign [dict get $geometry channel] x0 - x1 -
+    set x0 0
+    set x1 0
+    foreach channel [channel_boxes $geometry] {
+      incr x1 [expr {[lindex $channel 2] - [lindex $channel 0]}]
+    }
     set all_nets 0
     set all_tracks 0
     dict for {layer pitch} $vertical {

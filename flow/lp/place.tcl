@@ -78,7 +78,7 @@ foreach row [$block getRows] {
 
 set fence_boxes {}
 dict for {lane geometry} $lanes {
-  dict set fence_boxes $lane [list [dict get $geometry channel] [dict get $geometry region]]
+  dict set fence_boxes $lane [concat [channel_boxes $geometry] [list [dict get $geometry region]]]
 }
 
 # Stretches of a free gap where a spare of the lane (or of none) may stand.
@@ -323,7 +323,8 @@ set buffer_master [[ord::get_db] findMaster $broadcast_buffer]
 set mouth_offset [dbu $broadcast_mouth_offset]
 set lane_names {}
 dict for {lane geometry} $lanes {
-  regexp {^(.*u_lane[./])} [[lane_macro $lane u_bank0] getName] -> prefix
+  set first_bank [lindex [dict keys [dict get $geometry banks]] 0]
+  regexp {^(.*u_lane[./])} [[lane_macro $lane $first_bank] getName] -> prefix
   dict set lane_names $lane $prefix
 }
 set count 0
@@ -333,7 +334,7 @@ dict for {net reached} $broadcast {
   $net setDoNotTouch 0
   dict for {lane iterms} $reached {
     set geometry [dict get $lanes $lane]
-    lassign [dict get $geometry channel] channel_x0 - channel_x1 -
+    lassign [channel_span $geometry] channel_x0 - channel_x1 -
     lassign [dict get $geometry mouth] mouth_x mouth_y
     set inward [dict get $geometry inward]
     set slot [expr {[dict exists $slots $lane] ? [dict get $slots $lane] : 0}]

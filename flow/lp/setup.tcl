@@ -55,3 +55,10 @@ set route_hold_margin 5.0
 set recover_percent 100
 set recover_setup_margin 20.0                   ;# ps
 set recover_hold_margin 5.0
+
+# DERIVED PART
+# A part that runs these stages with other macros names its settings here,
+# and they are read last.
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+  source $::env(PNR_SETTINGS)
+}
