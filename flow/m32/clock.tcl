@@ -309,7 +309,9 @@ proc lead_bank_groups {clock write_lead read_limit master clock_pin delay_cell} 
           set parent [$iterm getNet]
         }
       }
-      if {$parent eq ""} {
+      # A bank hung on the clock port's own net would branch off ahead of the
+      # root buffer, which the block's timing models cannot describe.
+      if {$parent eq "" || [llength [$parent getBTerms]] > 0} {
         break
       }
       $input disconnect
