@@ -101,17 +101,17 @@ fxe_lp,wire_length_um,313711
 fxe_m32,bench_cycles,126909
 fxe_m32,bench_peak_pixels_per_cycle,1.3333
 fxe_m32,bench_sustained_pixels_per_cycle,1.1049
-fxe_m32,cell_area_um2,4692.5
+fxe_m32,cell_area_um2,4697.01
 fxe_m32,core_area_um2,18405.5
 fxe_m32,die_area_um2,19596.4
 fxe_m32,excepted_endpoints,204
 fxe_m32,exceptions,14
-fxe_m32,hold_slack_ns,0.00717
-fxe_m32,logic_power_mw,9.79118
+fxe_m32,hold_slack_ns,0.007041
+fxe_m32,logic_power_mw,9.79977
 fxe_m32,max_delays_ns,1
 fxe_m32,period_ns,1
-fxe_m32,power_mw,102.916
-fxe_m32,setup_slack_ns,0.02981
+fxe_m32,power_mw,102.925
+fxe_m32,setup_slack_ns,0.027314
 fxe_m32,synth_cells,21640
 fxe_m32,timed_endpoints,30872
-fxe_m32,wire_length_um,245599
+fxe_m32,wire_length_um,247748
