@@ -445,5 +445,10 @@ doc/images/fxe_l4_routed.png: $(L4_BUILD)/reports/final.png
 	mkdir -p $(@D)
 	convert $< -resize 560x -colors 64 $@
 
-picture: doc/images/fxe_routed.png doc/images/fxe_l4_routed.png
+# The release 5.0 layout on half-width SRAMs, shown in the release history.
+doc/images/fxe_m32_routed.png: $(M32_BUILD)/reports/final.png
+	mkdir -p $(@D)
+	convert $< -resize 560x -colors 64 $@
+
+picture: doc/images/fxe_routed.png doc/images/fxe_l4_routed.png doc/images/fxe_m32_routed.png
 .PHONY: picture signoff

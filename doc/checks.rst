@@ -340,3 +340,77 @@ port register skew   pass, 275 port registers on ``clk_core`` within 20.4 ps (SS
                      within 1 ps
 equivalence          pass, against the release 4.0 RTL
 ==================== ==============================================================
+
+On the release 5.0 layout ``make m32-checks`` (part of ``make signoff``)
+runs the checks of release 4.0 on the half-width SRAMs, with the release
+5.0 settings (``CHECKS_SETUP`` and ``CHECKS_SETTINGS``):
+
+- scan shift, with the half model ``tb/fakeram7_256x32.v`` in place of the
+  256 x 64 model (``CHECKS_SRAM_MODEL``)
+- layout targets, with the die and core held to release 4.0's outline and
+  utilization reported
+- the four-state check on the release 5.0 sources
+- the floorplan check on ``5_place.def``
+- hold buffers by cause, against release 4.0's target of 2,100 outside the
+  port paths
+- port register skew at SS, TT and FF (``make m32-port-skew``)
+- equivalence of the routed netlist with the release 5.0 RTL, in which the
+  sixteen halves are compared at their pins, so their inputs are compare
+  points
+
+The layout target check now counts the SRAMs per lane from the settings'
+``bank_columns`` and takes the macro name from the settings, so it wants
+16 ``fakeram7_256x32`` for four lanes here and ``2 x LANES``
+``fakeram_256x64`` for releases 1.0 to 4.0.
+
+The floorplan check (``scripts/check_floorplan.tcl``) changes in these
+tests. With the settings of releases 1.0 to 4.0 (``macro_site_grid`` 1,
+``channel_row_min_width`` equal to the 14 um minimum) the site and row
+tests are as before.
+
+- ``macro_count`` takes the macros per lane from ``bank_columns``.
+- ``macro_site`` holds every half to its site and orientation, and the
+  site-grid test is skipped where the settings set ``macro_site_grid`` to 0
+  (floorplan notes, Release 5.0).
+- ``lane_fences`` takes a lane's fence as all its channel boxes and its
+  region.
+- ``row_width`` allows rows under 14 um only in the slice channels and
+  their mouths (within a halo and a row of the macros), each at least
+  ``channel_row_min_width`` wide and with a tap cell at both ends.
+- ``sram_supply_VDD`` and ``sram_supply_VSS`` are new. The power grid check
+  must find no part of the net cut off, and two or more M5 straps of the
+  net must cross every SRAM.
+
+``make m32-sram-model`` checks the half model in two short testbenches, the
+model alone and two halves against one 256 x 64 model over random traffic,
+and then runs the pair check once more with the kit's own model, which must
+fail it (verification notes, Release 5.0). CI runs it.
+
+Results on the release 5.0 layout (run r35):
+
+==================== ==============================================================
+check                result
+==================== ==============================================================
+scan shift           pass, 9 chains: 901 or 902 registers on each of 8
+                     ``clk_core`` chains, 107 on ``clk_ring``
+outline              pass, die 141.48 x 138.51 um and core 137.16 x 134.19 um,
+                     release 4.0's; utilization 56.68% (4,693 + 123 + 5,618 um2
+                     over 18,406 um2) reported
+aspect ratio         pass, 1.022
+SLVT share           pass, 7.7% (2,125 of 27,653 cells)
+RVT cells            pass, none besides taps and fill
+routing layers       pass, 29,959 routed signal nets, nothing above M7
+SRAM count           pass, 16 ``fakeram7_256x32`` for four lanes
+slice placement      pass, 92 groups
+four-state check     pass
+floorplan check      pass, on ``5_place.def``: 16 halves on their sites and
+                     orientations for 4 pair sites, 1,312 channel rows of at
+                     least 5 um with taps at both ends, both supplies connected
+                     with two or more M5 straps of each net over all 16 halves
+hold buffers         pass, 2,777 traced, 1,964 outside the port paths
+port register skew   pass, 275 port registers on ``clk_core`` within 17.9 ps (SS),
+                     13.3 ps (TT) and 10.5 ps (FF) of the mean, 6 on ``clk_ring``
+                     within 1 ps
+equivalence          pass, against the release 5.0 RTL, with the 16 halves'
+                     inputs compared
+==================== ==============================================================

@@ -423,3 +423,68 @@ hold buffers at bank inputs       69              17
 Both lane 0 banks lead their read registers by more than 100 ps. The read
 cycle keeps 758.8 ps at SS, and no hold buffer stands at a read register.
 The release 2.0 column is the same script on the release 2.0 database.
+
+Release 5.0
+-----------
+
+Release 5.0 has release 4.0's 81 clock gates and sixteen SRAM clock pins,
+two for each bank. Its clock stage (``flow/m32/clock.tcl``) is release
+4.0's with the bank clock built for two halves and its steps in another
+order.
+
+One buffer a bank. The clock pins of a bank's two halves face each other
+across the bank's channel. Before the tree both are moved to one
+``BUFx12f`` placed in the channel between them and named after the bank,
+which the builder balances as one register sink. The builder still hangs a
+leaf buffer below it for each half, so right after the tree both pins go
+back onto one of these leaves, placed between the pins, and the other leaf
+is removed. One buffer then clocks both halves, and the lead moves them
+together. Without this merge the first layouts kept a leaf for each half,
+and in most of them hold repair put 12 buffers at lane 2 bank 0's read
+registers (run r34).
+
+Order. The stage runs these steps after the tree:
+
+#. the bank clock lead, which moves each bank's buffer up the tree and adds
+   delay cells (section Bank clock lead)
+#. the bank clock trim, a weaker bank buffer or a stronger read gate until
+   the bank is within the read limit (section Release 2.0)
+#. the balance of every gated subtree, with release 2.0's threshold of
+   10 ps
+
+In release 4.0 the lead came after the balance, and it moved the south
+lanes' stage gates by up to 20 ps (run r31). Here no step after the balance
+moves a stage gate, so release 4.0's second balance of the port register
+gates after the trim is neither needed nor run.
+
+Leads after the trim. The stage's own figures on the final layout: the 8
+bank buffers hang 3 levels up the tree behind 0 or 1 delay cells. A lead
+never climbs onto the clock port's own net: in the layout of the first
+sign-off one bank hung there, ahead of the root buffer, and the hand-off
+models then stood 7 to 12 ps off flat timing (run r35). Every bank leads its
+earliest read register at SS by 77.7 to 99.1 ps, inside the 100 ps read
+limit. At FF six banks lead their earliest launching register by 45.1 to
+54.4 ps. Lane 1 bank 0 and lane 3 bank 0 stay on a ``BUFx24`` and lead by
+42.3 and 41.8 ps, under the 45 ps aim.
+
+Port registers. ``make m32-port-skew`` finds every port register within
+30 ps of the mean clock arrival of its clock. The furthest is +17.9 ps at
+SS, +13.3 ps at TT and +10.5 ps at FF. The sign-off's clock check gives
+14.9 ps at SS (run r35). Release 4.0 had 20.4 ps at SS with the same script
+and 19.7 ps in its sign-off.
+
+Hold buffers by cause (``make m32-hold-buffers`` on the routed
+``final.def``):
+
+==================================== ================= =============
+cause                                release 4.0 (r32) release 5.0
+==================================== ================= =============
+port paths                           716               813
+scan links                           655               740
+SRAM read registers                  0                 0
+SRAM inputs                          0                 4
+stage to stage across clock branches 1,202             1,045
+other                                81                175
+all                                  2,654             2,777
+outside port paths (target 2,100)    1,938             1,964
+==================================== ================= =============

@@ -628,3 +628,106 @@ floorplan, and the mutant draw at four lanes. The sign-off of ``fxe_l4``
 now covers the pin order, IR drop, timing and hold (run r32), and the
 function checks drew the mutants at four lanes (verification notes,
 Release 4.0).
+
+Release 5.0
+-----------
+
+Release 5.0 is the four-lane part of release 4.0 on sixteen half-width
+SRAMs, in release 4.0's outline and pins. Its plan was reviewed in one
+round against the requirements, the whole plan, the draft limits of
+``fxe_m32``, release 4.0's floorplan, grid and run records, and the LEF and
+Liberty views of both macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - Two 10 um channels a corner keep release 4.0's corner width, but
+       with 2 um halos their rows are 6 um wide, and release 4.0's tap step
+       removes every row under 14 um. The pin-facing registers of every
+       bank then have no sites, and the slice placement cannot run.
+       Channels wide enough for 14 um rows (18 um) need 138.88 um for two
+       corners against a core of 137.16 um.
+     - critical
+     - The channels stay 10 um wide, and the halos lose no row on the
+       pinless sides, where a neighbouring half or the core edge stands.
+       The 6 um channel rows are kept, each with a tap cell at both ends,
+       so no cell stands more than 6 um from a tap. The 14 um rule and the
+       floorplan check change for the slice channels only, with that
+       reason.
+     - Floorplan notes, Release 5.0 (channels, rows, taps and fill); the
+       floorplan check's ``row_width``; the slice report (92 groups);
+       run r34.
+   * - G2
+     - Release 4.0's macro grid puts M5 pairs at a 5.4 um pitch from a
+       2.8 um offset, placed for a 16.72 um bank, so an 8.36 um half gets
+       one pair. The M7 straps at 10.8 um need a macro at least 11.34 um
+       wide to cross one of each net, so some halves may reach no strap
+       of one net.
+     - major
+     - Each half gets a macro grid of its own with two M5 pairs and M6
+       straps that reach M7 straps of both nets. The floorplan check
+       confirms that all sixteen halves connect on both nets, and an IR
+       run on the floorplan sizes the grid before the trial. With release
+       4.0's grid six halves were cut off. The M6 straps of a macro grid
+       stop at its outer M5 straps and do not reach beyond the half, so
+       each half got M7 pairs of its own tied to the M8 mesh. The
+       floorplan IR is then 0.85% on VDD and 0.82% on VSS.
+     - The floorplan check's ``sram_supply_VDD`` and ``sram_supply_VSS``;
+       run r34 (IR table in the floorplan notes, Release 5.0); the ``ir``
+       check of ``fxe_m32`` (run r35).
+   * - G3
+     - The plan set the low half mirrored and the high half as drawn in
+       every corner. That is release 4.0's rule in the north only. In the
+       south release 4.0 uses R180 and MX, so that the read pins face the
+       band, and as planned lanes 2 and 3 would have their read pins at the
+       south core edge.
+     - minor
+     - Each half keeps release 4.0's rule: MY west of its channel and R0
+       east of it in the north, R180 and MX in the south.
+     - The floorplan check's ``macro_site`` on all 16 halves, orientation
+       compared.
+
+Checked and found sound in the same round: the macro's figures
+(8.36 x 42.0 um, 343.985 um2, 75 signal pins on its west edge at a
+0.528 um pitch, obstructions on M1 to M4, Liberty tables as the 256 x
+64's); the corner width (53.44 um), the gaps (30.26 um) and the band
+(50.1 um); utilization of about 57.1% at 4,800 um2 of cells; the SRAM load
+of 93.1 mW against release 4.0's 46.6 mW; the split bank returning the
+same words; and the draft limits, which differ from those of ``fxe_l4``
+only in ``cells``, the SRAM name and the two goals. The kit's Verilog model
+of the half macro ORs a write into the old word and gives X while the chip
+enable is low, so the testbench uses a model of our own.
+
+Not checked in that round: the wire on the stage that joins the two banks
+between the channel mouths, the slew of a bank clock buffer with two macro
+clock pins, bit order in the slice report for read groups split over two
+sides, scan and reset cases, and the testbench beyond its macro model.
+The slice report now holds every split group in bit order (92 groups), the
+scan shift passes on all nine chains of the release 5.0 layout, and the
+function checks of ``fxe_m32`` run release 4.0's twelve runs, the reset
+runs among them, on the release 5.0 sources (verification notes, Release
+5.0). The sign-off of ``fxe_m32`` (run r35) meets setup at SS with
+27.3 ps, on a path from lane 0's bank 0 read register to its I2 stage, and
+hold at FF with 7.0 ps. Its electrical check finds no pin over the slew
+limit at any corner, which is the only check of the bank clock pins' slew.
+
+Four points came up in the work that the review did not name:
+
+- A half is 154.8 sites wide, so of two halves back to back only one can
+  start on the site grid. The floorplan check holds the halves to their
+  computed sites without the grid test for this part.
+- The power grid removes a half's straps that lie within 2 um of an
+  abutting half, so the M5 pairs stand 2.2 to 6.2 um from the half's edge.
+- The tree builder gives each half's clock pin a leaf buffer of its own,
+  so the clock stage merges the two leaves of a bank into one (clocking
+  notes, Release 5.0).
+- A bank clock lead can climb onto the clock port's own net, ahead of the
+  root buffer, and the hand-off models then stood 7 to 12 ps off flat
+  timing. The lead now stops below the root buffer (run r35).

@@ -646,3 +646,183 @@ placement (71 to 72% in release 2.0), and the channels 30 to 33%. Four
 cells moved more than 10 um in the first legalization (12 in release 2.0),
 at most 16.0 um: two scan enable buffers and a repair inverter that global
 placement set on a bank, and an inverter inside lane 1's fence.
+
+Release 5.0
+-----------
+
+Release 5.0 is the four-lane part of release 4.0 on half-width SRAMs
+(``flow/m32/``). Each window bank is two ``fakeram7_256x32`` macros of
+8.36 x 42.0 um, a low half for bits 31:0 and a high half for bits 63:32,
+so the block holds sixteen halves. The die, core and pins are release
+4.0's, and sign-off holds them to its routed database. The floorplan stage
+and settings are new, and the lane geometry now takes the order of macros
+and channels in a corner from the settings (``bank_columns``).
+
+Corners and columns. Each lane keeps its corner (lane 0 north-west, lane 1
+north-east, lane 2 south-west, lane 3 south-east), flush with two core
+edges. From west to east a corner holds the low half of bank 0, channel 0,
+the high half of bank 0, the low half of bank 1, channel 1 and the high half
+of bank 1. The two banks stand back to back with their pinless sides
+together, and each bank's halves face each other across a channel of their
+own. Four halves and two 10 um channels give 4 x 8.36 + 2 x 10 = 53.44 um,
+the width of a release 4.0 pair, so the gaps between corners (30.26 um),
+the band (44.18 to 94.32 um) and the north and south pins (57.60 to
+83.86 um) stay where they were.
+
+Each half keeps release 4.0's orientation rule, read pins toward the band
+(design review, G3). A half west of its channel has its pins on its east
+edge, and a half east of it on its west edge. In the macro's LEF the 75
+signal pins stand on the west edge on M4 at a 0.528 um pitch, with the read
+data lowest (y 0.048 to 16.416 um), then the write data, the address and
+enables, and the clock at the top (41.424 um). The orientations therefore
+put the read pins nearest the band. The x of each half's origin, from the
+die origin:
+
+=========== ======== ============= ============= ============= =============
+corner      y (um)   low 0         high 0        low 1         high 1
+=========== ======== ============= ============= ============= =============
+north-west  94.32    2.16 MY       20.52 R0      28.88 MY      47.24 R0
+north-east  94.32    85.87 MY      104.23 R0     112.59 MY     130.95 R0
+south-west  2.184    2.16 R180     20.52 MX      28.88 R180    47.24 MX
+south-east  2.184    85.87 R180    104.23 MX     112.59 R180   130.95 MX
+=========== ======== ============= ============= ============= =============
+
+A half is 154.8 sites wide, so of two halves that stand back to back only
+one can start on the site grid. The floorplan check therefore holds every
+half to its computed site and orientation without the site-grid test for
+this part (``macro_site_grid`` 0). Releases 1.0 to 4.0 keep the test.
+
+Channels. The channel boxes, from the die origin:
+
+====== ================= ================= =================
+lane   channel 0 x (um)  channel 1 x (um)  y (um)
+====== ================= ================= =================
+0      10.52 to 20.52    37.24 to 47.24    94.23 to 136.35
+1      94.23 to 104.23   120.95 to 130.95  94.23 to 136.35
+2      10.52 to 20.52    37.24 to 47.24    2.16 to 44.28
+3      94.23 to 104.23   120.95 to 130.95  2.16 to 44.28
+====== ================= ================= =================
+
+Rows and taps. Every half keeps a 2 um halo on all sides. On its pinless
+sides the neighbouring half or the core edge stands there, so no row is
+lost to it. A channel's rows are 6.0 um wide, 10 um less two halos.
+Release 4.0's tap step removes every row under 14 um, which would leave
+the slice registers without sites, and channels wide enough for 14 um rows
+(18 um) need 138.88 um for two corners against the frozen 137.16 um core
+(design review, G1). The tap step therefore keeps rows down to 5.0 um
+(``channel_row_min_width``), and the 14 um rule now holds everywhere
+except in the slice channels and their mouths. A tap cell
+(``TAPCELL_ASAP7_75t_R``, placed as an endcap) stands at both ends of every
+row, so no channel cell is more than 6 um from a tap, against the tap
+distance of 25 um in the settings. The floorplan inserts 3,618 endcaps and
+591 tap cells and leaves 1,809 rows after the 16 halves cut 497 of them.
+The floorplan check finds no row under 14 um outside the channels and
+their mouths (within a halo and a row of the halves), 1,312 channel rows
+of at least 5 um, and none of them without a tap at each end.
+
+Fill. Each lane's fence is its two channel boxes and release 4.0's region
+(630 um2 in the settings, 628 um2 north and 621 um2 south). After global
+placement of the final layout:
+
+================================ ======================== ========================
+figure                           release 4.0              release 5.0
+================================ ======================== ========================
+channels a lane                  one of 20 um             two of 10 um, 250.2 um2
+                                                          of rows each
+lane cells in the channels       200 to 220 um2,          208.0 to 210.1 um2 of
+                                 30 to 33%                500.4 um2, 41.6 to 42.0%
+lane cells in the region         70.0 to 73.3% of rows    429 to 440 um2,
+                                                          73.7 to 76.3% of rows
+================================ ======================== ========================
+
+The largest legalization move after global placement is 25.4 um (mean
+0.31 um), and 16.4 um at the clock stage.
+
+Slice placement. The pin-facing registers of each bank stand in that
+bank's channel, in bit order. Read and write data are split over the two
+sides: bits 31:0 take the west column, in front of the low half, and bits
+63:32 the east column, in front of the high half. The write address, write
+enable, sample address and ``a_ctrl`` take the centre column.
+
+================================== ================================== ==========================================
+group                              registers                          where
+================================== ================================== ==========================================
+rd0_lo, rd1_lo, rd0_hi, rd1_hi     ``rd0_q``, ``rd1_q``               west column on the rows of the low half's
+                                                                      ``rd_out``, east column on the high half's
+wr0_dlo, wr1_dlo, wr0_dhi, wr1_dhi ``wr0_data_q``, ``wr1_data_q``     the same split on the rows of ``wd_in``
+wr0_addr, wr1_addr, wr0_en, wr1_en ``wr0_addr_q``, ``wr1_addr_q``,    centre column on the rows of ``addr_in``
+                                   ``wr0_en_q``, ``wr1_en_q``         and ``we_in``
+a_pos_x, a_pos_y                   ``a_pos_x_q``, ``a_pos_y_q``       centre column of channel 0 and of
+                                                                      channel 1
+a_ctrl                             ``a_valid_q``, ``a_trip_q``        centre column of channel 0
+a_target, r, i1, i2, i3, p1, p2, w the region stages                  region columns in front of the midpoint
+                                                                      between the two channel mouths
+================================== ================================== ==========================================
+
+The slice report passes 92 groups (76 in release 4.0), every scripted
+register within two rows of its site and in bit order.
+
+Power grid. The core grid is release 4.0's: M1 and M2 rails, M5 and M6
+straps at 5.4 um, M7 at 10.8 um, the M8 and M9 mesh of 1.6 um straps at
+10.8 um, and the supply pins on M9. Release 4.0's macro grid (M5 pairs at
+5.4 um from 2.8 um, M6 at 5.4 um, joined to the core's M7) left six halves
+cut off from the mesh: on VDD the four back-to-back halves of the east
+corners, on VSS the low halves of bank 0 in the east corners. This is the
+case that the design review (G2) predicted. The M6 straps of a macro grid
+stop at its outer M5 straps and do not reach beyond the half, and the
+core's M7 straps at 10.8 um cross some halves with one net only. Extending
+the macro grid over the halo changed nothing.
+
+Each half now has a macro grid of its own:
+
+- two M5 pairs, 0.216 um wide at a 3.6 um pitch, the first 2.2 um in from
+  the half's edge, so that both stay more than a halo from either edge (a
+  strap within 2 um of an abutting half is removed by that half's grid)
+- M6 straps at 2.7 um over the half, twice the core's density
+- two M7 pairs of its own (spacing 1.5 um, pitch 4.1 um, offset 0.9 um),
+  tied to the M8 mesh, in place of the core's M7 straps over the half
+
+The floorplan check finds both nets connected, with two or more M5 straps
+of each net over all 16 halves.
+
+The grid was sized with the power stage's own IR estimate on the
+floorplan, with the straps as sources, each half loaded at 5.82 mW (its
+abstract's 2.82 mW and the specification's 3 mW) and nothing else
+(run r34). These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro grid of each half
+     - VDD worst
+     - VSS worst
+   * - release 4.0's (M5 pairs and M6 at 5.4 um, the core's M7 only)
+     - four halves cut off
+     - two halves cut off
+   * - one M7 pair of its own
+     - 9.16 mV (1.31%)
+     - 16.6 mV (2.37%)
+   * - two M7 pairs
+     - 9.03 mV (1.29%)
+     - 14.2 mV (2.03%)
+   * - and M6 at 2.7 um
+     - 7.11 mV (1.02%)
+     - 9.55 mV (1.36%)
+   * - and M5 0.216 um wide at 3.6 um from 2.2 um (final)
+     - 5.95 mV (0.85%)
+     - 5.71 mV (0.82%)
+
+With one M7 pair the worst VSS drop was at lane 3 bank 1's low half. On
+the final grid the worst VDD drop (0.69405 V) is at the centre of the
+high halves of bank 0 in lanes 0 and 1 (x 24.70 and 108.41 um, y
+115.49 um), and the worst VSS drop at lane 2 bank 0's low half (x 6.34,
+y 23.40 um), with lane 3 bank 1's low half next at 5.59 mV. Release 4.0's
+floorplan estimate was 3.39 mV on VDD and 4.53 mV on VSS.
+
+The sign-off IR check, with the cell power of the workload and the halves
+at 5.82 mW, gives 1.04% (7.29 mV) on VDD and 0.87% (6.07 mV) on VSS against
+the 2% limit (run r35). Both worst places lie outside the halves, at the
+registers of the dispatcher's constant copy for lane 0 in that lane's
+channel 1 under the north edge (x 44.25, y 135.81 um on VDD and x 44.42,
+y 135.54 um on VSS). These figures are estimates, because they rest on
+the abstract SRAM current.

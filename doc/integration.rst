@@ -6,6 +6,9 @@ The five-lane part is 184.68 x 138.51 um, clocked by ``clk_core`` at
 1.2 GHz (release 3.0) or 1.0 GHz (releases 1.0 to 2.0), and the four-lane
 part of release 4.0 is 141.48 x 138.51 um at 1.0 GHz; both take
 ``clk_ring`` at 50 MHz. Releases 3.0 and 4.0 are the current hand-offs.
+Release 5.0 is the four-lane part on sixteen half-width SRAMs in release
+4.0's outline, with views from its own layout (``build/m32/pnr``,
+``make m32-views``).
 Release 4.0's views are built from the four-lane layout of the release 2.0
 function in its own outline (``build/l4/pnr``, ``make l4-views``), and
 release 3.0's from a new layout of the release 2.0 function at 0.833 ns
@@ -19,10 +22,50 @@ to the release 1.0 layout (commit ``85b797d``), those that name run r17 or
 r18 to the release 1.1 layout (commit ``bbabbfb``), those that name run r20
 or r21 to the release 1.2 layout, those that name run r26 or r27 to the
 release 2.0 layout, those that name run r29 or r30 to the release 3.0
-layout, and those that name run r32 or r33 to the release 4.0 layout.
+layout, those that name run r32 or r33 to the release 4.0 layout, and
+those that name run r34 or r35 to the release 5.0 layout.
 ``make views VIEWS_LAYOUT=build/lp/pnr``, ``build/eco2/pnr``,
 ``build/eco1/pnr`` or ``build/pnr`` still builds the views of releases 2.0,
 1.2, 1.1 and 1.0, with the 1000 ps functional period.
+
+Release 5.0 at the ports
+------------------------
+
+Release 5.0 is the four-lane part of release 4.0 built on half-width SRAMs
+(``build/m32/pnr``, views from ``make m32-views`` in ``build/views_m32``).
+The die (141.48 x 138.51 um), the core and the 297 pins of the abstract
+(295 signal pins, ``VDD`` and ``VSS``) are release 4.0's in shape, layer
+and place. A comparison of all 297 pins and the size of ``fxe.lef`` with
+release 4.0's abstract finds no difference, and the ``[frozen]`` table of
+``fxe_m32`` holds the pins, pin order and outline against release 4.0's
+routed database. The ports, their protocol, the clocks, the resets, the
+port budgets, the modes, the result latency and the throughput (1.1049
+pixels a cycle sustained, 1.3333 peak) are release 4.0's too, so the top
+can take either four-lane part into the same hole. What the top sees
+changing:
+
+* The macros. Sixteen ``fakeram7_256x32`` (8.36 x 42.0 um) take the place
+  of the eight ``fakeram_256x64``, two for each bank
+  (``g_lane[L].u_lane.u_bankB.u_low`` and ``u_high``). The kit ships no
+  layout for the half macro, so it is an empty cell in ``fxe.gds``, and the
+  top's GDS merge must supply the layout of ``fakeram7_256x32``. Sign-off's
+  DRC and LVS take it as a black box of its LEF pins. Its timing view is
+  typical only (218 ps access), derated by 10% each way, so the SRAM paths
+  stay estimates (section SRAM estimates).
+* The power. The block's estimate is 102.9 mW at TT on the workload, of
+  which 9.80 mW is logic and 93.1 mW the sixteen halves, each counted at
+  5.82 mW (its abstract's 2.82 mW and the specification's 3 mW), against
+  56.3 mW with eight SRAMs in release 4.0 (run r35). Static IR drop is
+  1.04% on ``VDD`` (7.29 mV) and 0.87% on ``VSS`` (6.07 mV), an estimate, so
+  the top's grid must keep its own drop at the block's M9 pins to 0.96% on
+  ``VDD`` and 1.13% on ``VSS``.
+* The scan chains are restitched: chains 0 to 7 hold 901 or 902 registers
+  on ``clk_core`` and chain 8 holds 107 on ``clk_ring``.
+* The timing models change in their figures: the clock latency at SS is
+  268.7 ps (273 ps), and the port registers stand within 14.9 ps of the
+  mean arrival in the sign-off (19.7 ps). ``make m32-views`` runs the model
+  check against flat timing (section Models against flat timing) before it
+  writes the manifest.
 
 Release 4.0 at the ports
 ------------------------

@@ -308,3 +308,10 @@ and result latency are those of release 2.0, and its pins keep release
 (integration notes, Release 4.0 at the ports). A tile takes about 230
 cycles instead of 202, so the sustained rate is 1.10 pixels a cycle and the
 peak 1.33 (specification, section Pixel dispatcher).
+
+Release 5.0 is the four-lane part on half-width SRAMs at 1.0 GHz
+(specification, section Release 5.0). Its ports, protocol, budgets and
+result latency are those of release 4.0, and its pins are release 4.0's
+pins in release 4.0's outline (integration notes, Release 5.0 at the
+ports). The rates are release 4.0's, 1.10 pixels a cycle sustained and
+1.33 peak.

@@ -545,3 +545,33 @@ by three SRAM pairs and two ring gaps (180.36 um), the core is 180.36 x
 134.19 um, an aspect ratio of 1.344, and the die is 184.68 x 138.51 um. The
 outline never grows. The derivation is in the floorplan notes, section
 Outline.
+
+Release 5.0
+-----------
+
+Release 5.0 is the four-lane part of release 4.0 with each window bank
+built from two ``fakeram7_256x32`` half macros. The bank wrapper
+``fxe_sram`` keeps its ports (``clk``, ``ce``, ``we``, ``addr[7:0]``,
+``wdata[63:0]``, ``rdata[63:0]``), and one patch after release 4.0's
+changes only its body. Both halves take the wrapper's address, clock, chip
+enable and write enable, and each holds one sample of the word:
+
+========== ============ =========== ==========
+half       instance     word bits   sample
+========== ============ =========== ==========
+low        ``u_low``    31:0        ``c``
+high       ``u_high``   63:32       ``c + 1``
+========== ============ =========== ==========
+
+The half macro behaves as the 256 x 64 bank does, on 32 bits:
+
+* A write cycle also reads, and ``rd_out`` takes the word as it was before
+  the write. The new word is read from the next cycle on.
+* While ``ce_in`` is low, ``rd_out`` holds its last word and no write takes
+  place.
+
+A bank of two halves therefore returns exactly the words of a 256 x 64
+bank in every cycle, and the window memory, the results, the model and the
+cases are those of release 4.0. The kit's own Verilog model of the half
+macro does not behave this way, so the testbench uses a model of our own
+(verification notes, Release 5.0).

@@ -479,6 +479,32 @@ added, counted in the routed netlist, or at the stage reached.
      - 4,727
      - 2,654
      - `r33_release_4_0`_
+   * - r34
+     - 8076c81
+     - 4
+     - release 5.0 grid and IR on the floorplan, trial tree, clock stage trials
+     - +28.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 27,979
+     - 4,732
+     - 3,109
+     - `r34_m32_trial_and_clock`_
+   * - r35
+     - 2de80de
+     - 4
+     - whole sign-off of fxe_m32, twice, and the views' model check
+     - +27.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 27,653
+     - 4,697
+     - 2,777
+     - `r35_m32_signoff`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -512,3 +538,5 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r31_l4_trial_and_outline: r31_l4_trial_and_outline.rst
 .. _r32_l4_signoff: r32_l4_signoff.rst
 .. _r33_release_4_0: r33_release_4_0.rst
+.. _r34_m32_trial_and_clock: r34_m32_trial_and_clock.rst
+.. _r35_m32_signoff: r35_m32_signoff.rst
