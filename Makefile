@@ -138,12 +138,12 @@ placed-equiv: $(PNR_BUILD)/5_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(PNR_BUILD)/equiv EQUIV_REMOVED_PORTS=scan_out
 
 # CONTINUOUS INTEGRATION
-# Once the patched source copies are made, the steps of releases 1.0 to 1.2
-# and those of releases 2.0, 3.0, 4.0 and 5.0 run as five groups side by
-# side. Every step runs, and each group's last line counts the steps that
-# passed and failed.
-CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early \
-	eco2-model eco2-function eco2-default-frame eco2-early
+# Once the patched source copies are made, the steps of releases 1.0 and
+# 1.1, those of release 1.2 and those of releases 2.0, 3.0, 4.0 and 5.0 run
+# as six groups side by side. Every step runs, and each group's last line
+# counts the steps that passed and failed.
+CI_STEPS := model function synth place placed-equiv early floorplan-check eco-model eco-function eco-early
+CI_ECO2_STEPS := eco2-model eco2-function eco2-default-frame eco2-early
 CI_LP_STEPS := lp-model lp-assertions lp-function lp-synth lp-early
 CI_HS_STEPS := hs-model hs-assertions hs-function hs-synth hs-early
 CI_L4_STEPS := l4-model l4-assertions l4-function l4-synth l4-early
@@ -154,16 +154,18 @@ ci:
 	@$(MAKE) --no-print-directory eco-sources eco2-sources lp-sources hs-sources l4-sources m32-sources
 	@mkdir -p $(CI_LOGS); status=0; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > $(CI_LOGS)/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_ECO2_STEPS)" > $(CI_LOGS)/release_1_2.log 2>&1 & eco2=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_LP_STEPS)" > $(CI_LOGS)/release_2.log 2>&1 & second=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_HS_STEPS)" > $(CI_LOGS)/release_3.log 2>&1 & third=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_L4_STEPS)" > $(CI_LOGS)/release_4.log 2>&1 & fourth=$$!; \
 	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_M32_STEPS)" > $(CI_LOGS)/release_5.log 2>&1 & fifth=$$!; \
 	wait $$first || status=1; \
+	wait $$eco2 || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
 	wait $$fifth || status=1; \
-	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log $(CI_LOGS)/release_4.log \
+	cat $(CI_LOGS)/releases_1.log $(CI_LOGS)/release_1_2.log $(CI_LOGS)/release_2.log $(CI_LOGS)/release_3.log $(CI_LOGS)/release_4.log \
 	  $(CI_LOGS)/release_5.log; \
 	exit $$status
 
