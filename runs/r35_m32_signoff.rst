@@ -103,7 +103,8 @@ power and the specification's 3 mW, as every SRAM is (5.82 mW a half). The
 worst static drop is on VDD, 7.29 mV at (44.25, 135.81) um, and on VSS,
 6.07 mV at (44.42, 135.54) um, both at the dispatcher's column offset
 registers under the north edge between lane 0's corner and the ring gap, not
-at a half. The floorplan estimate had put it on the halves (run r34).
+at a half. Release 4.0's worst drops were 4.72 mV on VDD at lane 0 bank 1 and
+6.86 mV on VSS at lane 3 bank 0, both at an SRAM (run r32). The floorplan estimate had put it on the halves (run r34).
 
 Power by unit on the workload at TT, split by ``scripts/power_breakdown.py``
 on this run's folder:
@@ -144,6 +145,35 @@ The bank clock buffers, merged onto the tree's leaf buffers, count as clock
 tree buffers here. Hold buffers by cause are in run r34: 2,777 in all, 1,964
 outside the port paths (target 2,100), none at the SRAM read registers and 4
 at SRAM inputs.
+
+Joining stage and SRAM inputs
+-----------------------------
+
+A lane's two banks are read into registers in its two channels, 26.7 um
+apart, and the multipliers after them take both banks' samples into the
+lane region. ``scripts/report_join_paths.tcl`` times the routed database on
+the sign-off's own parasitics, one corner a session (``JOIN_CORNER``,
+``JOIN_DATABASE=build/m32/pnr/final.odb``, ``JOIN_SPEF`` the sign-off's
+``parasitics/CORNER.spef``), in the functional mode:
+
+====== ================================== ================================== ==================================
+lane   setup from the read registers,     hold at the SRAM inputs,           worst endpoint of each
+       SS / TT / FF (ps)                  SS / TT / FF (ps)
+====== ================================== ================================== ==================================
+0      +26.9 / +294.3 / +434.4            +85.3 / +41.5 / +16.1              ``i2_prod_top_y_q[16]``,
+                                                                             bank 0 high half ``wd_in[21]``
+1      +30.9 / +297.7 / +438.1            +83.6 / +38.6 / +11.8              ``i2_prod_top_x_q[16]``,
+                                                                             bank 0 high half ``wd_in``
+2      +32.7 / +290.8 / +427.0            +84.7 / +44.4 / +20.9              ``i2_prod_top_x_q[16]``,
+                                                                             bank 1 high half ``wd_in[15]``
+3      +34.3 / +298.6 / +437.9            +81.3 / +39.0 / +14.7              ``i2_prod_top_y_q[15]``,
+                                                                             bank 0 low half ``wd_in``
+====== ================================== ================================== ==================================
+
+The read cycle's worst path ends at the I2 products in every lane and sets
+the block's setup slack (sign-off +27.3 ps, this script +26.9 ps with the
+flow's libraries). Every SRAM input keeps at least 11.8 ps of hold at FF
+beyond the macro's own hold time.
 
 Project checks
 --------------
