@@ -192,6 +192,22 @@ SS, +5.8 ps of hold at FF, 10.04 mW of logic power and 4,731.9 um2 of cells.
 ``signoff/fxe_m32.toml`` now names that SRAM as a kit macro too, and
 ``frozen`` passes (3 of 3: pins, pin order and outline).
 
+Floorplan check on bad floorplans
+---------------------------------
+
+The new tests of the floorplan check were seen to fail on the development
+floorplans before they passed:
+
+* ``row_width`` failed with 64 narrow rows outside the channel boxes, which
+  were the channel rows in the halo band beyond the halves' ends, and with
+  8 after the first widening of the test, the row that a halo cuts by 14 nm.
+  The test now takes the channel from a halo and a row beyond the halves.
+* ``sram_supply_VSS`` failed with 12 of 16 halves crossed by two M5 straps
+  of each net, and ``sram_supply_VDD`` later the same way, on the grids
+  whose strap next to an abutting half was removed.
+* ``macro_site`` failed on the site-grid test for the eight halves that
+  cannot start on a site, which release 5.0 leaves out with its reason.
+
 What was not checked
 --------------------
 
