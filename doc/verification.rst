@@ -1454,13 +1454,21 @@ four lanes, Results), which, applied by hand to a copy under
 ``build/m32/bench/credit_bit6``, passes all twelve runs, and mutants 100 and
 104 (section Mutants).
 
+Two further draws (``--seed 2`` and ``--seed 3``, into
+``build/signoff/m32_mutants_seed2`` and ``_seed3``) give 28 and 30 of 30
+mutants and 18 and 18 of 20 control mutants (release 4.0: 27 and 30, 18 and
+18). Their survivors are release 4.0's of the same draws, which no test at
+the ports can catch: bits 14 and 11 of the fill selector's ``over_y``
+difference, the reset term of lane 3's ``a_valid_q`` and the inverted first
+stage of the toggle synchronizer (seed 2), the inverted ``next_full_next``
+and the flush counter that keeps its count (seed 3).
+
 ``signoff run signoff/fxe.toml --only lock,design`` still passes on release
 1.0 with the new files in ``tb/``.
 
 Gaps
 ~~~~
 
-* No further mutant draws (seeds 2 and 3) were run on release 5.0.
 * The gate faults run with run 2 only.
 * The gaps of release 4.0 stay: the packer's two-beat path is never
   exercised, and the generator's own lane checks count five lanes.
