@@ -1,13 +1,14 @@
 Release history
 ===============
 
-``fxe`` has been released six times. Release 1.0 is the five-lane block at
+``fxe`` has been released seven times. Release 1.0 is the five-lane block at
 1.0 GHz in the outline frozen at RTL freeze, and releases 1.1 and 1.2 are
 ECOs on its routed database. Releases 2.0 and 3.0 are new five-lane layouts
 inside the outline and pins of release 1.2, at 1.0 GHz and 1.2 GHz, and
-release 4.0 is the four-lane part in an outline of its own. Every release
-still rebuilds from its sources with the ``final.def`` digest of its run,
-and ``make signoff`` signs off all six levels in one run.
+release 4.0 is the four-lane part in an outline of its own. Release 5.0 is
+the four-lane part on half-width SRAMs in release 4.0's outline and pins.
+Every release still rebuilds from its sources with the ``final.def`` digest
+of its run, and ``make signoff`` signs off all seven levels in one run.
 
 Releases are named by commit, and the repository holds no tags. The figures
 of each release come from a whole run on the commit given below, which the
@@ -67,6 +68,13 @@ are recorded in ``runs/signoff.csv``.
      - run r32 on ``4086920``
      - r33
      - ``ba362d198974ff28...`` (run r32)
+   * - 5.0
+     - ``RELEASE_COMMIT``
+     - ``fxe_m32``
+     - ``build/m32/pnr``
+     - run r35 on ``8076c81``
+     - r36
+     - ``c391ebcffff089f3...`` (run r35)
 
 The README's targets table carries the parts that a SoC top takes today.
 The tables below keep the figures of every release, those of the earlier
@@ -1274,3 +1282,196 @@ Open points
   survivors and no other. The packer's two-beat path stays in the RTL and is
   never exercised, and the case generator's own lane checks still count five
   lanes (verification notes, Release 4.0: four lanes).
+
+Release 5.0
+-----------
+
+Release 5.0 is commit ``RELEASE_COMMIT``, the four-lane part on half-width
+SRAMs: release 4.0's function, results, latency and throughput with each
+256 x 64 window bank built from two ``fakeram7_256x32`` macros, sixteen in
+all, in release 4.0's outline and with its pins, so that a SoC top whose
+memory set offers 32-bit words takes it into the same hole. Each corner
+holds a lane's two banks, each bank's two halves facing each other across a
+10 um slice channel of their own, with the read and write data split over
+the channel's two sides.
+
+.. image:: images/fxe_m32_routed.png
+   :alt: the release 5.0 layout, routed, with four halves in each corner
+
+What it closed
+~~~~~~~~~~~~~~
+
+* The release 5.0 RTL is release 4.0's with ``eco/m32_rtl.patch``, which
+  changes only the bank wrapper's body: the low half holds bits 31:0 of the
+  window word, the high half bits 63:32, at the same address, clock, chip
+  enable and write enable. A model of the half SRAM of the project's own
+  (``tb/fakeram7_256x32.v``) reads the old word on a write and holds its
+  output with the chip enable low, and ``make m32-sram-model`` checks it
+  alone and in pairs against the 256 x 64 model, and fails the kit's own
+  model. The locked testbench of release 4.0 is unchanged, and its twelve
+  runs pass with coverage 99.4% and 98.2%, mutants 29 of 30 and 18 of 20,
+  and every gate fault of release 4.0 firing its assertion (verification
+  notes, Release 5.0: half-width SRAMs).
+* Synthesis with the release 2.0 script at four lanes (21,656 cells,
+  3,524 um2), a power grid whose macro grid gives each half two M5 pairs,
+  M6 straps at 2.7 um and M7 pairs of its own, sized by an IR run on the
+  floorplan (0.85% VDD, 0.82% VSS), and a trial placement and clock tree
+  with power by unit (9.81 mW) and hold buffers by cause, which kept release
+  4.0's target of 2,100 outside the port paths (run r34).
+* A layout flow of its own (``flow/m32/``) in release 4.0's outline and
+  pins: six columns a corner (low 0, channel 0, high 0, low 1, channel 1,
+  high 1), channel rows of 6 um with a tap at both ends, and a clock stage
+  with one buffer a bank, the lead and trim before the gate balance and no
+  lead onto the clock port's net (runs r34, r35). The flow's shared scripts
+  take any number of channels a lane, and releases 1.0 to 4.0 rebuild with
+  their digests.
+* ``fxe_m32`` gives **SIGNOFF PASS** with every goal met (run r35): setup
+  +27.3 ps at SS, hold +7.0 ps at FF, 9.80 mW of logic power (goal
+  10.5 mW), 4,697.0 um2 of cells (goal 4,900 um2), a die of 19,596 um2
+  (goal 19,600 um2), 1.105 and 1.333 pixels a cycle, IR drop 1.04%, and its
+  ``[frozen]`` table holding release 4.0's pins, pin order and outline.
+  ``make m32-checks`` passes: scan shift through nine chains, the layout
+  targets, the slice report (92 groups), SLVT 7.7%, the four-state check, the
+  floorplan check with the channel rows and both supplies over all sixteen
+  halves, hold buffers by cause (1,964 outside the port paths, none at the
+  SRAM read registers), port register skew within 30 ps at every corner,
+  and the routed netlist proved equal to the release 5.0 RTL with the
+  sixteen SRAMs compared at their pins.
+* Views from the release 5.0 layout (``make m32-views``) with the model
+  check passing within 3.43 ps in both modes at every corner, and an
+  abstract whose size and 297 pins equal release 4.0's. What changes for
+  the SoC top is in the integration notes, Release 5.0 at the ports.
+* G1 to G3 of the review of the release 5.0 plan (design review, Release
+  5.0).
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN_TEXT
+
+Results
+~~~~~~~
+
+From the whole run r35 on the layout of commit ``8076c81`` (figures recorded
+at ``2de80de``), which the release run r36 repeated. The README gives the
+same column in short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 5.0 (run r35)
+   * - core clock, setup at SS 0.63 V 100 C
+     - 1.0 ns
+     - +27.3 ps (shift +795.7 ps)
+   * - hold at FF
+     - >= 0
+     - +7.0 ps (SS +19.9 ps, TT +12.9 ps)
+   * - port registers against the mean clock arrival
+     - 50 ps
+     - 14.9 ps (release 4.0 keeps 30 ps, project's check 17.9 ps)
+   * - clock slew at TT
+     - 60 ps
+     - 35.0 ps (latency 269 ps at SS)
+   * - sustained throughput
+     - >= 1.0 pixel per cycle
+     - 1.105 (1.10 Gpixel/s)
+   * - peak throughput (96 cycles)
+     - >= 1.33 pixel per cycle
+     - 1.333
+   * - utilization of the frozen outline
+     - 56% at RTL freeze
+     - 56.7% routed, release 4.0's outline
+   * - die area (frozen outline)
+     - <= 19,600 um2
+     - 19,596 um2 (141.48 x 138.51 um), release 4.0's
+   * - aspect ratio
+     - 1 to 1.5
+     - 1.022 (core 137.16 x 134.19 um)
+   * - SLVT share
+     - <= 35% of cells
+     - 7.7%
+   * - static IR drop (3 mW per SRAM)
+     - <= 2% per rail
+     - 1.04% VDD, 0.87% VSS (estimate)
+   * - routing
+     - signals on M1 to M7
+     - M2 to M7, 0 and 0
+   * - slice placement
+     - every scripted flop within 2 rows, in bit order
+     - held, 92 groups
+   * - scan
+     - 8 chains on ``clk_core``, 1 on ``clk_ring``
+     - 9 chains shift, spare flops in them
+   * - coverage
+     - 90% of lines and branches
+     - 99.4%, 98.2% (the packer's two-beat arms, unreachable at four lanes)
+   * - mutants
+     - 85% of 30, 70% of 20 control
+     - 96.7% (29 of 30), 90% (18 of 20)
+   * - cells
+     - about 50,000 (estimate)
+     - 27,653 placed (2,777 hold buffers, 1,964 outside port paths), 21,640
+       synthesized
+   * - power at TT on the workload
+     -
+     - 102.9 mW (estimate): SRAMs 93.1, logic 9.80 (clock 3.02, sequential
+       4.97, combinational 1.82)
+   * - equivalence, routed netlist against the RTL
+     - proved
+     - proved against the release 5.0 RTL, the SRAMs compared at their pins
+
+Release 5.0 counts each of its sixteen halves at 5.82 mW, its abstract's
+power and the specification's 3 mW, so its SRAMs draw twice release 4.0's
+46.6 mW in the estimate (run r35).
+
+Goals
+~~~~~
+
+The release 5.0 limits and goals are those of the locked
+``signoff/fxe_m32.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - goal
+     - limit
+     - release 4.0 (run r32)
+     - release 5.0 (run r35)
+   * - logic power at TT on the workload
+     - at most 10.5 mW
+     - 9.72 mW
+     - 9.80 mW (trial 9.81 mW, run r34)
+   * - standard-cell area, spares included
+     - at most 4,900 um2
+     - 4,726.5 um2
+     - 4,697.0 um2
+   * - die area
+     - at most 19,600 um2
+     - 19,596.4 um2
+     - 19,596.4 um2
+   * - outline and pins
+     - those of release 4.0
+     -
+     - held by the frozen check (``pins``, ``pin_order``, ``outline``)
+
+Open points
+~~~~~~~~~~~
+
+* On the recovered database three banks lead their read registers' mean
+  arrival by more than 100 ps at SS (110.0, 102.0 and 100.8 ps), and five
+  lead their earliest launching register by less than the 45 ps aim at FF
+  (32.5 to 44.2 ps), against two and four in release 4.0
+  (``scripts/report_bank_clock.tcl``, run r35). The clock stage's own
+  estimates had every bank within 100 ps.
+* Fifteen cells moved more than 10 um in the first legalization, at most
+  25.4 um (release 4.0: four, at most 16.0 um), most of them inverters and
+  buffers that global placement set over a half.
+* The hold buffers outside the port paths moved by a few hundred between
+  layouts that differed in small ways, so the 136 under the target is not a
+  wide margin (run r34). Four stand at SRAM inputs.
+* The open points of release 4.0's function stay: the credit test's bit 6
+  survives, the packer's two-beat path is never exercised and the case
+  generator's lane checks count five lanes (verification notes, Release
+  5.0: half-width SRAMs).

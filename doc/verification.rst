@@ -1457,7 +1457,7 @@ four lanes, Results), which, applied by hand to a copy under
 Two further draws (``--seed 2`` and ``--seed 3``, into
 ``build/signoff/m32_mutants_seed2`` and ``_seed3``) give 28 and 30 of 30
 mutants and 18 and 18 of 20 control mutants (release 4.0: 27 and 30, 18 and
-18). Their survivors are release 4.0's of the same draws, which no test at
+18). Their survivors are among release 4.0's of the same draws, which no test at
 the ports can catch: bits 14 and 11 of the fill selector's ``over_y``
 difference, the reset term of lane 3's ``a_valid_q`` and the inverted first
 stage of the toggle synchronizer (seed 2), the inverted ``next_full_next``

@@ -5,12 +5,13 @@ display SoC. For every output pixel it searches backwards through a
 quarter-resolution motion field for the source pixel whose scaled motion lands
 on it, flags disoccluded pixels and fills them from the farthest sample, and
 streams source coordinates to the color warp unit. It is one flat ASAP7 block,
-`fxe`, with two `fakeram_256x64` SRAMs for each search lane. A SoC top can take
-three parts today: the five-lane part at 1.0 GHz (release 2.0), its 1.2 GHz
-grade in the same outline and pins (release 3.0), and the four-lane part at
-1.0 GHz in an outline 23.4% smaller (release 4.0). Releases 1.0 to 1.2 are the
+`fxe`, with two 256 x 64 window banks for each search lane. A SoC top can take
+four parts today: the five-lane part at 1.0 GHz (release 2.0), its 1.2 GHz
+grade (release 3.0), the four-lane part in an outline 23.4% smaller (release
+4.0), and that part on half-width SRAMs, two `fakeram7_256x32` for each bank,
+in the same outline and pins (release 5.0). Releases 1.0 to 1.2 are the
 earlier five-lane releases. Every release gives **SIGNOFF PASS** in one
-`make signoff` from a clean checkout (run r33).
+`make signoff` from a clean checkout (run r36).
 
 ![fxe, four lanes, routed](doc/images/fxe_l4_routed.png)
 
@@ -22,34 +23,34 @@ band between the pairs. The release history shows the five-lane parts
 ## Targets
 
 Each column comes from the run at its head, on commit `d8d24c2` (r26),
-`9cd6776` (r29) and `4086920` (r32), which the release runs r27 (`0e88964`),
-r30 (`4a06bc3`) and r33 (`3ec5ef2`) repeated. The release history gives every
-release's figures in full.
+`9cd6776` (r29), `4086920` (r32) and `8076c81` (r35), which the release runs
+r27 (`0e88964`), r30 (`4a06bc3`), r33 (`3ec5ef2`) and r36 (`RELEASE_COMMIT`)
+repeated. The release history gives every release's figures in full.
 
-| target | limit | 2.0, five lanes, 1.0 GHz (r26) | 3.0, five lanes, 1.2 GHz (r29) | 4.0, four lanes, 1.0 GHz (r32) |
-|---|---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.0 ns (3.0: 0.833 ns) | +27.4 ps (shift +846.7 ps) | +28.1 ps (shift +846.1 ps) | +31.5 ps (shift +797.3 ps) |
-| hold at FF | >= 0 | +6.1 ps | +6.7 ps | +7.6 ps |
-| port register skew to the mean clock | 50 ps | 18.7 ps | 23.8 ps | 19.7 ps |
-| clock slew at TT | 60 ps | 34.5 ps | 32.8 ps | 33.1 ps |
-| sustained throughput | >= 1.0 pixel per cycle | 1.257 | 1.257 (1.51 Gpixel/s) | 1.105 (1.10 Gpixel/s) |
-| peak throughput (96 cycles) | >= 1.33 pixel per cycle | 1.667 | 1.667 | 1.333 |
-| utilization | 56% at RTL freeze | 54.0% | 55.2% | 56.7%, held by the die ceiling (r31) |
-| die area | <= 25,581 um2 (4.0: 19,600 um2) | 25,580 um2 (184.68 x 138.51 um) | 25,580 um2 | 19,596 um2 (141.48 x 138.51 um) |
-| aspect ratio | 1 to 1.5 | 1.344 | 1.344 | 1.022 |
-| kept from release 1.2 | pins, order, outline (4.0: order) | held | held | held |
-| SLVT share | <= 35% of cells | 4.3% | 4.8% | 6.5% |
-| static IR drop, 3 mW per SRAM (estimate) | <= 2% per rail | 0.98% | 1.07% VSS, 0.92% VDD | 0.98% VSS, 0.67% VDD |
-| routing, no violation | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| slice placement | within 2 rows, in bit order | held, 95 groups | held, 95 groups | held, 76 groups |
-| scan | 8 chains on `clk_core`, 1 on `clk_ring` | 9 chains shift | 9 chains shift | 9 chains shift |
-| coverage, lines and branches | 90% | 99.4%, 99.3% | 99.4%, 99.3% | 99.4%, 98.2% |
-| mutants, all and control | 85% of 30, 70% of 20 | 100%, 90% | 100%, 85% | 96.7%, 90% |
-| placed cells | about 50,000 (estimate) | 35,656 | 37,332 | 27,507 |
-| logic power at TT on the workload | goal of the release | 12.48 mW (14.0) | 16.13 mW (16.8) | 9.72 mW (11.5) |
-| cell area, spares included | goal of the release | 5,965.1 um2 (6,000) | 6,238.1 um2 (6,300) | 4,726.5 um2 (4,800) |
-| block power at TT (estimate) | | 70.7 mW | 79.7 mW | 56.3 mW |
-| routed netlist against the RTL | proved | proved | proved | proved |
+| target | limit | 2.0 (r26) | 3.0, 1.2 GHz (r29) | 4.0 (r32) | 5.0 (r35) |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C | 1.0 ns (3.0: 0.833) | +27.4 ps | +28.1 ps | +31.5 ps | +27.3 ps |
+| hold at FF | >= 0 | +6.1 ps | +6.7 ps | +7.6 ps | +7.0 ps |
+| port register skew | 50 ps | 18.7 ps | 23.8 ps | 19.7 ps | 14.9 ps |
+| clock slew at TT | 60 ps | 34.5 ps | 32.8 ps | 33.1 ps | 35.0 ps |
+| sustained throughput, pixel/cycle | >= 1.0 | 1.257 | 1.257 | 1.105 | 1.105 |
+| peak throughput, pixel/cycle | >= 1.33 | 1.667 | 1.667 | 1.333 | 1.333 |
+| utilization | 56% at RTL freeze | 54.0% | 55.2% | 56.7% (r31) | 56.7% |
+| die area | 25,581 um2 (4.0, 5.0: 19,600) | 25,580 um2 | 25,580 um2 | 19,596 um2 | 19,596 um2 |
+| aspect ratio | 1 to 1.5 | 1.344 | 1.344 | 1.022 | 1.022 |
+| kept from an earlier release | 1.2's pins (4.0: order; 5.0: 4.0's) | held | held | held | held |
+| SLVT share | <= 35% | 4.3% | 4.8% | 6.5% | 7.7% |
+| IR drop, 3 mW per SRAM (estimate) | <= 2% a rail | 0.98% | 1.07% | 0.98% | 1.04% |
+| routing | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| slice placement | 2 rows, bit order | 95 groups | 95 groups | 76 groups | 92 groups |
+| scan | 8 + 1 chains | shift | shift | shift | shift |
+| coverage, lines and branches | 90% | 99.4, 99.3% | 99.4, 99.3% | 99.4, 98.2% | 99.4, 98.2% |
+| mutants, all and control | 85%, 70% | 100, 90% | 100, 85% | 96.7, 90% | 96.7, 90% |
+| placed cells | about 50,000 | 35,656 | 37,332 | 27,507 | 27,653 |
+| logic power at TT (goal) | release goal | 12.48 mW (14.0) | 16.13 mW (16.8) | 9.72 mW (11.5) | 9.80 mW (10.5) |
+| cell area (goal) | release goal | 5,965 um2 (6,000) | 6,238 um2 (6,300) | 4,727 um2 (4,800) | 4,697 um2 (4,900) |
+| block power at TT (estimate) | | 70.7 mW | 79.7 mW | 56.3 mW | 102.9 mW |
+| routed netlist against the RTL | proved | proved | proved | proved | proved |
 
 Power and IR drop rest on the abstract SRAM, which is counted twice: its
 Liberty view's power plus the 3 mW that the specification gives for an SRAM at
@@ -59,8 +60,7 @@ full load (release history, Release 1.0).
 
 Closed:
 
-- Specification and interface specification (interface specification, Where requests meet).
-- Reference model and self-checking testbench (verification notes, Testbench).
+- Specification, interface, reference model and self-checking testbench (interface specification, Where requests meet; verification notes, Testbench).
 - RTL frozen as of commit `24178c4`, later changes as patches in `eco/` (specification, RTL freeze and outline).
 - Outline, floorplan and slice placement (floorplan notes, Slice placement).
 - Constraints of the `func` and `shift` modes (constraints notes, Clocks).
@@ -74,6 +74,7 @@ Closed:
 - Release 2.0, less power and area in a new layout (run r27; release history, Release 2.0).
 - Release 3.0, the 1.2 GHz grade (run r30; release history, Release 3.0).
 - Release 4.0, the four-lane part (run r33; release history, Release 4.0).
+- Release 5.0, the four-lane part on half-width SRAMs (run r36; release history, Release 5.0).
 
 Open:
 
@@ -88,7 +89,8 @@ Open:
 - Release 3.0: 2,637 hold buffers outside the port paths, two banks over the read limit, 29 long legalizer moves (release history, Release 3.0).
 - Release 3.0: one control mutant of the credit test survives, and a frame takes one cycle more (verification notes, Release 3.0: the 1.2 GHz grade).
 - Release 4.0: 1,938 hold buffers outside the port paths, two banks over the read limit, utilization 56.7% (release history, Release 4.0).
-- Release 4.0: one more mutant survives, the packer's two-beat path is never run, and the case generator counts five lanes (verification notes, Release 4.0: four lanes).
+- Releases 4.0 and 5.0: one more mutant survives, the packer's two-beat path is never run, and the case generator counts five lanes (verification notes, Release 4.0: four lanes).
+- Release 5.0: three banks over the read limit and five under the write aim on the routed database, 15 long legalizer moves, 136 hold buffers under the target (release history, Release 5.0).
 - From a random two-state start the lanes' assertions can fire before the core reset (verification notes, Not covered).
 - Flat timing across a hierarchy does not apply, since the block is one flat level.
 
@@ -107,38 +109,37 @@ The test command, which `.ci/run` calls, is:
 It runs the model tests, the sign-off groups that need only the sources,
 synthesis and the layout through detailed placement with its equivalence,
 early sign-off and floorplan checks, and beside them each later release's
-sources, synthesis and early sign-off. From a clean clone of `3ec5ef2`,
-`.ci/run` passed all 29 steps in 17 min 13 s on eight jobs (run r33).
+sources, synthesis and early sign-off. From a clean clone of `8076c81`,
+`.ci/run` passed all CI_STEPS steps in CI_TIME on eight jobs (run r36).
 
 `make signoff` rebuilds every stage whose inputs changed up to the GDS of the
-six levels, builds the views that the planted faults read, and runs the whole
-sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`, `fxe_lp`, `fxe_hs` and `fxe_l4`,
-each followed by the project's checks and the equivalence of its routed
-netlist. A release run from a clean checkout, with nothing built before it,
-is one command, which took 146 minutes on four jobs in run r33:
+seven levels, builds the views that the planted faults read, and runs the
+whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`, `fxe_lp`, `fxe_hs`, `fxe_l4`
+and `fxe_m32`, each with the project's checks and the equivalence of its
+routed netlist. The release run from a clean checkout is one command, which
+took REL_TIME minutes on six jobs in run r36:
 
-    make signoff SIGNOFF_L4_FLAGS=--release
+    make signoff SIGNOFF_M32_FLAGS=--release
 
-`make l4-views` then writes the release 4.0 views and their manifest in
-`build/views_l4` (`make views` gives those of release 3.0), and
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make picture` renews
-the pictures, and the release history lists each release's other targets. `build/` holds every result and can be a link to a cache
-folder.
+`make m32-views` then writes the release 5.0 views in `build/views_m32`
+(`make l4-views` and `make views` those of 4.0 and 3.0).
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`make picture` the pictures. `build/` can be a link to a cache folder.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `tb/` | testbench and the SRAM simulation model |
+| `tb/` | testbench, the SRAM models and their checks |
 | `model/` | reference model, its tests and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `eco/` | releases 1.1 to 4.0: RTL, model and testbench patches, each level's design file, the ECO spare lists and the gate faults of releases 2.0 to 4.0 |
+| `eco/` | releases 1.1 to 5.0: patches, each level's design file, the ECO spare lists and the gate faults |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/`, `flow/hs/` and `flow/l4/` the layouts of releases 2.0, 3.0 and 4.0 |
+| `flow/` | floorplan, power, scan, slice, placement, clock, routing and GDS scripts; `flow/eco1/` and `flow/eco2/` the ECO stages; `flow/lp/`, `flow/hs/`, `flow/l4/` and `flow/m32/` the layouts of releases 2.0 to 5.0 |
 | `checks/` | the project's own sign-off checks |
 | `scripts/` | floorplan, slice, bench, power breakdown, hold buffer, stage slack and port skew scripts |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place and route tools |
-| `signoff/` | sign-off configurations of the six levels, locked limits and pending items |
+| `signoff/` | sign-off configurations of the seven levels, locked limits and pending items |
 | `doc/` | specification, interface, floorplan, clocking, constraints, checks, ECO, verification, review and release history |
 | `runs/` | run table, records and the recorded sign-off figures |
