@@ -69,7 +69,7 @@ are recorded in ``runs/signoff.csv``.
      - r33
      - ``ba362d198974ff28...`` (run r32)
    * - 5.0
-     - ``RELEASE_COMMIT``
+     - ``2de80de``
      - ``fxe_m32``
      - ``build/m32/pnr``
      - run r35 on ``8076c81``
@@ -1286,7 +1286,7 @@ Open points
 Release 5.0
 -----------
 
-Release 5.0 is commit ``RELEASE_COMMIT``, the four-lane part on half-width
+Release 5.0 is commit ``2de80de``, the four-lane part on half-width
 SRAMs: release 4.0's function, results, latency and throughput with each
 256 x 64 window bank built from two ``fakeram7_256x32`` macros, sixteen in
 all, in release 4.0's outline and with its pins, so that a SoC top whose
@@ -1347,7 +1347,7 @@ What it closed
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN_TEXT
+The release run of commit ``2de80de`` from a clean clone (run r36) is in progress.
 
 Results
 ~~~~~~~

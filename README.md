@@ -24,7 +24,7 @@ band between the pairs. The release history shows the five-lane parts
 
 Each column comes from the run at its head, on commit `d8d24c2` (r26),
 `9cd6776` (r29), `4086920` (r32) and `8076c81` (r35), which the release runs
-r27 (`0e88964`), r30 (`4a06bc3`), r33 (`3ec5ef2`) and r36 (`RELEASE_COMMIT`)
+r27 (`0e88964`), r30 (`4a06bc3`), r33 (`3ec5ef2`) and r36 (`2de80de`)
 repeated. The release history gives every release's figures in full.
 
 | target | limit | 2.0 (r26) | 3.0, 1.2 GHz (r29) | 4.0 (r32) | 5.0 (r35) |
@@ -110,14 +110,14 @@ It runs the model tests, the sign-off groups that need only the sources,
 synthesis and the layout through detailed placement with its equivalence,
 early sign-off and floorplan checks, and beside them each later release's
 sources, synthesis and early sign-off. From a clean clone of `8076c81`,
-`.ci/run` passed all CI_STEPS steps in CI_TIME on eight jobs (run r36).
+`.ci/run` passed all 35 steps in 20 min 9 s on eight jobs beside a whole sign-off (run r36).
 
 `make signoff` rebuilds every stage whose inputs changed up to the GDS of the
 seven levels, builds the views that the planted faults read, and runs the
 whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`, `fxe_lp`, `fxe_hs`, `fxe_l4`
 and `fxe_m32`, each with the project's checks and the equivalence of its
 routed netlist. The release run from a clean checkout is one command, which
-took REL_TIME minutes on six jobs in run r36:
+is running as run r36:
 
     make signoff SIGNOFF_M32_FLAGS=--release
 
