@@ -109,8 +109,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model tests, the sign-off groups that need only the sources,
 synthesis and the layout through detailed placement with its equivalence,
 early sign-off and floorplan checks, and beside them each later release's
-sources, synthesis and early sign-off. From a clean clone of `8076c81`,
-`.ci/run` passed all 35 steps in 20 min 9 s on eight jobs beside a whole sign-off (run r36).
+sources, synthesis and early sign-off. From a clean clone of `687d7a4`,
+`.ci/run` passed all 35 steps in 13 min 1 s on eight jobs, beside a whole
+`make signoff` (run r36).
 
 `make signoff` rebuilds every stage whose inputs changed up to the GDS of the
 seven levels, builds the views that the planted faults read, and runs the
