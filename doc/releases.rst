@@ -1347,7 +1347,32 @@ What it closed
 Release run
 ~~~~~~~~~~~
 
-The release run of commit ``2de80de`` from a clean clone (run r36) is in progress.
+A clean clone of ``2de80de``, with an empty home folder and nothing built,
+ran (run r36)::
+
+    make signoff SIGNOFF_M32_FLAGS=--release JOBS=6
+    make m32-views SIGNOFF_RUN=r36
+
+The first command rebuilt releases 1.0 to 4.0 with the ``final.def``
+digests of runs r15, r17, r20, r25, r29 and r32 and release 5.0 with that of
+run r35 (``c391ebcffff089f3...``), although scripts that they share had
+changed, built the views that the planted faults read, and gave **SIGNOFF
+PASS** on all seven levels, ``fxe_m32`` with the release bars (32 checks:
+lock, frozen pins, pin order and outline, the five goals, rebuilt, both
+planted faults caught and the recorded figures held, nothing pending), with
+the project's checks and the routed equivalence at each level, in 129
+minutes on six jobs. ``make m32-views`` then passed the model check of the
+release 5.0 views in both modes at every corner (largest difference
+3.43 ps) and wrote the manifest in ``build/views_m32``.
+
+The release 5.0 targets are ``make m32-sources``, ``make m32-sram-model``,
+``make m32-synth``, ``make m32-gds``, ``make m32-checks``, ``make
+m32-port-skew``, ``make m32-hold-buffers``, ``make m32-equiv``, ``make
+m32-views`` and ``make m32-model-check``. CI runs a group for release 5.0
+(``make m32-model m32-sram-model m32-assertions m32-function m32-synth
+m32-early``), and release 1.2's steps now run as a group of their own. From
+a clean clone of ``687d7a4`` with an empty home folder, ``.ci/run`` passed
+all 35 steps in 13 min 1 s on eight jobs, beside the release run (run r36).
 
 Results
 ~~~~~~~

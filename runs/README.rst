@@ -505,6 +505,19 @@ added, counted in the routed netlist, or at the stage reached.
      - 4,697
      - 2,777
      - `r35_m32_signoff`_
+   * - r36
+     - 2de80de
+     - 4
+     - release 5.0, seven levels from a clean checkout, fxe_m32 with the release bars, views, CI
+     - +27.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 27,653
+     - 4,697
+     - 2,777
+     - `r36_release_5_0`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -540,3 +553,4 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r33_release_4_0: r33_release_4_0.rst
 .. _r34_m32_trial_and_clock: r34_m32_trial_and_clock.rst
 .. _r35_m32_signoff: r35_m32_signoff.rst
+.. _r36_release_5_0: r36_release_5_0.rst

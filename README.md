@@ -118,9 +118,9 @@ seven levels, builds the views that the planted faults read, and runs the
 whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`, `fxe_lp`, `fxe_hs`, `fxe_l4`
 and `fxe_m32`, each with the project's checks and the equivalence of its
 routed netlist. The release run from a clean checkout is one command, which
-is running as run r36:
+took 129 minutes on six jobs in run r36:
 
-    make signoff SIGNOFF_M32_FLAGS=--release
+    make signoff SIGNOFF_M32_FLAGS=--release JOBS=6
 
 `make m32-views` then writes the release 5.0 views in `build/views_m32`
 (`make l4-views` and `make views` those of 4.0 and 3.0).
