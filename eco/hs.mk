@@ -1,9 +1,9 @@
-# RELEASE 3.0 SOURCES
-# The 1.2 GHz patch applies after the clock gate patch of release 2.0, to a
-# copy of its own under HS_SRC. The model and cases are those of release 1.2,
+# RELEASE 3.1 SOURCES
+# The 1.2 GHz patch applies after the clock gate patch of release 2.0, and the
+# restart patches last, to a copy of its own under HS_SRC. The model and cases are those of release 1.2,
 # and the locked testbench reads its cases from the release 1.2 copy.
 HS_SRC ?= build/hs/src
-HS_PATCHES := $(LP_PATCHES) eco/hs_rtl.patch
+HS_PATCHES := $(LP_BASE_PATCHES) eco/hs_rtl.patch $(RESTART_PATCHES)
 HS_INPUTS := $(HS_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.v) eco/eco.mk eco/eco2.mk
 HS_RTL_FILES := $(subst $(ECO_SRC)/,$(HS_SRC)/,$(ECO_RTL_FILES))
 HS_BENCH_FILES := $(HS_SRC)/tb/fakeram_256x64.v $(HS_SRC)/tb/fxe_tb.sv

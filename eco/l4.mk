@@ -1,11 +1,11 @@
-# RELEASE 4.0 SOURCES
+# RELEASE 4.1 SOURCES
 # The four-lane patch sets the top's lane count and applies after the clock
 # gate patch of release 2.0, to a copy of its own under L4_SRC. The testbench
 # patch of release 4.0, which changes only what follows from the lane count,
-# applies after the two locked testbench patches. The model is that of
-# release 1.2.
+# applies after the testbench patches of releases 1.1 and 1.2, and the restart
+# patches come last. The model is that of release 1.2.
 L4_SRC ?= build/l4/src
-L4_PATCHES := $(LP_PATCHES) eco/l4_rtl.patch $(wildcard eco/l4_bench.patch)
+L4_PATCHES := $(LP_BASE_PATCHES) eco/l4_rtl.patch $(wildcard eco/l4_bench.patch) $(RESTART_PATCHES)
 L4_INPUTS := $(L4_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.v) eco/eco.mk eco/eco2.mk
 L4_RTL_FILES := $(subst $(ECO_SRC)/,$(L4_SRC)/,$(ECO_RTL_FILES))
 L4_BENCH_FILES := $(L4_SRC)/tb/fakeram_256x64.v $(L4_SRC)/tb/fxe_tb.sv

@@ -1,11 +1,15 @@
-# RELEASE 2.0 SOURCES
-# The clock gate patch applies after those of release 1.2, to a copy of its
-# own under LP_SRC. The model and cases are those of release 1.2, and the
+# RELEASE 2.1 SOURCES
+# The clock gate patch applies after those of release 1.2, and the restart
+# patches, which start a frame that abandons another one without waiting for
+# a held result beat, apply last, to a copy of its own under LP_SRC. Releases
+# 3.1 and 4.1 take the restart patches last as well. The model and cases are those of release 1.2, and the
 # locked testbench reads its cases from the release 1.2 copy, so that copy is
 # made first. This file is left out of the digest, so that the checks below
 # can change without a new copy and a new synthesis.
 LP_SRC ?= build/lp/src
-LP_PATCHES := $(ECO2_PATCHES) eco/lp_rtl.patch
+LP_BASE_PATCHES := $(ECO2_PATCHES) eco/lp_rtl.patch
+RESTART_PATCHES := eco/restart_rtl.patch $(wildcard eco/restart_bench.patch)
+LP_PATCHES := $(LP_BASE_PATCHES) $(RESTART_PATCHES)
 LP_INPUTS := $(LP_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.v) eco/eco.mk eco/eco2.mk
 LP_RTL_FILES := $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_RTL_FILES))
 LP_BENCH_FILES := $(LP_SRC)/tb/fakeram_256x64.v $(LP_SRC)/tb/fxe_tb.sv

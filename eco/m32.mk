@@ -1,7 +1,7 @@
-# RELEASE 5.0 SOURCES
+# RELEASE 5.1 SOURCES
 # The half-width SRAM patch rebuilds the bank wrapper from two 256 x 32
-# macros and applies after the release 4.0 patches, to a copy of its own
-# under M32_SRC. The testbench is release 4.0's, with the model of the
+# macros and applies after the release 4.1 patches, to a copy of its own
+# under M32_SRC. The testbench is release 4.1's, with the model of the
 # half-width macro in place of the 256 x 64 one. The model is that of
 # release 1.2.
 M32_SRC ?= build/m32/src
