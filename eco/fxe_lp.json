@@ -47,7 +47,8 @@
     ],
     "inc": [],
     "data": [
-      "build/eco2/src/tests/cases"
+      "build/eco2/src/tests/cases",
+      "build/lp/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -58,7 +59,7 @@
       "+test=core_reset,reset_in_answer,reset_defaults +case=reset +seed=3",
       "+test=ring_reset,reset_segment,ring_release_update,default_frame +case=reset +seed=4",
       "+test=config,update_with_shift,update_at_frame_start,phase_192 +case=config",
-      "+test=restart +case=restart +seed=5",
+      "+test=restart,held_restart_update +case=restart +seed=5 +part_cases=build/lp/src/tests/cases/",
       "+test=edges,edge_flag +case=edges",
       "+test=fill +case=fill",
       "+test=window +case=window",

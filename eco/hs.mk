@@ -1,7 +1,7 @@
 # RELEASE 3.1 SOURCES
 # The 1.2 GHz patch applies after the clock gate patch of release 2.0, and the
-# restart patches last, to a copy of its own under HS_SRC. The model and cases are those of release 1.2,
-# and the locked testbench reads its cases from the release 1.2 copy.
+# restart patches last, to a copy of its own under HS_SRC. The model and
+# cases are those of release 1.2 with the restart case, as in release 2.1.
 HS_SRC ?= build/hs/src
 HS_PATCHES := $(LP_BASE_PATCHES) eco/hs_rtl.patch $(RESTART_PATCHES)
 HS_INPUTS := $(HS_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.v) eco/eco.mk eco/eco2.mk
@@ -29,11 +29,11 @@ $(HS_RTL_FILES): $(HS_SRC)/applied ;
 hs-sources: $(HS_SRC)/applied
 
 # Model tests of the copy, its cases against its generator, and those cases
-# against the release 1.2 cases that the testbench reads.
+# against the release 1.2 cases that the testbench reads, the restart case aside.
 hs-model: $(HS_SRC)/applied eco2-sources
 	cd $(HS_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(HS_SRC) && python3 model/gen_cases.py --check
-	diff -r $(HS_SRC)/tests/cases $(ECO2_SRC)/tests/cases
+	diff -r -x held_restart $(HS_SRC)/tests/cases $(ECO2_SRC)/tests/cases
 
 .PHONY: hs-sources hs-model
 

@@ -31,11 +31,11 @@ $(L4_RTL_FILES): $(L4_SRC)/applied ;
 l4-sources: $(L4_SRC)/applied
 
 # Model tests of the copy, its cases against its generator, and those cases
-# against the release 1.2 cases.
+# against the release 1.2 cases, the restart case aside.
 l4-model: $(L4_SRC)/applied eco2-sources
 	cd $(L4_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(L4_SRC) && python3 model/gen_cases.py --check
-	diff -r $(L4_SRC)/tests/cases $(ECO2_SRC)/tests/cases
+	diff -r -x held_restart $(L4_SRC)/tests/cases $(ECO2_SRC)/tests/cases
 
 .PHONY: l4-sources l4-model
 

@@ -2,13 +2,14 @@
 # The clock gate patch applies after those of release 1.2, and the restart
 # patches, which start a frame that abandons another one without waiting for
 # a held result beat, apply last, to a copy of its own under LP_SRC. Releases
-# 3.1 and 4.1 take the restart patches last as well. The model and cases are those of release 1.2, and the
-# locked testbench reads its cases from the release 1.2 copy, so that copy is
-# made first. This file is left out of the digest, so that the checks below
+# 3.1 and 4.1 take the restart patches last as well. The model and cases are
+# those of release 1.2, and the testbench reads them from the release 1.2
+# copy, so that copy is made first. The restart patches add one case, which
+# the testbench reads from the part's own copy. This file is left out of the digest, so that the checks below
 # can change without a new copy and a new synthesis.
 LP_SRC ?= build/lp/src
 LP_BASE_PATCHES := $(ECO2_PATCHES) eco/lp_rtl.patch
-RESTART_PATCHES := eco/restart_rtl.patch $(wildcard eco/restart_bench.patch)
+RESTART_PATCHES := eco/restart_rtl.patch eco/restart_model.patch eco/restart_bench.patch
 LP_PATCHES := $(LP_BASE_PATCHES) $(RESTART_PATCHES)
 LP_INPUTS := $(LP_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.v) eco/eco.mk eco/eco2.mk
 LP_RTL_FILES := $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_RTL_FILES))
@@ -35,11 +36,11 @@ $(LP_RTL_FILES): $(LP_SRC)/applied ;
 lp-sources: $(LP_SRC)/applied
 
 # Model tests of the copy, its cases against its generator, and those cases
-# against the release 1.2 cases that the testbench reads.
+# against the release 1.2 cases that the testbench reads, the restart case aside.
 lp-model: $(LP_SRC)/applied eco2-sources
 	cd $(LP_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(LP_SRC) && python3 model/gen_cases.py --check
-	diff -r $(LP_SRC)/tests/cases $(ECO2_SRC)/tests/cases
+	diff -r -x held_restart $(LP_SRC)/tests/cases $(ECO2_SRC)/tests/cases
 
 .PHONY: lp-sources lp-model
 

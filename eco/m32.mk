@@ -31,11 +31,11 @@ $(M32_RTL_FILES): $(M32_SRC)/applied ;
 m32-sources: $(M32_SRC)/applied
 
 # Model tests of the copy, its cases against its generator, and those cases
-# against the release 1.2 cases.
+# against the release 1.2 cases, the restart case aside.
 m32-model: $(M32_SRC)/applied eco2-sources
 	cd $(M32_SRC) && python3 -m pytest -q -p no:cacheprovider model
 	cd $(M32_SRC) && python3 model/gen_cases.py --check
-	diff -r $(M32_SRC)/tests/cases $(ECO2_SRC)/tests/cases
+	diff -r -x held_restart $(M32_SRC)/tests/cases $(ECO2_SRC)/tests/cases
 
 .PHONY: m32-sources m32-model
 
