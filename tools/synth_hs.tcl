@@ -48,6 +48,8 @@ set_reset_inputs {rst_core_n rst_ring_n}
 
 # DESIGN
 read_rtl -top fxe -parameter LANES=$lanes {*}$rtl_files
+# Both mode SDCs time scan_en at its port budget when this is set.
+set ::fxe_scan_en_timed 1
 read_sdc -read_dir /opt/signoff $sdc_file
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
