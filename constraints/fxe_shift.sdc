@@ -24,8 +24,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # MODE
-# Shift mode holds the scan muxes on the chains and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# Releases 2.1 to 5.1 set ::fxe_scan_en_timed to 1 before this file is read,
+# and scan_en is then timed at its port budget. Releases 1.0 to 1.2 read it
+# unset and hold the port constant.
+set scan_en_timed [expr {[info exists ::fxe_scan_en_timed] && $::fxe_scan_en_timed}]
+if {!$scan_en_timed} {
+    # Shift mode holds the scan muxes on the chains and every clock gate open.
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -97,3 +103,11 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # The clocks are asynchronous, so hold between them is not checked.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# SCAN ENABLE INTO THE RING CHAIN
+if {$scan_en_timed} {
+    # scan_en also reaches the SE pins of chain 8, on clk_ring. Behind the core
+    # scan budget outside the block the crossing bound above leaves no room, so
+    # this crossing is bounded to one ring period, the time of the ring scan ports.
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
+}

@@ -179,15 +179,17 @@ whose registers are more than 20 ps early gets one ``BUFx2`` in front of its
 clock pin. This brought the earliest register from 231 ps to 253 ps against
 a mean of 272 ps (placement estimates).
 
-The gates take ``scan_en`` as test enable. The functional SDC holds
-``scan_en`` at 0 and the shift SDC at 1, and with the test enable held at 1
-the timer passes no clock edge through a gate, which leaves the gated
-registers untimed in shift mode. From the tree on, the layout therefore
-reads the functional SDC with the case analysis on ``scan_en`` removed and a
-false path from the port, and the shift SDC as a second mode with scenes at
-SS and FF. The chain paths behind the gates are then timed in the
-functional mode, and hold is repaired on them at both corners. Both sign-off
-modes hold ``scan_en`` constant, so no path from the port is timed there.
+The gates take ``scan_en`` as test enable. From the tree on, the layout
+reads the functional SDC and the shift SDC as a second mode with scenes at SS
+and FF. In releases 2.1 to 5.1 neither SDC holds ``scan_en``, so the gated
+registers and the paths from the port to the SE pins and test enables are
+timed and repaired in both modes (Timing constraints, section Port budgets).
+Releases 1.0 to 1.2 hold ``scan_en`` at 0 in the functional SDC and at 1 in
+the shift SDC. With the test enable held at 1 the timer passes no clock edge
+through a gate, so their layout releases the case analysis in the functional
+mode and cuts the paths from the port there. The chain paths behind the gates
+are then timed in that mode and repaired for hold at both corners. No path
+from the port is timed in either of their sign-off modes.
 
 Port registers
 --------------

@@ -3,11 +3,11 @@ Timing constraints
 
 The block has two asynchronous clocks, ``clk_core`` and ``clk_ring``, and two
 modes. In ``func`` the core runs at 1.0 GHz, and in ``shift`` both clocks run
-at their scan shift periods with ``scan_en`` held at 1. Each mode has its own
-SDC, ``constraints/fxe_func.sdc`` and ``constraints/fxe_shift.sdc``. The two
-files differ only in the core period, the value of ``scan_en`` and the tile
-and result budgets, which are fixed times in ``func`` and shares of the period
-in ``shift``. Times are in ps and capacitances in fF, the units of the ASAP7
+at their scan shift periods. Each mode has its own SDC,
+``constraints/fxe_func.sdc`` and ``constraints/fxe_shift.sdc``. The two files
+differ only in the core period, the tile and result budgets, which are fixed
+times in ``func`` and shares of the period in ``shift``, and the value at
+which releases 1.0 to 1.2 hold ``scan_en``. Times are in ps and capacitances in fF, the units of the ASAP7
 libraries.
 
 Clocks
@@ -73,6 +73,18 @@ are timed in ``func`` too, at 50% of the functional period, because the same
 netlist runs in both modes and a chain input or output is still a path. All
 minimum delays are 0 ps, so every clocked port keeps its hold check.
 
+Releases 2.1 to 5.1 time ``scan_en`` in both modes at the budget of the
+table, from the port to the SE pin of every scan flop and the test enable of
+every clock gate. The port also reaches the SE pins of chain 8, which runs on
+``clk_ring``. Behind 500 ps (5000 ps) outside the block and the core clock's
+insertion delay, to which the budget refers, the 1000 ps crossing bound
+leaves that path no room, so it is bounded to one ring period (20000 ps),
+the time that the ring scan ports have. The SDCs do
+this when the Tcl variable ``::fxe_scan_en_timed`` is 1, which the synthesis,
+layout, sign-off and view steps of those releases set. Releases 1.0 to 1.2
+read it unset and hold ``scan_en`` at 0 in ``func`` and at 1 in ``shift``,
+so no path from the port is timed there.
+
 Drivers and loads
 -----------------
 
@@ -99,7 +111,8 @@ is no clock group and no false path that covers setup.
 ================================================ ================================ =========================================
 exception                                        paths                            reason
 ================================================ ================================ =========================================
-``set_case_analysis`` 0 (func), 1 (shift)        ``scan_en``                      defines the mode
+``set_case_analysis`` 0 (func), 1 (shift)        ``scan_en``                      defines the mode (releases 1.0 to
+                                                                                  1.2)
 ``set_max_delay 1000 -ignore_clock_latency``     from ``rst_core_n``,             asynchronous resets, each into its own
                                                  ``rst_ring_n``                   two-flop synchronizer
 ``set_false_path -hold``                         from ``rst_core_n``,             hold has no meaning for an asynchronous
@@ -110,6 +123,9 @@ exception                                        paths                          
 ``set_false_path -hold``                         ``clk_ring`` to ``clk_core``     asynchronous clocks
 ``set_max_delay 1000 -ignore_clock_latency``     ``clk_core`` to ``clk_ring``     request level into its synchronizer
 ``set_false_path -hold``                         ``clk_core`` to ``clk_ring``     asynchronous clocks
+``set_max_delay 20000 -ignore_clock_latency``    from ``scan_en`` to              ``scan_en`` into chain 8, bounded like
+                                                 ``clk_ring``                     the ring scan ports (releases 2.1 to
+                                                                                  5.1)
 ================================================ ================================ =========================================
 
 The crossing bound of 1000 ps, one functional core period, follows from the

@@ -363,7 +363,10 @@ simulation.
 
 The placer's own repair would buffer ``scan_en`` by fanout alone, so the net is
 held during global placement. It then gets a tree by location, each buffer at the
-centre of at most 24 loads.
+centre of at most 24 loads. From release 2.1, where ``scan_en`` is timed, the
+clock gates' test enables get a tree of their own from the port, because a
+gate checks its test enable against its own clock pin, which the clock tree
+reaches about 200 ps before the registers' mean.
 
 Placement
 ---------

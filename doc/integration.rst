@@ -277,6 +277,12 @@ Notes on how they were made:
   Shift-mode timing model). Chains 0 to 7 run on ``clk_core`` and chain 8 on
   ``clk_ring``, each on one clock from ``scan_in[k]`` to ``scan_out[k]``
   (project checks notes, Scan shift).
+* The models of releases 2.1 to 5.1 carry the setup and hold arcs of
+  ``scan_en`` on ``clk_core`` in both modes, and the model check compares them
+  with flat timing like those of the other inputs. Its paths into chain 8
+  cross to ``clk_ring`` and are bounded inside the block, so the models
+  leave them out. The models of releases 1.0 to 1.2 carry no arc for the
+  port.
 * The ASAP7 platform has a single set of extraction rules, so the three SPEF
   files are the same extraction under three names. Corner differences come
   from the cell libraries alone.
@@ -417,6 +423,13 @@ core scan       ``scan_en``, ``scan_*[7:0]``       clk_core  500 ps           4 
 ring scan       ``scan_in[8]``, ``scan_out[8]``    clk_ring  10000 ps         4 fF
 =============== ================================== ========= ================ ===========
 
+In releases 2.1 to 5.1 ``scan_en`` is timed in both modes at the budget of
+the table (416.5 ps at the 833 ps grade, 5000 ps in shift mode), to every
+scan flop and clock gate test enable on ``clk_core``. Its paths into the
+SE pins of chain 8 cross to ``clk_ring`` and are bounded to one ring period
+from the core edge (Timing constraints, section Port budgets). In releases 1.0 to 1.2 ``scan_en`` is untimed and has no budget,
+since both of their modes hold it constant.
+
 The resets are bounded to 1000 ps from the pin, and each enters its own
 synchronizer. The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving
 every input.
@@ -463,7 +476,8 @@ libraries of all three flavors and the SRAM's view. Both get the same
 constraints: the two clocks with the specification's periods and
 uncertainties, propagated, the outside budgets of the port table above as
 input and output delays, the loads of that table, a ``BUFx4_ASAP7_75t_L`` on
-every input and ``scan_en`` at 0. The netlist gets the block's derates on its
+every input, and ``scan_en`` at 0 for releases 1.0 to 5.0 or timed at its
+budget for releases 2.1 to 5.1. The netlist gets the block's derates on its
 own cells and wires. The model gets the 5% early and late cell-delay derate
 that a top sets on every cell, on the ``u_fxe`` instance. A third session
 times the netlist without derates, for diagnosis only. The small top has no clock
@@ -557,8 +571,9 @@ From release 2.0 the views also hold a model of the shift mode at each
 corner, ``fxe_shift_SS.lib``, ``fxe_shift_TT.lib`` and ``fxe_shift_FF.lib``.
 Each is written like a functional model, in a session of its own that loads
 the libraries of its corner alone, from ``fxe_shift.sdc`` without its
-``set_driving_cell`` lines (``scan_en`` held at 1, ``clk_core`` at 10 ns,
-``clk_ring`` at 20 ns), and its clock tree paths carry the same derates. The
+``set_driving_cell`` lines (``clk_core`` at 10 ns, ``clk_ring`` at 20 ns,
+``scan_en`` held at 1 in releases 1.0 to 5.0 and timed in releases 2.1 to
+5.1), and its clock tree paths carry the same derates. The
 model stage stops if the period of ``clk_core`` in the SDC is not that of the
 mode it writes.
 
@@ -584,7 +599,8 @@ chains start behind a gate, had no path at all in OpenSTA, while the model
 carries their setup and hold arcs as the place and route tool times them.
 
 ``make model-check`` now runs both modes. The shift sessions run both clocks
-at their shift periods and hold ``scan_en`` at 1. Each port budget is the
+at their shift periods, and hold ``scan_en`` at 1 for releases 1.0 to 5.0.
+Each port budget is the
 same share of its clock's period as in the functional mode (4000 ps on the
 tile stream, 4500 ps on the result stream, 5000 ps on the core scan ports and
 10000 ps on the ring and ring scan ports), as in ``fxe_shift.sdc``. The

@@ -502,8 +502,10 @@ and every control register resets synchronously.
 Modes
 ~~~~~
 
-The modes are ``func`` and ``shift``. In ``shift`` mode ``scan_en`` is 1 and
-both clocks run at their shift periods. The block has full mux scan with
+The modes are ``func`` and ``shift``. In ``shift`` mode both clocks run at
+their shift periods, and ``scan_en`` selects the chains. In releases 2.1 to
+5.1 ``scan_en`` is timed at its port budget in both modes, so the change between
+shift and capture is timed at either speed. The block has full mux scan with
 ASAP7 ``SDFH`` cells (QN only, so chains invert), inserted after the
 floorplan and stitched by location after the first global placement: eight
 chains on ``clk_core`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on

@@ -12,6 +12,10 @@ VIEWS_LAYOUT ?= $(HS_BUILD)
 # SDC; empty for the 1.0 GHz releases, whose SDC keeps 1000 ps.
 VIEWS_CORE_PERIOD ?= $(if $(filter $(HS_BUILD),$(VIEWS_LAYOUT)),833,)
 export VIEW_CORE_PERIOD := $(or $(VIEWS_CORE_PERIOD),1000)
+# The layouts of releases 2.1 to 5.1 time scan_en in both modes, and those of
+# releases 1.0 to 1.2 hold it constant. Set ahead of both SDCs.
+VIEWS_SCAN_EN_TIMED ?= $(if $(filter $(PNR_BUILD) $(ECO_BUILD) $(ECO2_BUILD),$(VIEWS_LAYOUT)),,1)
+export VIEW_SCAN_EN_TIMED := $(VIEWS_SCAN_EN_TIMED)
 # The settings of a layout with an outline of its own, for the check of the
 # abstract's size.
 VIEWS_SETUP ?= $(if $(filter $(L4_BUILD),$(VIEWS_LAYOUT)),flow/l4/setup.tcl,$(if $(filter $(M32_BUILD),$(VIEWS_LAYOUT)),flow/m32/setup.tcl,))
@@ -47,21 +51,24 @@ views-check: $(views_work)/views_check.rpt
 # older than the views in the folder.
 $(views_work)/layout.txt: FORCE
 	@mkdir -p $(@D)
-	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) $(VIEWS_SETUP) $(VIEWS_SETTINGS) > $@.new
+	@echo $(VIEWS_LAYOUT) $(VIEWS_CORE_PERIOD) $(VIEWS_SCAN_EN_TIMED) $(VIEWS_SETUP) $(VIEWS_SETTINGS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo $(VIEWS_SETTINGS) > $(@D)/settings.txt
+	@echo $(VIEWS_SCAN_EN_TIMED) > $(@D)/scan_en_timed.txt
 
 # ABSTRACT, NETLIST, PARASITICS AND SDC
 # The views' SDCs are those of the two modes without their driving cells.
 $(views_work)/fxe_views.sdc: $(PNR_SDC) $(views_work)/layout.txt
 	@mkdir -p $(@D)
 	{ $(if $(VIEWS_CORE_PERIOD),echo 'set ::fxe_core_period $(VIEWS_CORE_PERIOD)';) \
+	  $(if $(VIEWS_SCAN_EN_TIMED),echo 'set ::fxe_scan_en_timed 1';) \
 	  grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
 	! grep -q set_driving_cell $@
 
-$(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC)
+$(views_work)/fxe_views_shift.sdc: $(PNR_SHIFT_SDC) $(views_work)/layout.txt
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	{ $(if $(VIEWS_SCAN_EN_TIMED),echo 'set ::fxe_scan_en_timed 1';) \
+	  grep -v '^[[:space:]]*set_driving_cell' $<; } > $@
 	! grep -q set_driving_cell $@
 
 $(views_physical) &: $(VIEWS_LAYOUT)/final.odb $(views_work)/layout.txt $(views_work)/fxe_views.sdc $(views_work)/fxe_views_shift.sdc \

@@ -45,6 +45,11 @@ close $stream
 set srams [lmap name $srams {string trim $name}]
 
 # VIEWS
+# The views of releases 2.1 to 5.1 time scan_en, which those of releases 1.0
+# to 1.2 hold constant.
+set stream [open $views_dir/work/scan_en_timed.txt]
+set scan_en_timed [expr {[string trim [read $stream]] eq "1"}]
+close $stream
 set views {
   fxe.gds          layout            -   -     {SRAM cells SRAMS are empty: the kit has no SRAM layout, and the top merges it}
   fxe.lef          abstract          -   -     {class BLOCK, M1 to M8 obstructed, VDD and VSS as M9 pins}
@@ -54,12 +59,12 @@ set views {
   fxe_FF.spef      parasitics        FF  -     {same extraction}
   fxe.sdc          constraints       -   func  {port budgets against their reference pins, no driving cells}
   fxe_shift.sdc    constraints       -   shift {port budgets against their reference pins, no driving cells}
-  fxe_SS.lib       timing            SS  func  {library fxe_SS, cell fxe, scan_en held at 0}
-  fxe_TT.lib       timing            TT  func  {library fxe_TT, cell fxe, scan_en held at 0}
-  fxe_FF.lib       timing            FF  func  {library fxe_FF, cell fxe, scan_en held at 0}
-  fxe_shift_SS.lib timing            SS  shift {library fxe_shift_SS, cell fxe, scan_en held at 1}
-  fxe_shift_TT.lib timing            TT  shift {library fxe_shift_TT, cell fxe, scan_en held at 1}
-  fxe_shift_FF.lib timing            FF  shift {library fxe_shift_FF, cell fxe, scan_en held at 1}
+  fxe_SS.lib       timing            SS  func  {library fxe_SS, cell fxe, SCAN_FUNC}
+  fxe_TT.lib       timing            TT  func  {library fxe_TT, cell fxe, SCAN_FUNC}
+  fxe_FF.lib       timing            FF  func  {library fxe_FF, cell fxe, SCAN_FUNC}
+  fxe_shift_SS.lib timing            SS  shift {library fxe_shift_SS, cell fxe, SCAN_SHIFT}
+  fxe_shift_TT.lib timing            TT  shift {library fxe_shift_TT, cell fxe, SCAN_SHIFT}
+  fxe_shift_FF.lib timing            FF  shift {library fxe_shift_FF, cell fxe, SCAN_SHIFT}
   fxe_slice.rpt    {slice placement} -   -     {per register group, from the routed database}
 }
 
@@ -79,7 +84,9 @@ puts "layout      $pnr_build/final.def [string range [sha256 $pnr_build/final.de
 puts ""
 puts [format "%-16s %-16s %-6s %-6s %-16s %s" file kind corner mode sha256 note]
 foreach {name kind corner mode note} $views {
-  set note [string map [list SRAMS [join $srams ", "]] $note]
+  set note [string map [list SRAMS [join $srams ", "] \
+    SCAN_FUNC [expr {$scan_en_timed ? "scan_en timed on clk_core" : "scan_en held at 0"}] \
+    SCAN_SHIFT [expr {$scan_en_timed ? "scan_en timed on clk_core" : "scan_en held at 1"}]] $note]
   puts [format "%-16s %-16s %-6s %-6s %-16s %s" $name $kind $corner $mode \
     [string range [sha256 $views_dir/$name] 0 15] $note]
 }

@@ -14,15 +14,17 @@ def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # MODES
-# The functional SDC takes the grade's core period from fxe_core_period.
+# The functional SDC takes the grade's core period from fxe_core_period, and
+# both SDCs time scan_en at its port budget when fxe_scan_en_timed is set.
 [[mode]]
 name = "func"
 sdc = ["constraints/fxe_func.sdc"]
-vars = { fxe_core_period = "833" }
+vars = { fxe_core_period = "833", fxe_scan_en_timed = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fxe_shift.sdc"]
+vars = { fxe_scan_en_timed = "1" }
 
 # SRAM
 [[macro]]
@@ -50,8 +52,8 @@ reason = "the shadow registers are held while the synchronized configuration tog
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and enters only its own two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "each reset is asserted asynchronously and enters only its own two-flop synchronizer, in both modes, since scan_en is not held in either"
 
 # POWER
 [power]

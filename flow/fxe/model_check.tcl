@@ -14,11 +14,16 @@ set views {model flat nominal}
 # has the same hold uncertainty, so the bound serves both modes.
 set tolerance 5.0                               ;# ps
 
+# The views of releases 2.1 to 5.1 time scan_en, an input alone.
+set scan_en_timed [expr {[info exists ::env(VIEW_SCAN_EN_TIMED)] && $::env(VIEW_SCAN_EN_TIMED) eq "1"}]
 set rows {}
 foreach group {tile result ring scan} {
   foreach check {input_setup input_hold output_setup output_hold} {
     lappend rows [list $group $check]
   }
+}
+if {$scan_en_timed} {
+  lappend rows {scan_en input_setup} {scan_en input_hold}
 }
 foreach clock {clk_core clk_ring} {
   lappend rows [list $clock min] [list $clock max]
@@ -68,9 +73,15 @@ lappend lines "models $model_dir, netlist and parasitics $views_dir, commit $com
 lappend lines "difference = model - flat, in ps, with a tolerance of $tolerance ps on the group's worst slack and at every port"
 lappend lines "slacks count from the edge at the top's clock port, so they are not the sign-off's port slacks"
 set func_period [expr {[info exists ::env(VIEW_CORE_PERIOD)] ? $::env(VIEW_CORE_PERIOD) : 1000}]
-lappend lines "func: fxe_CORNER.lib, clk_core at $func_period ps, scan_en 0; shift: fxe_shift_CORNER.lib, clk_core at 10000 ps, scan_en 1"
+if {$scan_en_timed} {
+  lappend lines "func: fxe_CORNER.lib, clk_core at $func_period ps; shift: fxe_shift_CORNER.lib, clk_core at 10000 ps"
+  lappend lines "scan_en: timed in both modes on clk_core at the core scan budget, its paths into chain 8 not compared"
+} else {
+  lappend lines "func: fxe_CORNER.lib, clk_core at $func_period ps, scan_en 0; shift: fxe_shift_CORNER.lib, clk_core at 10000 ps, scan_en 1"
+}
 lappend lines "nominal: the netlist without the block's derates, not judged"
-lappend lines "not compared: the resets, which the block bounds by a maximum delay, and scan_en, held constant in each mode"
+lappend lines [expr {$scan_en_timed ? "not compared: the resets, which the block bounds by a maximum delay" \
+  : "not compared: the resets, which the block bounds by a maximum delay, and scan_en, held constant in each mode"}]
 set largest_lines {}
 foreach mode $modes {
   foreach corner $corners {

@@ -181,7 +181,12 @@ if {$view eq "model"} {
 }
 
 # MODE
-set_case_analysis [expr {$mode_name eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The views of releases 2.1 to 5.1 time scan_en, and those of releases 1.0 to
+# 1.2 hold it at the mode's value.
+set scan_en_timed [expr {[info exists ::env(VIEW_SCAN_EN_TIMED)] && $::env(VIEW_SCAN_EN_TIMED) eq "1"}]
+if {!$scan_en_timed} {
+  set_case_analysis [expr {$mode_name eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -211,6 +216,16 @@ foreach {group clock share inputs outputs} $groups {
   set_output_delay -clock $clock -min 0 [get_ports $outputs]
 }
 
+# scan_en has the core scan budget. Its paths into chain 8 cross to clk_ring,
+# which the block bounds itself, so they are not compared.
+if {$scan_en_timed} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay -clock clk_core -max [expr {0.50 * $budget_period}] $scan_enable
+  set_input_delay -clock clk_core -min 0 $scan_enable
+  set_false_path -from $scan_enable -to [get_clocks clk_ring]
+  lappend groups scan_en {} {} scan_en {}
+}
+
 # SLACK BY GROUP AND PORT
 # The worst path of each group and check, and the worst slack at each of its
 # ports, so that an arc that is off at one pin shows even where another pin
@@ -230,8 +245,11 @@ foreach {group clock share inputs outputs} $groups {
   dict lappend group_ports $group,input {*}$inputs
   dict lappend group_ports $group,output {*}$outputs
 }
-foreach group {tile result ring scan} {
+foreach group [expr {$scan_en_timed ? {tile result ring scan scan_en} : {tile result ring scan}}] {
   foreach direction {input output} {
+    if {[llength [dict get $group_ports $group,$direction]] == 0} {
+      continue
+    }
     set ports [get_ports [dict get $group_ports $group,$direction]]
     set from_or_to [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach {check side} {setup max hold min} {

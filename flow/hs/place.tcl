@@ -17,6 +17,12 @@ proc inst_lane {inst} {
 }
 
 load_stage 4_slice
+# The scan enable is one unbuffered net until its tree is built below, and
+# its thousands of paths would steer the timing-driven placement, so it is
+# held at 0 here as in the earlier releases. It is timed from the tree on.
+if {[info exists ::fxe_scan_en_timed] && $::fxe_scan_en_timed} {
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 set block [ord::get_db_block]
 set lanes [lane_geometry]
 set lane_patterns {}
@@ -361,8 +367,42 @@ puts "broadcast buffers: $count"
 stitch_scan_chains $build_dir/scan_chains.tsv
 
 # SCAN ENABLE TREE
+# Where scan_en is timed, the clock gates check their test enable against
+# their own clock pin, which the clock tree reaches about 200 ps before the
+# registers' mean. Their SE pins therefore get a tree of their own from the
+# port, beside that of the scan registers.
 $scan_enable setDoNotTouch 0
+set scan_en_gates {}
+if {[info exists ::fxe_scan_en_timed] && $::fxe_scan_en_timed} {
+  collapse_buffers [port_net $scan_enable_port]
+  set gate_net [odb::dbNet_create $block scan_en_gates]
+  foreach iterm [[port_net $scan_enable_port] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      lappend scan_en_gates $iterm
+    }
+  }
+  foreach iterm $scan_en_gates {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+}
 set buffers [build_buffer_tree [port_net $scan_enable_port] $scan_enable_buffer $scan_enable_cluster scan_en_tree]
+if {[llength $scan_en_gates] > 0} {
+  set gate_root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_en_gates_buffer]
+  [$gate_root findITerm A] connect [port_net $scan_enable_port]
+  [$gate_root findITerm Y] connect $gate_net
+  set xs 0
+  set ys 0
+  foreach iterm $scan_en_gates {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr xs $x
+    incr ys $y
+  }
+  $gate_root setLocation [expr {$xs / [llength $scan_en_gates]}] [expr {$ys / [llength $scan_en_gates]}]
+  $gate_root setPlacementStatus PLACED
+  incr buffers [expr {1 + [build_buffer_tree $gate_net $scan_enable_buffer $scan_enable_cluster scan_en_gates_tree]}]
+  puts "scan enable of the clock gates: [llength $scan_en_gates] pins"
+}
 puts "scan enable tree: $buffers buffers"
 
 # REPAIR AND LEGALIZATION

@@ -69,10 +69,10 @@ $(L4_BUILD)/7_route.odb: $(L4_BUILD)/7_route.digest
 	$(call l4_run,flow/lp/route.tcl,7_route)
 
 # HOLD ON EXTRACTED WIRES
-$(L4_BUILD)/8_eco.digest: flow/fxe/eco.tcl $(l4_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/7_route.odb FORCE
+$(L4_BUILD)/8_eco.digest: flow/lp/eco.tcl flow/fxe/eco.tcl $(l4_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/7_route.odb FORCE
 	$(l4_digest)
 $(L4_BUILD)/8_eco.odb: $(L4_BUILD)/8_eco.digest
-	$(call l4_run,flow/fxe/eco.tcl,8_eco)
+	$(call l4_run,flow/lp/eco.tcl,8_eco)
 
 # POWER AND AREA RECOVERY
 $(L4_BUILD)/9_recover.digest: flow/lp/recover.tcl $(l4_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(L4_BUILD)/8_eco.odb FORCE

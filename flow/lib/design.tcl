@@ -59,12 +59,14 @@ proc read_constraints_after_tree {} {
   set_mode func
   read_sdc $sdc_file
 
-  # The functional SDC holds scan_en at 0, and the shift SDC at 1, which stops
-  # the gated clocks in the timer. Released, it times the chain paths behind
-  # the clock gates too, so hold is repaired on them. Both sign-off modes hold
-  # scan_en constant, so no path from the port itself is timed.
-  unset_case_analysis [get_ports $scan_enable_port]
-  set_false_path -from [get_ports $scan_enable_port]
+  # Where the SDC holds scan_en constant (releases 1.0 to 1.2), the shift
+  # value stops the gated clocks in the timer. The functional mode releases it,
+  # so that the chain paths behind the clock gates are timed and repaired for
+  # hold, and cuts the paths from the port, which sign-off does not time there.
+  if {![info exists ::fxe_scan_en_timed] || !$::fxe_scan_en_timed} {
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_false_path -from [get_ports $scan_enable_port]
+  }
 
   read_sdc -mode shift $shift_sdc_file
   foreach corner $timing_corners {

@@ -70,10 +70,10 @@ $(LP_BUILD)/7_route.odb: $(LP_BUILD)/7_route.digest
 	$(call lp_run,flow/lp/route.tcl,7_route)
 
 # HOLD ON EXTRACTED WIRES
-$(LP_BUILD)/8_eco.digest: flow/fxe/eco.tcl $(lp_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(LP_BUILD)/7_route.odb FORCE
+$(LP_BUILD)/8_eco.digest: flow/lp/eco.tcl flow/fxe/eco.tcl $(lp_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(LP_BUILD)/7_route.odb FORCE
 	$(lp_digest)
 $(LP_BUILD)/8_eco.odb: $(LP_BUILD)/8_eco.digest
-	$(call lp_run,flow/fxe/eco.tcl,8_eco)
+	$(call lp_run,flow/lp/eco.tcl,8_eco)
 
 # POWER AND AREA RECOVERY
 $(LP_BUILD)/9_recover.digest: flow/lp/recover.tcl $(lp_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(LP_BUILD)/8_eco.odb FORCE

@@ -4,6 +4,12 @@ source [file dirname [info script]]/../fxe/setup.tcl
 set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/lp/pnr"}]
 set netlist_file [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/lp/synth/fxe.v"}]
 
+# CONSTRAINTS
+# Both mode SDCs time scan_en at its port budget when this is set. The levels
+# of releases 2.1 to 5.1 source this file, and it must be set before any
+# stage reads an SDC.
+set ::fxe_scan_en_timed 1
+
 # FLOORPLAN
 # Die, core rows and signal pins are copied from the routed release 1.2
 # database, so that the block stays a drop-in for it. The 56% that sized the

@@ -69,10 +69,10 @@ $(M32_BUILD)/7_route.odb: $(M32_BUILD)/7_route.digest
 	$(call m32_run,flow/lp/route.tcl,7_route)
 
 # HOLD ON EXTRACTED WIRES
-$(M32_BUILD)/8_eco.digest: flow/fxe/eco.tcl $(m32_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(M32_BUILD)/7_route.odb FORCE
+$(M32_BUILD)/8_eco.digest: flow/lp/eco.tcl flow/fxe/eco.tcl $(m32_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(M32_BUILD)/7_route.odb FORCE
 	$(m32_digest)
 $(M32_BUILD)/8_eco.odb: $(M32_BUILD)/8_eco.digest
-	$(call m32_run,flow/fxe/eco.tcl,8_eco)
+	$(call m32_run,flow/lp/eco.tcl,8_eco)
 
 # POWER AND AREA RECOVERY
 $(M32_BUILD)/9_recover.digest: flow/lp/recover.tcl $(m32_common) $(PNR_SDC) $(PNR_SHIFT_SDC) $(M32_BUILD)/8_eco.odb FORCE
