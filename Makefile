@@ -182,9 +182,12 @@ ci-group:
 # SIGN-OFF
 # Rebuilds every stage whose inputs changed up to the GDS of the seven
 # levels, the release 1.0 block, its release 1.1 ECO, the release 1.2 ECO on
-# that and the new layouts of releases 2.0, 3.0, 4.0 and 5.0, runs the whole sign-off of
-# each and then the project's own checks on each routed design. Every part
-# runs, and the target fails if any part failed.
+# that and the layouts of releases 2.1, 3.1, 4.1 and 5.1, runs the whole
+# sign-off of each and then the project's own checks on each routed design.
+# Releases 1.0 to 1.2 and releases 2.1 to 5.1 run as two streams side by
+# side, each level after the other within its stream, and each stream writes
+# a log of its own in build/signoff. Every part runs, and the target fails if
+# any part failed.
 SIGNOFF_OUT := build/signoff/fxe
 SIGNOFF_ECO_OUT := build/signoff/fxe_eco1
 SIGNOFF_ECO2_OUT := build/signoff/fxe_eco2
@@ -193,8 +196,8 @@ SIGNOFF_HS_OUT := build/signoff/fxe_hs
 SIGNOFF_L4_OUT := build/signoff/fxe_l4
 SIGNOFF_M32_OUT := build/signoff/fxe_m32
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, and
-# SIGNOFF_HS_FLAGS, SIGNOFF_L4_FLAGS and SIGNOFF_M32_FLAGS set to --release
-# hold those releases to the release bars.
+# SIGNOFF_LP_FLAGS, SIGNOFF_HS_FLAGS, SIGNOFF_L4_FLAGS and SIGNOFF_M32_FLAGS
+# set to --release hold those releases to the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -212,6 +215,16 @@ signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds m32-gds
 	$(MAKE) --no-print-directory views-files || status=1; \
 	$(MAKE) --no-print-directory l4-views-files || status=1; \
 	$(MAKE) --no-print-directory m32-views-files || status=1; \
+	mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory signoff-releases-1 > build/signoff/releases_1.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-releases-2 > build/signoff/releases_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat build/signoff/releases_1.log build/signoff/releases_2.log; \
+	exit $$status
+
+signoff-releases-1:
+	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks NETLIST=$(FINAL_NETLIST) LAYOUT=$(FINAL_DEF) LAYOUT_ROUTED=1 || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FINAL_NETLIST) EQUIV_DIR=$(PNR_BUILD)/final_equiv \
@@ -220,6 +233,10 @@ signoff: gds eco-gds eco2-gds lp-gds hs-gds l4-gds m32-gds
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(JOBS) $(SIGNOFF_ECO2_FLAGS) --out $(SIGNOFF_ECO2_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	exit $$status
+
+signoff-releases-2:
+	@status=0; \
 	signoff run $(SIGNOFF_LP_CONFIG) -j $(JOBS) $(SIGNOFF_LP_FLAGS) --out $(SIGNOFF_LP_OUT) || status=1; \
 	$(MAKE) --no-print-directory lp-checks || status=1; \
 	signoff run $(SIGNOFF_HS_CONFIG) -j $(JOBS) $(SIGNOFF_HS_FLAGS) --out $(SIGNOFF_HS_OUT) || status=1; \
@@ -453,4 +470,4 @@ doc/images/fxe_m32_routed.png: $(M32_BUILD)/reports/final.png
 	convert $< -resize 560x -colors 64 $@
 
 picture: doc/images/fxe_routed.png doc/images/fxe_l4_routed.png doc/images/fxe_m32_routed.png
-.PHONY: picture signoff
+.PHONY: picture signoff signoff-releases-1 signoff-releases-2
