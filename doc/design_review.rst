@@ -731,3 +731,42 @@ Four points came up in the work that the review did not name:
 - A bank clock lead can climb onto the clock port's own net, ahead of the
   root buffer, and the hand-off models then stood 7 to 12 ps off flat
   timing. The lead now stops below the root buffer (run r35).
+
+Releases 2.1 to 5.1
+-------------------
+
+Releases 2.1, 3.1, 4.1 and 5.1 mend two faults that were found in releases
+2.0 to 5.0 after their release, one in the dispatcher and one in the
+constraints. Neither changes the architecture, so no review round was held.
+The faults are kept here with their failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - A start of frame is accepted in mid-frame while ``result_tready``
+       holds a beat of the old frame, and an update is copied into the
+       pending set during the stall. The new frame starts only once the
+       beat has gone, so it runs with the update, and the reader is
+       stalled for the whole stall.
+     - major
+     - The frame starts when the lane flush ends, at the fourth core edge
+       after the start-of-frame beat. The credits stay at zero until the
+       held beat and its credit pulse have passed.
+     - testbench run 7b (``held_restart_update``), which fails on releases
+       2.0 to 5.0
+   * - H2
+     - Both modes hold ``scan_en`` by case analysis and the layout cuts the
+       paths from the port, so no path from the port to the SE pins and
+       the test enables is timed, and the views carry no arc for it.
+     - major
+     - Neither mode holds ``scan_en``. It is timed at its port budget in
+       both, and into chain 8 it is bounded to one ring period.
+     - sign-off timing of ``fxe_lp``, ``fxe_hs``, ``fxe_l4`` and
+       ``fxe_m32``, and the model check of the views

@@ -168,7 +168,9 @@ synchronizer resolves late. The pending set becomes the active set when the
 dispatcher starts a frame, so a frame runs with one whole configuration and
 never with a mix of two. The dispatcher starts a frame one core cycle after
 the start-of-frame beat has been accepted if the previous frame has left the
-lanes, and otherwise as soon as it has.
+lanes, and otherwise as soon as it has. A start-of-frame beat that abandons a
+frame in progress starts its frame at the fourth core edge after the edge that
+accepted it, whether or not a result beat of the old frame is held.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -181,16 +183,17 @@ Update and shift on the same edge
 
 Update against a frame start
   Core edges are counted from the ring edge that writes the shadow registers,
-  the first edge after it being edge 1. With the previous frame gone, a
-  start-of-frame beat accepted at edge ``k`` gives the following.
+  the first edge after it being edge 1 and the last one before it edge 0. A
+  start-of-frame beat accepted at edge ``k`` gives the following, with the
+  previous frame gone or with a frame in progress that it abandons.
 
-  ================= ===============================================
-  ``k``             the frame runs with
-  ================= ===============================================
-  2 or less         the configuration before the update
-  3                 either one, as the synchronizer resolves
-  4 or more         the updated configuration
-  ================= ===============================================
+  ================= ================= ===============================================
+  ``k``, gone       ``k``, abandoning the frame runs with
+  ================= ================= ===============================================
+  2 or less         -1 or less        the configuration before the update
+  3                 0                 either one, as the synchronizer resolves
+  4 or more         1 or more         the updated configuration
+  ================= ================= ===============================================
 
   At ``k = 2`` the copy into the pending set and the frame start fall in the
   same core cycle, and the frame takes the pending set as it was before the

@@ -181,6 +181,14 @@ ring and Resets.
                                                             cycles after the new start of frame. Three
                                                             beats without start of frame are sent
                                                             after a complete frame.
+7b ``held_restart_update``, after                           the ``held_restart`` case of the part's own  every result of the restarted    interface,
+   ``restart`` (releases 2.1 to 5.1,                        copy: a 2 x 1 frame at phase 252 cut off     frame at phase 252, all 128      Updates and
+   with ``+part_cases``)                                    in tile 1's step refill with                 reload beats taken while the old frames, where
+                                                            ``result_tready`` low, a new start of        beat is held, and the next frame requests meet
+                                                            frame with a beat held, an update to phase   at phase 149
+                                                            149 about 300 cycles later, and the stream
+                                                            released 667 cycles after the start of
+                                                            frame
 8  ``+test=edges +case=edges``                              first and last tile columns and rows,                                         R4
                                                             motion pointing out of the frame, frames
                                                             of 256 x 1 and 1 x 256 tiles
@@ -1474,3 +1482,38 @@ Gaps
   exercised, and the generator's own lane checks count five lanes.
 * Gate-level runs, the equivalence of the routed netlist and the scan shift
   are left to sign-off and the project's checks on the layout (run r35).
+
+Releases 2.1 to 5.1: restart behind a held beat
+-----------------------------------------------
+
+Releases 2.1, 3.1, 4.1 and 5.1 start a frame that abandons another one at
+the fourth core edge after its start-of-frame beat, whether or not a result
+beat of the old frame is held, and hold the output credits at zero until
+that beat and its credit pulse have passed (interface specification,
+Updates and frames). The patch ``eco/restart_rtl.patch`` applies last to
+the sources of all four parts.
+
+The testbench gains one directed test, run 7b ``held_restart_update``,
+chained after ``restart`` in run 7. It reads the ``held_restart`` case,
+which the part's own copy of the generator writes (``+part_cases``): a
+frame of 2 x 1 tiles at phase 252, threshold 29 and window base (-26, -8),
+cut off after the first beats of tile 1's step refill, the same frame
+again, and then the frame at phase 149. The generator stops unless the
+other phase changes more than half of the results of each of the last two
+frames (it changes 428 and 419 of 512). The test programs and updates the
+first segment, shifts in the phase 149 segment without an update, holds
+``result_tready`` low from the step refill until a beat of tile 0 is on
+offer, sends the new start of frame, pulses ``ring_in_update`` about 300
+cycles later and raises ``result_tready`` 667 cycles after the start of
+frame. It fails unless all 128 reload beats of the new frame are taken
+while the old beat is still on offer, every result of the new frame equals
+the model's at phase 252, and the frame after it equals the model's at
+phase 149.
+
+On copies without the RTL patch (releases 2.0 to 5.0) the test fails on
+all four parts, with the loader having taken 1 of the 128 reload beats, and
+with that check set aside the new frame's first beat carries the phase 149
+result. With the patch it passes on all four. The other eleven runs give the
+same logs with and without the new patches. Run 7's held restart, which
+has no update, passes on the unmended design too, which is why the fault
+went unseen.
