@@ -1,8 +1,9 @@
 include = "signoff/fxe_hs.limits.toml"
 design = "eco/fxe_hs.json"
 
-# Release 3.0 is the release 2.0 function with a rebalanced loop, laid out
-# anew at 0.833 ns inside the outline and pins of release 1.2. A trial in
+# Release 3.1 is release 3.0 with the restart fix and scan_en timed: the
+# release 2.0 function with a rebalanced loop, laid out anew at 0.833 ns
+# inside the outline and pins of release 1.2. A trial in
 # another build folder is judged with -D layout=build/FOLDER.
 [vars]
 layout = "build/hs/pnr"
@@ -94,4 +95,4 @@ needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib"
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 3.0 is a new layout that the SoC top takes in place of release 1.2 or 2.0, so its pins and outline are those of release 1.2"
+reason = "release 3.1 is a new layout that the SoC top takes in place of release 1.2, 2.0 or 3.0, so its pins and outline are those of release 1.2"

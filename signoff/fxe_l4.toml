@@ -1,9 +1,9 @@
 include = "signoff/fxe_l4.limits.toml"
 design = "eco/fxe_l4.json"
 
-# Release 4.0 is the four-lane derivative: the release 2.0 function at four
-# lanes and eight SRAMs, in an outline of its own sized from its first routed
-# layout. A trial in another build folder is judged with -D layout=build/FOLDER.
+# Release 4.1 is release 4.0 with the restart fix and scan_en timed: the
+# four-lane derivative, the release 2.0 function at four lanes and eight
+# SRAMs, in the outline of its own that release 4.0 froze. A trial in another build folder is judged with -D layout=build/FOLDER.
 [vars]
 layout = "build/l4/pnr"
 base = "build/eco2/pnr"
@@ -93,4 +93,4 @@ needs = ["build/views_l4/fxe.v", "build/views_l4/fxe_SS.lib", "build/views_l4/fx
 [frozen]
 start = "$base/final.def"
 keep = ["pin_order"]
-reason = "release 4.0 has an outline of its own, and the SoC top's buses keep the order of release 1.2's pins along each edge"
+reason = "release 4.0 and 4.1 have an outline of their own, and the SoC top's buses keep the order of release 1.2's pins along each edge"

@@ -1,8 +1,9 @@
 include = "signoff/fxe_lp.limits.toml"
 design = "eco/fxe_lp.json"
 
-# Release 2.0 is a new layout of the release 1.2 function with gated register
-# groups, from synthesis on, inside the outline and pins of release 1.2. A
+# Release 2.1 is release 2.0 with the restart fix and scan_en timed: a new
+# layout of the release 1.2 function with gated register groups, from
+# synthesis on, inside the outline and pins of release 1.2. A
 # trial in another build folder is judged with -D layout=build/FOLDER.
 [vars]
 layout = "build/lp/pnr"
@@ -93,4 +94,4 @@ needs = ["build/views/fxe.v", "build/views/fxe_SS.lib", "build/views/fxe_TT.lib"
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.0 is a new layout that the SoC top takes in place of release 1.2, so its pins and outline are those of release 1.2"
+reason = "release 2.1 is a new layout that the SoC top takes in place of release 1.2 or 2.0, so its pins and outline are those of release 1.2"

@@ -1,8 +1,9 @@
 include = "signoff/fxe_m32.limits.toml"
 design = "eco/fxe_m32.json"
 
-# Release 5.0 is release 4.0's four-lane part with each window bank built
-# from two half-width SRAMs, in release 4.0's outline and pins. A trial in
+# Release 5.1 is release 5.0 with the restart fix and scan_en timed: the
+# four-lane part with each window bank built from two half-width SRAMs, in
+# the outline and pins of releases 4.0 and 4.1. A trial in
 # another build folder is judged with -D layout=build/FOLDER.
 [vars]
 layout = "build/m32/pnr"
@@ -99,4 +100,4 @@ needs = ["build/views_m32/fxe.v", "build/views_m32/fxe_SS.lib", "build/views_m32
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 5.0 goes into release 4.0's hole with its outline and pins"
+reason = "release 5.1 goes into the hole of releases 4.0 and 4.1 with their outline and pins"
