@@ -6,8 +6,8 @@
 L4_BUILD ?= build/l4/pnr
 L4_NETLIST ?= $(L4_SYNTH_DIR)/fxe.v
 L4_BASE ?= build/eco2/pnr
-l4_common := flow/l4/setup.tcl flow/lp/setup.tcl flow/fxe/setup.tcl $(wildcard flow/lib/*.tcl)
-l4_env := PNR_BUILD=$(L4_BUILD) PNR_NETLIST=$(L4_NETLIST) LP_BASE_DEF=$(L4_BASE)/final.def
+l4_common := flow/l4/setup.tcl flow/l4/settings.tcl flow/lp/setup.tcl flow/fxe/setup.tcl $(wildcard flow/lib/*.tcl)
+l4_env := PNR_BUILD=$(L4_BUILD) PNR_NETLIST=$(L4_NETLIST) LP_BASE_DEF=$(L4_BASE)/final.def PNR_SETTINGS=flow/l4/settings.tcl
 
 .PHONY: l4-floorplan l4-power l4-scan l4-slice l4-place l4-clock l4-route l4-eco l4-recover l4-finish l4-gds \
 	l4-picture l4-final-picture l4-spare-list l4-check l4-slice-report

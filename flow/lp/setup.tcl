@@ -10,11 +10,6 @@ set netlist_file [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) :
 # stage reads an SDC.
 set ::fxe_scan_en_timed 1
 
-# With scan_en timed, a tree of BUFx4 left some 1,900 SE pins short of
-# setup after the clock tree (release 4.1), and their repair cost about
-# 80 um2 and 500 hold buffers. A tree of BUFx6f meets nearly all of them.
-set scan_enable_buffer BUFx6f_ASAP7_75t_L
-
 # FLOORPLAN
 # Die, core rows and signal pins are copied from the routed release 1.2
 # database, so that the block stays a drop-in for it. The 56% that sized the

@@ -73,4 +73,6 @@ set slice_groups {
   w        {w_[a-z0-9_]+_q}      region  {}
 }
 
-
+# SCAN ENABLE
+# The tree of BUFx6f of the four-lane part (flow/l4/settings.tcl).
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
