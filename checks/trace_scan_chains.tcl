@@ -64,16 +64,26 @@ proc shift_loads {net} {
   return $found
 }
 
-# Driver of a net through buffers, back to a port or the first other cell.
+# Driver of a net through buffers and inverters, back to a port or the first
+# other cell. Timing repair can put inverter pairs on the scan enable, so an
+# odd count of inverters names the port as inverted.
 proc source_port {net} {
+  set parity 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports] > 0} {
-      return [[lindex $ports 0] getName]
+      return "[[lindex $ports 0] getName][expr {$parity ? " inverted" : ""}]"
     }
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ne "buffer"} {
+    if {$driver eq "NULL"} {
       return ""
+    }
+    set kind [cell_kind [$driver getInst]]
+    if {$kind eq "other"} {
+      return ""
+    }
+    if {$kind eq "inverter"} {
+      set parity [expr {!$parity}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }

@@ -34,7 +34,10 @@ on any of these:
   the chain's (``clk_core`` for chains 0 to 7, ``clk_ring`` for chain 8)
 - a register that is reached twice, or a scan register in no chain
 - a clock gate whose test enable is not driven from ``scan_en`` through
-  buffers
+  buffers and an even number of inverters (timing repair puts inverter
+  pairs on the timed scan enable of releases 2.1 to 5.1). A netlist with
+  one inverter added in front of a gate's test enable fails with
+  ``test enable comes from 'scan_en inverted'`` (run r38).
 
 Every ``SDFH`` stage gives ``QN``, so it inverts. The trace writes each
 chain's clock, length and inversion parity into a package for the testbench
