@@ -1,19 +1,25 @@
 Release history
 ===============
 
-``fxe`` has been released seven times. Release 1.0 is the five-lane block at
-1.0 GHz in the outline frozen at RTL freeze, and releases 1.1 and 1.2 are
+``fxe`` has been released eleven times. Release 1.0 is the five-lane block
+at 1.0 GHz in the outline frozen at RTL freeze, and releases 1.1 and 1.2 are
 ECOs on its routed database. Releases 2.0 and 3.0 are new five-lane layouts
 inside the outline and pins of release 1.2, at 1.0 GHz and 1.2 GHz, and
 release 4.0 is the four-lane part in an outline of its own. Release 5.0 is
 the four-lane part on half-width SRAMs in release 4.0's outline and pins.
-Every release still rebuilds from its sources with the ``final.def`` digest
-of its run, and ``make signoff`` signs off all seven levels in one run.
+Releases 2.1, 3.1, 4.1 and 5.1 are new layouts of those four parts, with a
+frame restart that no longer waits for a held result beat and ``scan_en``
+timed in both modes, in the same outlines and pins. Releases 1.0 to 1.2 and
+2.1 to 5.1 rebuild at the current commit, and ``make signoff`` runs the
+whole sign-off of their seven levels. Releases 2.0 to 5.0 rebuild at their release
+commit ``2de80de`` with the digests below (run r37).
 
 Releases are named by commit, and the repository holds no tags. The figures
-of each release come from a whole run on the commit given below, which the
-release run from a clean clone then repeated, together with the project's
-checks on that layout and the testbench. The sign-off figures of every level
+of each release come from a whole run on the commit given below, together
+with the project's checks on that layout and the testbench. For releases
+1.0 to 5.0 the release run from a clean clone then repeated them. Releases
+2.1 to 5.1 had no such run, and their figures come from the four
+sign-offs of run r38 in the working tree. The sign-off figures of every level
 are recorded in ``runs/signoff.csv``.
 
 .. list-table::
@@ -75,6 +81,34 @@ are recorded in ``runs/signoff.csv``.
      - run r35 on ``8076c81``
      - r36
      - ``c391ebcffff089f3...`` (run r35)
+   * - 2.1
+     - ``3401b03``
+     - ``fxe_lp``
+     - ``build/lp/pnr``
+     - run r38 on ``ae2115d``
+     - r38
+     - ``cf32354094e7a096...`` (run r38)
+   * - 3.1
+     - ``3401b03``
+     - ``fxe_hs``
+     - ``build/hs/pnr``
+     - run r38 on ``ae2115d``
+     - r38
+     - ``ceef732e9d96f34d...`` (run r38)
+   * - 4.1
+     - ``3401b03``
+     - ``fxe_l4``
+     - ``build/l4/pnr``
+     - run r38 on ``ae2115d``
+     - r38
+     - ``6101f77cdb3f37e7...`` (run r38)
+   * - 5.1
+     - ``3401b03``
+     - ``fxe_m32``
+     - ``build/m32/pnr``
+     - run r38 on ``ae2115d``
+     - r38
+     - ``d6cdb7cfaba47a1e...`` (run r38)
 
 The README's targets table carries the parts that a SoC top takes today.
 The tables below keep the figures of every release, those of the earlier
@@ -1500,3 +1534,161 @@ Open points
   survives, the packer's two-beat path is never exercised and the case
   generator's lane checks count five lanes (verification notes, Release
   5.0: half-width SRAMs).
+
+Releases 2.1 to 5.1
+-------------------
+
+Releases 2.1, 3.1, 4.1 and 5.1 are the five-lane part at 1.0 GHz, its
+1.2 GHz grade, the four-lane part and the four-lane part on half-width
+SRAMs, each laid out anew from synthesis on in the outline and pins of the
+release it replaces (2.0, 3.0, 4.0 and 5.0). They mend two faults of those
+releases.
+
+What they closed
+~~~~~~~~~~~~~~~~
+
+* A start of frame accepted in mid-frame while ``result_tready`` held a
+  beat of the old frame started the new frame only once the beat had gone,
+  so an update copied meanwhile ran with it and the reader stalled for the
+  whole stall. ``eco/restart_rtl.patch``, applied last to each part's
+  sources, starts the frame at the fourth core edge after its start-of-frame
+  beat and holds the credits at zero until the held beat and its credit
+  pulse have passed (interface specification, Updates and frames). The
+  testbench's new run 7b fails on releases 2.0 to 5.0 and passes on 2.1 to
+  5.1, and the other eleven runs are unchanged (verification notes,
+  Releases 2.1 to 5.1).
+* ``scan_en`` was held by case analysis in both sign-off modes and cut in
+  the layout, so no path from the port was timed. Both modes now time it at
+  its port budget to every SE pin and clock gate test enable, and into
+  chain 8 it is bounded to one ring period. The layout holds it at 0 during
+  global placement only, the clock gates' test enables get a tree of their
+  own, and the four-lane parts build the scan enable tree of ``BUFx6f``
+  (timing constraints, Port budgets; run r37). The views carry its arcs on
+  ``clk_core``.
+* Each level gives **SIGNOFF PASS** (run r38), its ``[frozen]`` table
+  holding the pins and outline of release 1.2 (2.1, 3.1), the pin order of
+  release 1.2 (4.1) or the outline and pins of release 4.1 (5.1). The pins
+  and die of release 4.1 equal release 4.0's in its ``final.def``, apart
+  from the names of three internal nets on scan outputs.
+
+Results
+~~~~~~~
+
+From the four sign-offs of run r38 on the layouts of ``ae2115d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 2.1
+     - 3.1 (1.2 GHz)
+     - 4.1
+     - 5.1
+   * - setup at SS
+     - 1.0 ns (3.1: 0.833)
+     - +30.3 ps
+     - +7.1 ps
+     - +27.0 ps
+     - +45.3 ps
+   * - hold at FF
+     - >= 0
+     - +3.1 ps
+     - +6.9 ps
+     - +5.4 ps
+     - +6.0 ps
+   * - port register skew
+     - 50 ps
+     - 33.3 ps
+     - 29.4 ps
+     - 26.9 ps
+     - 22.0 ps
+   * - clock slew at TT
+     - 60 ps
+     - 33.3 ps
+     - 32.7 ps
+     - 34.0 ps
+     - 31.7 ps
+   * - sustained and peak pixels a cycle
+     - 1.0, 1.33
+     - 1.257, 1.667
+     - 1.257, 1.667
+     - 1.105, 1.333
+     - 1.105, 1.333
+   * - utilization
+     - 56% at RTL freeze
+     - 54.0%
+     - 55.1%
+     - 56.7%
+     - 57.3%
+   * - IR drop (estimate)
+     - 2% a rail
+     - 0.98%
+     - 1.07%
+     - 0.98%
+     - 0.96%
+   * - SLVT share
+     - 35%
+     - 7.6%
+     - 9.9%
+     - 7.7%
+     - 5.0%
+   * - slice groups
+     - in rows and bit order
+     - 95
+     - 95
+     - 76
+     - 92
+   * - coverage, lines and branches
+     - 90%
+     - 99.4, 99.3%
+     - 99.4, 99.3%
+     - 99.4, 98.2%
+     - 99.4, 98.2%
+   * - mutants, all and control
+     - 85%, 70%
+     - 100, 90%
+     - 100, 85%
+     - 96.7, 90%
+     - 96.7, 90%
+   * - placed cells
+     -
+     - 35,330
+     - 36,318
+     - 27,855
+     - 28,135
+   * - logic power at TT (goal)
+     - release goal
+     - 12.51 mW (14.0)
+     - 15.75 mW (16.8)
+     - 9.52 mW (11.5)
+     - 10.04 mW (10.5)
+   * - cell area (goal)
+     - release goal
+     - 5,956.8 um2 (6,000)
+     - 6,234.2 um2 (6,300)
+     - 4,731.3 um2 (4,800)
+     - 4,809.1 um2 (4,900)
+   * - hold buffers outside port paths (target)
+     - release target
+     - 1,539 (1,900)
+     - 2,485 (2,700)
+     - 1,828 (2,100)
+     - 1,841 (2,100)
+   * - block power at TT (estimate)
+     -
+     - 70.7 mW
+     - 79.3 mW
+     - 56.1 mW
+     - 103.2 mW
+
+Open points
+~~~~~~~~~~~
+
+* Release 3.1 meets setup with 7.1 ps, on a clock gate's test enable from
+  ``scan_en``: at 833 ps the gate's own clock arrives about 200 ps before
+  the registers' mean, from which the 416.5 ps outside the block count.
+* No release run from a clean clone was made, so the release bars,
+  with the planted model faults, did not run on releases 2.1 to 5.1.
+* The bank clock leads, the legalizer moves and the function gaps of
+  releases 2.0 to 5.0 were not measured again and are taken to stand.

@@ -518,6 +518,32 @@ added, counted in the routed netlist, or at the stage reached.
      - 4,697
      - 2,777
      - `r36_release_5_0`_
+   * - r37
+     - ae2115d
+     - 4, 5
+     - releases 2.1 to 5.1: restart fix and test, six scan_en trials to recovery (fxe_hs -62.6 to +0.4)
+     - +0.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 36,318
+     - 6,230
+     - 2,485
+     - `r37_restart_and_scan_en`_
+   * - r38
+     - 3401b03
+     - 4, 5
+     - whole sign-off of fxe_lp, fxe_hs, fxe_l4 and fxe_m32 (fxe_hs shown), project checks, views
+     - +7.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 36,318
+     - 6,234
+     - 2,485
+     - `r38_signoff_2_1_to_5_1`_
 
 .. _r01_lane_count: r01_lane_count.rst
 .. _r03_five_lane_placement: r03_five_lane_placement.rst
@@ -554,3 +580,5 @@ added, counted in the routed netlist, or at the stage reached.
 .. _r34_m32_trial_and_clock: r34_m32_trial_and_clock.rst
 .. _r35_m32_signoff: r35_m32_signoff.rst
 .. _r36_release_5_0: r36_release_5_0.rst
+.. _r37_restart_and_scan_en: r37_restart_and_scan_en.rst
+.. _r38_signoff_2_1_to_5_1: r38_signoff_2_1_to_5_1.rst

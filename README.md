@@ -6,12 +6,15 @@ quarter-resolution motion field for the source pixel whose scaled motion lands
 on it, flags disoccluded pixels and fills them from the farthest sample, and
 streams source coordinates to the color warp unit. It is one flat ASAP7 block,
 `fxe`, with two 256 x 64 window banks for each search lane. A SoC top can take
-four parts today: the five-lane part at 1.0 GHz (release 2.0), its 1.2 GHz
-grade (release 3.0), the four-lane part in an outline 23.4% smaller (release
-4.0), and that part on half-width SRAMs, two `fakeram7_256x32` for each bank,
-in the same outline and pins (release 5.0). Releases 1.0 to 1.2 are the
-earlier five-lane releases. Every release gives **SIGNOFF PASS** in one
-`make signoff` from a clean checkout (run r36).
+four parts today: the five-lane part at 1.0 GHz (release 2.1), its 1.2 GHz
+grade (release 3.1), the four-lane part in an outline 23.4% smaller (release
+4.1), and that part on half-width SRAMs, two `fakeram7_256x32` for each bank,
+in the same outline and pins (release 5.1). They are releases 2.0 to 5.0
+with a frame restart that no longer waits for a held result beat and
+`scan_en` timed, in the same outlines and pins. Each gives **SIGNOFF
+PASS** (run r38). Releases 1.0 to 1.2 are the earlier five-lane releases,
+signed off with 2.0 to 5.0 in one `make signoff` from a clean checkout (run
+r36). Releases 2.0 to 5.0 build at commit `2de80de`.
 
 ![fxe, four lanes, routed](doc/images/fxe_l4_routed.png)
 
@@ -22,34 +25,34 @@ band between the pairs. The release history shows the five-lane parts
 
 ## Targets
 
-Each column comes from the run at its head, on commit `d8d24c2` (r26),
-`9cd6776` (r29), `4086920` (r32) and `8076c81` (r35), which the release runs
-r27 (`0e88964`), r30 (`4a06bc3`), r33 (`3ec5ef2`) and r36 (`2de80de`)
-repeated. The release history gives every release's figures in full.
+Each column comes from the sign-off of run r38 on the layouts of commit
+`ae2115d`, recorded at `3401b03`. The release history gives every release's figures in full,
+those of releases 2.0 to 5.0 included.
 
-| target | limit | 2.0 (r26) | 3.0, 1.2 GHz (r29) | 4.0 (r32) | 5.0 (r35) |
+| target | limit | 2.1 | 3.1, 1.2 GHz | 4.1 | 5.1 |
 |---|---|---|---|---|---|
-| setup at SS 0.63 V 100 C | 1.0 ns (3.0: 0.833) | +27.4 ps | +28.1 ps | +31.5 ps | +27.3 ps |
-| hold at FF | >= 0 | +6.1 ps | +6.7 ps | +7.6 ps | +7.0 ps |
-| port register skew | 50 ps | 18.7 ps | 23.8 ps | 19.7 ps | 14.9 ps |
-| clock slew at TT | 60 ps | 34.5 ps | 32.8 ps | 33.1 ps | 35.0 ps |
+| setup at SS 0.63 V 100 C | 1.0 ns (3.1: 0.833) | +30.3 ps | +7.1 ps | +27.0 ps | +45.3 ps |
+| hold at FF | >= 0 | +3.1 ps | +6.9 ps | +5.4 ps | +6.0 ps |
+| port register skew | 50 ps | 33.3 ps | 29.4 ps | 26.9 ps | 22.0 ps |
+| clock slew at TT | 60 ps | 33.3 ps | 32.7 ps | 34.0 ps | 31.7 ps |
 | sustained throughput, pixel/cycle | >= 1.0 | 1.257 | 1.257 | 1.105 | 1.105 |
 | peak throughput, pixel/cycle | >= 1.33 | 1.667 | 1.667 | 1.333 | 1.333 |
-| utilization | 56% at RTL freeze | 54.0% | 55.2% | 56.7% (r31) | 56.7% |
-| die area | 25,581 um2 (4.0, 5.0: 19,600) | 25,580 um2 | 25,580 um2 | 19,596 um2 | 19,596 um2 |
+| utilization | 56% at RTL freeze | 54.0% | 55.1% | 56.7% | 57.3% |
+| die area | 25,581 um2 (4.1, 5.1: 19,600) | 25,580 um2 | 25,580 um2 | 19,596 um2 | 19,596 um2 |
 | aspect ratio | 1 to 1.5 | 1.344 | 1.344 | 1.022 | 1.022 |
-| kept from an earlier release | 1.2's pins (4.0: order; 5.0: 4.0's) | held | held | held | held |
-| SLVT share | <= 35% | 4.3% | 4.8% | 6.5% | 7.7% |
-| IR drop, 3 mW per SRAM (estimate) | <= 2% a rail | 0.98% | 1.07% | 0.98% | 1.04% |
+| kept from an earlier release | 1.2's pins (4.1: order; 5.1: 4.1's) | held | held | held | held |
+| SLVT share | <= 35% | 7.6% | 9.9% | 7.7% | 5.0% |
+| IR drop, 3 mW per SRAM (estimate) | <= 2% a rail | 0.98% | 1.07% | 0.98% | 0.96% |
 | routing | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
 | slice placement | 2 rows, bit order | 95 groups | 95 groups | 76 groups | 92 groups |
 | scan | 8 + 1 chains | shift | shift | shift | shift |
+| `scan_en` at its port budget | both modes | timed | timed | timed | timed |
 | coverage, lines and branches | 90% | 99.4, 99.3% | 99.4, 99.3% | 99.4, 98.2% | 99.4, 98.2% |
 | mutants, all and control | 85%, 70% | 100, 90% | 100, 85% | 96.7, 90% | 96.7, 90% |
-| placed cells | about 50,000 | 35,656 | 37,332 | 27,507 | 27,653 |
-| logic power at TT (goal) | release goal | 12.48 mW (14.0) | 16.13 mW (16.8) | 9.72 mW (11.5) | 9.80 mW (10.5) |
-| cell area (goal) | release goal | 5,965 um2 (6,000) | 6,238 um2 (6,300) | 4,727 um2 (4,800) | 4,697 um2 (4,900) |
-| block power at TT (estimate) | | 70.7 mW | 79.7 mW | 56.3 mW | 102.9 mW |
+| placed cells | about 50,000 | 35,330 | 36,318 | 27,855 | 28,135 |
+| logic power at TT (goal) | release goal | 12.51 mW (14.0) | 15.75 mW (16.8) | 9.52 mW (11.5) | 10.04 mW (10.5) |
+| cell area (goal) | release goal | 5,957 um2 (6,000) | 6,234 um2 (6,300) | 4,731 um2 (4,800) | 4,809 um2 (4,900) |
+| block power at TT (estimate) | | 70.7 mW | 79.3 mW | 56.1 mW | 103.2 mW |
 | routed netlist against the RTL | proved | proved | proved | proved | proved |
 
 Power and IR drop rest on the abstract SRAM, which is counted twice: its
@@ -75,6 +78,7 @@ Closed:
 - Release 3.0, the 1.2 GHz grade (run r30; release history, Release 3.0).
 - Release 4.0, the four-lane part (run r33; release history, Release 4.0).
 - Release 5.0, the four-lane part on half-width SRAMs (run r36; release history, Release 5.0).
+- Releases 2.1 to 5.1: the restart fix and `scan_en` timed, in new layouts (runs r37, r38; release history, Releases 2.1 to 5.1).
 
 Open:
 
@@ -84,13 +88,10 @@ Open:
 - Releases 1.1 and 1.2: the five `w_edge_q` flops stand 0.9 to 4.1 um from their column's next slot (run r16; release history, Release 1.1).
 - Power, IR drop and SRAM paths rest on the abstract, typical-only SRAM, so they are estimates (integration notes, SRAM estimates).
 - Releases 1.0 to 1.2: two banks over the 100 ps read limit, and 138 cells moved over 10 um in legalization (floorplan notes, Legalization).
-- Release 2.0: one bank over the read limit, four under the write aim, 12 long legalizer moves, 888 port-path hold buffers (release history, Release 2.0).
-- Release 2.0: no gate assertion runs with the gates open for scan (verification notes, Release 2.0: clock gates).
-- Release 3.0: 2,637 hold buffers outside the port paths, two banks over the read limit, 29 long legalizer moves (release history, Release 3.0).
-- Release 3.0: one control mutant of the credit test survives, and a frame takes one cycle more (verification notes, Release 3.0: the 1.2 GHz grade).
-- Release 4.0: 1,938 hold buffers outside the port paths, two banks over the read limit, utilization 56.7% (release history, Release 4.0).
-- Releases 4.0 and 5.0: one more mutant survives, the packer's two-beat path is never run, and the case generator counts five lanes (verification notes, Release 4.0: four lanes).
-- Release 5.0: three banks over the read limit and five under the write aim on the routed database, 15 long legalizer moves, 136 hold buffers under the target (release history, Release 5.0).
+- Releases 2.1 to 5.1: no release run from a clean clone, so the planted model faults have not run, and 3.1 meets setup by 7.1 ps, on a clock gate's test enable (release history, Releases 2.1 to 5.1).
+- Releases 1.0 to 5.0: `scan_en` is untimed and has no budget (integration notes, Port budgets).
+- Releases 2.0 to 5.0, not measured again for 2.1 to 5.1: one to three banks over the read limit, up to five under the write aim, 12 to 29 long legalizer moves (release history, each release).
+- Releases 2.0 to 5.1: no gate assertion runs with the gates open for scan; 3.x: a credit-test control mutant survives and a frame takes one cycle more; 4.x, 5.x: one more mutant survives, the packer's two-beat path is never run, the case generator counts five lanes (verification notes, Releases 2.0, 3.0, 4.0).
 - From a random two-state start the lanes' assertions can fire before the core reset (verification notes, Not covered).
 - Flat timing across a hierarchy does not apply, since the block is one flat level.
 
@@ -115,15 +116,14 @@ sources, synthesis and early sign-off. From a clean clone of `687d7a4`,
 
 `make signoff` rebuilds every stage whose inputs changed up to the GDS of the
 seven levels, builds the views that the planted faults read, and runs the
-whole sign-off of `fxe`, `fxe_eco1`, `fxe_eco2`, `fxe_lp`, `fxe_hs`, `fxe_l4`
-and `fxe_m32`, each with the project's checks and the equivalence of its
-routed netlist. The release run from a clean checkout is one command, which
-took 129 minutes on six jobs in run r36:
+whole sign-off of `fxe`, `fxe_eco1` and `fxe_eco2` beside that of `fxe_lp`,
+`fxe_hs`, `fxe_l4` and `fxe_m32`, each with the project's checks and the
+equivalence of its routed netlist. With `SIGNOFF_LP_FLAGS`, `_HS_`, `_L4_` and
+`_M32_FLAGS` set to `--release` it is the release run, which has not yet run
+for releases 2.1 to 5.1 (release 5.0's took 129 minutes on six jobs, run r36).
 
-    make signoff SIGNOFF_M32_FLAGS=--release JOBS=6
-
-`make m32-views` then writes the release 5.0 views in `build/views_m32`
-(`make l4-views` and `make views` those of 4.0 and 3.0).
+`make m32-views` then writes the release 5.1 views in `build/views_m32`
+(`make l4-views` and `make views` those of 4.1 and 3.1).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `make picture` the pictures. `build/` can be a link to a cache folder.
 
