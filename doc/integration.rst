@@ -124,10 +124,13 @@ together.
 * The result latency grows by one cycle. A beat is first offered on
   ``result_tvalid`` 27 cycles after its group's insertion (26 in release
   2.0), three cycles after the lane exit. The protocol at the ports, the
-  abandon and flush rules, the tile stream and the resets do not change, and
-  the throughput per cycle stays 1.257 sustained and 1.667 peak, which is
+  abandon and flush rules and the tile stream do not change, and the
+  throughput per cycle stays 1.257 sustained and 1.667 peak, which is
   1.51 Gpixel/s sustained at 1.2 GHz. A frame start waits one cycle more
   for the two fill stages to empty.
+* The resets keep their rules in cycles. After a core reset
+  ``tile_tready`` normally rises at core edge 184 to 208 after the release
+  at 1.2 GHz (section Resets).
 * The port budgets stay in picoseconds: 400 ps outside on the west edge and
   450 ps on the east, so the block's own share shrinks to 403 ps on a tile
   input and 353 ps on ``result_tready`` and on each result output
@@ -392,15 +395,21 @@ Resets, gives the cycle counts. In short:
 * A core reset alone (``rst_core_n``) drops ``tile_tready`` and
   ``result_tvalid`` from the third ``clk_core`` edge, abandons the frame in
   progress, and keeps ``tile_tready`` low for 128 cycles after the release
-  and then until the ring node has answered the core's request for its
-  configuration (core edge 176 to 196 after the release). The ring node and
-  its outputs carry on.
+  and then until the shadow registers have been copied into the pending set
+  after the core's request for its configuration has risen (core edge 176
+  to 196 after the release at 1.0 GHz, and 184 to 208 at 1.2 GHz). That copy
+  is normally the ring's answer. An update, or a ring reset, ends the wait
+  as well, and the first frame runs with the shadow registers as that copy
+  found them. The ring node and its outputs carry on.
 * A ring reset alone (``rst_ring_n``) drops the ring outputs from the third
   ``clk_ring`` edge and returns the ring node to its defaults, which take
-  effect at the next frame start. From release 1.2 the default phase is 0,
-  so that frame is unextrapolated. The tile and result streams carry on.
+  effect at the first frame start after the core has copied them. From
+  release 1.2 the default phase is 0, so that frame is unextrapolated. The
+  tile and result streams carry on.
 
 The top may assert either reset at any time, asynchronously to both clocks.
+A reset acts only if a rising edge of its own clock samples the pin low, so
+a pulse lasts at least one period of that clock.
 
 Port budgets
 ------------

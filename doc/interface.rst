@@ -61,7 +61,8 @@ Tiles come in raster order, and each tile's data is one refill.
   ``r = n`` and the four new columns, 28 to 31 of the new window.
 * ``tile_tlast`` is set on the last beat of each tile (beat 127 or 15). The
   loader ends a refill at the beat that carries ``tile_tlast``. A reader that
-  sends another count gets an undefined window but never a hang.
+  sends another count gets an undefined window up to the next full reload,
+  but never a hang.
 * ``tile_tuser[0]`` (start of frame) is set on the first beat of a frame and
   on no other beat. ``tile_tuser[1]`` (eye) is taken from the start-of-frame
   beat and repeated on the result stream for the whole frame. It is ignored
@@ -202,16 +203,19 @@ Update against a frame start
 Core reset while the ring answers an earlier one
   A core reset that acts while the ring's answer to the previous reset's
   request is in flight discards that answer. The reset's own stretch holds the
-  request low for at least 128 core cycles, more than six ring periods, so
+  request low for at least 128 core cycles, more than five ring periods, so
   the ring node sees the request fall and rise and answers again.
-  ``tile_tready`` stays low until the answer to the last request has been
-  copied (section Resets gives the timing), and the first frame runs with
-  the shadow registers as they stand at that answer.
+  ``tile_tready`` stays low until the shadow registers have been copied into
+  the pending set after the last request has risen (section Resets gives the
+  timing and the copies that end the wait), and the first frame runs with
+  the shadow registers as that copy found them.
 
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A reset
+acts only if a rising edge of its own clock samples the pin low, so a pulse
+lasts at least one period of that clock.
 
 Core reset alone (``rst_core_n``):
 
@@ -221,16 +225,19 @@ Core reset alone (``rst_core_n``):
 * The frame in progress is abandoned. No result of it appears afterwards,
   even a beat that was offered and not yet accepted.
 * After the stretch the core requests the configuration from the ring node
-  and keeps ``tile_tready`` low until the answer has been copied. The
-  request rises at the 131st ``clk_core`` edge after the release at the pin
-  (two synchronizer stages, the stretch and one register). The ring node
-  answers at its third rising edge after the request, and ``tile_tready``
-  rises at the fifth core edge after that answer. With the ring at 50 MHz
-  this is core edge 176 to 196 after the release, and one edge later for
-  each synchronizer that resolves late. The first frame after the reset
-  therefore runs with the programmed values, not the defaults.
+  and keeps ``tile_tready`` low until the shadow registers have been copied
+  into the pending set after the request has risen. That copy is normally
+  the ring's answer. The request rises at the 131st ``clk_core`` edge after
+  the release at the pin (two synchronizer stages, the stretch and one
+  register). The ring node answers at its third rising edge after the
+  request, and ``tile_tready`` rises at the fifth core edge after that
+  answer. With the ring at 50 MHz this is core edge 176 to 196 after the
+  release at 1.0 GHz, and 184 to 208 at 1.2 GHz. Each synchronizer that
+  resolves late adds one edge. An update, or a ring reset, ends the wait as
+  well, and the first frame runs with the shadow registers as that copy
+  found them.
   The pending set and the active set reset to the defaults (phase 0 from
-  release 1.2), but the answer overwrites the pending set before
+  release 1.2), but that copy overwrites the pending set before
   ``tile_tready`` rises, so no frame runs with them.
 * The loader then accepts and drops beats until one carries start of frame.
 * The ring node and its outputs are not affected.
@@ -242,16 +249,21 @@ Ring reset alone (``rst_ring_n``):
   inputs are ignored until the reset has passed the synchronizer: the node
   acts on inputs sampled from the third ``clk_ring`` edge after
   ``rst_ring_n`` rises.
-* The segment and the shadow registers return to their reset values, and
-  the core copies them into the pending set. The frame in progress keeps its
-  active configuration, and the defaults take effect at the next frame start.
+* The segment and the shadow registers return to their reset values. The
+  core copies the defaults into the pending set when the reset acts or
+  after the ring's first cycle after it, so a frame that starts during the
+  ring reset runs with the previous set or with the defaults. The frame in
+  progress keeps its active configuration, and the defaults take effect at
+  the next frame start after the copy.
   From release 1.2 that frame runs at phase 0, so its results are the pixels'
   own positions. The segment shifted out after the reset is the reset
   values, bit 0 first, with bit 7 low.
 * The tile and result streams are not affected.
 
-When both resets are asserted together, the core waits after its stretch
-until the ring node is out of reset and has answered.
+When both resets are asserted together, the core keeps ``tile_tready`` low
+after its stretch until the shadow registers have been copied into the
+pending set after its request has risen, which happens once the ring node
+is out of reset.
 
 Where requests meet
 -------------------
@@ -268,18 +280,19 @@ update in the same cycle as a frame start    The frame takes the pending set as 
                                              ring gives the core edges).
 result_tready low at lane exit               Room was reserved at insertion, so every result in flight has a
                                              buffer entry. Insertion stops when the credits run out.
-start of frame in mid-frame                  The old frame is abandoned. A result beat already offered stays
-                                             until it is accepted, the results behind it are dropped, and all
-                                             credits are free again once it has gone. The new frame starts
-                                             with the start-of-frame beat. At most one beat of the old frame
-                                             appears on the result stream after the start-of-frame beat has
-                                             been accepted on the tile stream.
+start of frame in mid-frame                  The old frame is abandoned. A result beat that is offered when the
+                                             start-of-frame beat is accepted, or is first offered in the next
+                                             cycle, stays until it is accepted. The results behind it are
+                                             dropped, and all credits are free again once it has gone. The new
+                                             frame starts with the start-of-frame beat. At most one beat of the
+                                             old frame appears on the result stream after the start-of-frame
+                                             beat has been accepted on the tile stream.
 beat without start of frame between frames   Accepted and dropped.
 ring update and shift on the same edge       The shadow registers get the segment before the shift, and the
                                              shift takes place.
 core reset and ring answer in flight         The answer is discarded. The core reset is stretched, so the ring
                                              sees the request fall and rise and answers again, and the core
-                                             waits for that answer.
+                                             waits for the first copy after that rise, normally that answer.
 ============================================ ===================================================================
 
 Timing at the ports

@@ -475,22 +475,26 @@ and every control register resets synchronously.
 
 * The core reset is stretched inside the block to 128 core cycles after the
   synchronized release. The request level to the ring is low during the
-  stretch, so the ring always sees it fall and rise again, however short the
-  reset at the pin was (six ring periods against the three that the
+  stretch, so after every core reset that acts the ring sees it fall and
+  rise again (more than five ring periods against the three that the
   synchronizer and edge detector need).
-* After the stretch the core waits with ``tile_tready`` low until the ring's
-  answer has copied the shadow registers into the pending set. The first frame
-  after a core reset therefore always runs with the programmed
-  configuration. This takes about four ring periods.
+* After the stretch the core keeps ``tile_tready`` low until the shadow
+  registers have been copied into the pending set after the request has
+  risen. That copy is normally the ring's answer, which takes about four
+  ring periods. An update, or a ring reset, ends the wait as well, and the
+  first frame runs with the shadow registers as that copy found them.
 * A core reset abandons the frame in progress. The lanes, the packer buffer
   and the credits are cleared, ``result_tvalid`` and ``tile_tready`` are low
   during the reset, and after it the loader accepts and drops beats until one
   carries start of frame.
 * A ring reset returns the shadow registers and the segment to their
-  defaults and holds ``ring_out_*`` low. In its first cycle after the reset
-  the ring node flips the toggle, so the core copies the defaults into the
-  pending set, and they become active at the next frame start. The frame in
-  progress keeps its active configuration.
+  defaults and holds ``ring_out_*`` low. It clears the configuration toggle,
+  which the ring node flips in its first cycle after the reset. The core
+  copies the defaults into the pending set when the reset acts or after the
+  ring's first cycle after it, so a frame that starts during the ring reset
+  runs with the previous set or with the defaults. The defaults become
+  active at the next frame start after the copy, and the frame in progress
+  keeps its active configuration.
 * From release 1.2 the phase resets to 0 (128 before), in the segment, the
   shadow registers, the pending set and the dispatcher's active phase. A
   frame run from the reset values is therefore unextrapolated: every scaled
