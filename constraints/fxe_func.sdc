@@ -113,11 +113,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # SCAN ENABLE INTO THE RING CHAIN
 if {$scan_en_timed} {
-    # A netlist from before scan insertion has no scan register and no such path.
-    if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
-        # scan_en also reaches the SE pins of chain 8, on clk_ring. Behind the core
-        # scan budget outside the block the crossing bound above leaves no room, so
-        # this crossing is bounded to one ring period, the time of the ring scan ports.
-        set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
-    }
+    # scan_en also reaches the SE pins of chain 8, on clk_ring. Behind the core
+    # scan budget outside the block the crossing bound above leaves no room, so
+    # this crossing is bounded to one ring period, the time of the ring scan ports.
+    set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
 }

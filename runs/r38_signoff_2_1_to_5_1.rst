@@ -80,29 +80,9 @@ An earlier ``m32-checks`` run, started beside the others, stopped on a
 digest file of the release 1.2 ECO that two runs wrote at once, so the
 checks now run one at a time.
 
-Views
------
-
-``make views model-check``, ``make l4-views l4-model-check`` and ``make
-m32-views m32-model-check`` built the views of releases 3.1, 4.1 and 5.1.
-The model check passed in both modes at every corner, now with 22 figures
-that include ``scan_en``'s setup and hold (largest differences 1.89, 4.29
-and 4.42 ps, within 5.0 ps). For release 3.1 at SS::
-
-    func  SS     scan_en   input setup      223.93    222.07       +1.86
-    func  SS     scan_en   input hold      -201.38   -200.62       -0.76
-
-The manifests then stopped, because the rebuild that confirmed the layouts'
-``final.def`` digests had written new GDS files, whose bytes differ from
-those that the sign-off judged::
-
-    manifest: build/hs/pnr/final.gds differs from the one that the sign-off report judged
-
-``fxe_hs``, ``fxe_l4`` and ``fxe_m32`` were therefore signed off a second
-time on the files as they stand, before the manifests were written.
-
 Not run here
 ------------
 
 The release run from a clean clone with the release bars, which also runs
-the planted model faults, was not made for releases 2.1 to 5.1.
+the planted model faults, was not made for releases 2.1 to 5.1. The views
+and the model check were run in the working tree (release history).
