@@ -80,6 +80,22 @@ An earlier ``m32-checks`` run, started beside the others, stopped on a
 digest file of the release 1.2 ECO that two runs wrote at once, so the
 checks now run one at a time.
 
+Early check in CI
+-----------------
+
+CI's early sign-off of the four levels, on their synthesized netlists,
+failed in ``exceptions``::
+
+    fail paths: 2 of 14 exceptions match no path in any mode: set_max_delay at constraints/fxe_func.sdc:119, set_max_delay at constraints/fxe_shift.sdc:112
+
+The synthesized netlist has no scan register, so ``scan_en`` reaches no SE
+pin of chain 8 before scan insertion. Applying the bound only where scan
+registers exist passed the early check, but synthesis then read another
+SDC, and releases 2.1 and 4.1 came out as other layouts (``final.def``
+``8e48812b8412ed82`` and ``e5eda94b60158e87``). The bound is unconditional
+again, as the whole sign-offs judged it, and each level's early check has a
+pending row for that item alone, which covers nothing in a whole run.
+
 Not run here
 ------------
 
