@@ -88,7 +88,7 @@ Open:
 - Releases 1.1 and 1.2: the five `w_edge_q` flops stand 0.9 to 4.1 um from their column's next slot (run r16; release history, Release 1.1).
 - Power, IR drop and SRAM paths rest on the abstract, typical-only SRAM, so they are estimates (integration notes, SRAM estimates).
 - Releases 1.0 to 1.2: two banks over the 100 ps read limit, and 138 cells moved over 10 um in legalization (floorplan notes, Legalization).
-- Releases 2.1 to 5.1: no release run from a clean clone, so the planted model faults have not run, and 3.1 meets setup by 7.1 ps, on a clock gate's test enable (release history, Releases 2.1 to 5.1).
+- Releases 2.1 to 5.1: no release run from a clean clone, so the planted model faults have not run and the views have no manifest; the early checks list scan_en's bound into chain 8 as pending; 3.1 meets setup by 7.1 ps (run r38).
 - Releases 1.0 to 5.0: `scan_en` is untimed and has no budget (integration notes, Port budgets).
 - Releases 2.0 to 5.0, not measured again for 2.1 to 5.1: one to three banks over the read limit, up to five under the write aim, 12 to 29 long legalizer moves (release history, each release).
 - Releases 2.0 to 5.1: no gate assertion runs with the gates open for scan; 3.x: a credit-test control mutant survives and a frame takes one cycle more; 4.x, 5.x: one more mutant survives, the packer's two-beat path is never run, the case generator counts five lanes (verification notes, Releases 2.0, 3.0, 4.0).
