@@ -1689,6 +1689,12 @@ Open points
   ``scan_en``: at 833 ps the gate's own clock arrives about 200 ps before
   the registers' mean, from which the 416.5 ps outside the block count.
 * No release run from a clean clone was made, so the release bars,
-  with the planted model faults, did not run on releases 2.1 to 5.1.
+  with the planted model faults, did not run on releases 2.1 to 5.1. The
+  views of releases 3.1, 4.1 and 5.1 pass the model check with
+  ``scan_en``'s arcs (within 4.42 ps), but have no manifest, because a
+  rebuild wrote GDS files of other bytes after the sign-off (run r38).
+* The early checks of the four levels list ``scan_en``'s bound into
+  chain 8 as pending, since the synthesized netlist has no scan register
+  for it to match (``signoff/pending``).
 * The bank clock leads, the legalizer moves and the function gaps of
   releases 2.0 to 5.0 were not measured again and are taken to stand.
