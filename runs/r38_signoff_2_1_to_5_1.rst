@@ -96,6 +96,13 @@ SDC, and releases 2.1 and 4.1 came out as other layouts (``final.def``
 again, as the whole sign-offs judged it, and each level's early check has a
 pending row for that item alone, which covers nothing in a whole run.
 
+CI
+--
+
+From a clean clone of ``3f5cadf`` with an empty home folder, ``.ci/run``
+passed all 35 steps in 12 min 21 s on eight jobs, the early checks of the
+four levels open on the pending row alone.
+
 Not run here
 ------------
 

@@ -71,13 +71,7 @@ Closed:
 - ECO stage on the routed database (ECO notes, Round).
 - Hand-off views, checked against flat timing (integration notes, Views).
 - Review of the plan and of every release (design review).
-- Release 1.0, the five-lane block (run r15; release history, Release 1.0).
-- Release 1.1, the edge flag as an ECO (run r18; release history, Release 1.1).
-- Release 1.2, the phase reset value 0 as a metal-only ECO (runs r21, r22; release history, Release 1.2).
-- Release 2.0, less power and area in a new layout (run r27; release history, Release 2.0).
-- Release 3.0, the 1.2 GHz grade (run r30; release history, Release 3.0).
-- Release 4.0, the four-lane part (run r33; release history, Release 4.0).
-- Release 5.0, the four-lane part on half-width SRAMs (run r36; release history, Release 5.0).
+- Releases 1.0 (run r15), 1.1, the edge flag as an ECO (r18), 1.2, the phase reset value as a metal-only ECO (r21, r22), 2.0, less power and area (r27), 3.0, the 1.2 GHz grade (r30), 4.0, four lanes (r33), and 5.0, half-width SRAMs (r36) (release history, each release).
 - Releases 2.1 to 5.1: the restart fix and `scan_en` timed, in new layouts (runs r37, r38; release history, Releases 2.1 to 5.1).
 
 Open:
@@ -110,9 +104,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model tests, the sign-off groups that need only the sources,
 synthesis and the layout through detailed placement with its equivalence,
 early sign-off and floorplan checks, and beside them each later release's
-sources, synthesis and early sign-off. From a clean clone of `687d7a4`,
-`.ci/run` passed all 35 steps in 13 min 1 s on eight jobs, beside a whole
-`make signoff` (run r36).
+sources, synthesis and early sign-off. From a clean clone of `3f5cadf` with
+an empty home folder, `.ci/run` passed all 35 steps in 12 min 21 s on eight
+jobs (run r38).
 
 `make signoff` rebuilds every stage whose inputs changed up to the GDS of the
 seven levels, builds the views that the planted faults read, and runs the
