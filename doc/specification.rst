@@ -480,7 +480,7 @@ and every control register resets synchronously.
   synchronizer and edge detector need).
 * After the stretch the core keeps ``tile_tready`` low until the shadow
   registers have been copied into the pending set after the request has
-  risen. That copy is normally the ring's answer, which takes about four
+  risen. That copy is normally the ring's answer, which takes about three
   ring periods. An update, or a ring reset, ends the wait as well, and the
   first frame runs with the shadow registers as that copy found them.
 * A core reset abandons the frame in progress. The lanes, the packer buffer
